@@ -1,0 +1,386 @@
+Kopernik-SCA interface
+======================
+
+This is what the chip sees of ``sca`` at its ports and registers. The
+processing behind them is given in Kopernik-SCA specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Description
+   * - in_valid
+     - in
+     - 1
+     - west
+     - core_clk
+     - The cycle carries a sample.
+   * - in_frame
+     - in
+     - 1
+     - west
+     - core_clk
+     - Cycle 0 of a frame, read whatever in_valid is.
+   * - in_slot
+     - in
+     - 5
+     - west
+     - core_clk
+     - Input slot of the sample.
+   * - in_i, in_q
+     - in
+     - 12 each
+     - west
+     - core_clk
+     - Sample, two's complement.
+   * - scan_in
+     - in
+     - 32
+     - west
+     - core_clk
+     - Scan chain inputs.
+   * - out_valid
+     - out
+     - 1
+     - east
+     - core_clk
+     - The cycle carries a sample.
+   * - out_frame
+     - out
+     - 1
+     - east
+     - core_clk
+     - Cycle 0 of an output frame, whatever out_valid is.
+   * - out_slot
+     - out
+     - 5
+     - east
+     - core_clk
+     - Destination slot, zero while out_valid is low.
+   * - out_i, out_q
+     - out
+     - 12 each
+     - east
+     - core_clk
+     - Sample, zero while out_valid is low.
+   * - scan_out
+     - out
+     - 32
+     - east
+     - core_clk
+     - Scan chain outputs.
+   * - core_clk
+     - in
+     - 1
+     - south
+     - 
+     - Core clock, 7.0 ns (10.0 ns in scan shift).
+   * - rst_n
+     - in
+     - 1
+     - south
+     - async
+     - Core and AXI reset, active low.
+   * - test_mode
+     - in
+     - 1
+     - south
+     - static
+     - 1 in scan capture and shift.
+   * - scan_en
+     - in
+     - 1
+     - south
+     - core_clk
+     - Scan shift enable.
+   * - axi_aclk
+     - out
+     - 1
+     - south
+     - 
+     - AXI clock for the chip's master, core_clk divided by 2.
+   * - axi_*
+     - 
+     - 
+     - south
+     - axi_aclk
+     - AXI4-Lite slave, 12-bit address, 32-bit data (below).
+   * - tck
+     - in
+     - 1
+     - south
+     - 
+     - TDR clock, 20 MHz, asynchronous to core_clk.
+   * - tdr_rst_n
+     - in
+     - 1
+     - south
+     - async
+     - TDR reset, active low.
+   * - tdr_sel, tdr_capture, tdr_shift, tdr_update
+     - in
+     - 1 each
+     - south
+     - tck
+     - TDR select and TAP state strobes.
+   * - tdr_tdi
+     - in
+     - 1
+     - south
+     - tck
+     - Serial data in.
+   * - tdr_tdo
+     - out
+     - 1
+     - south
+     - tck
+     - Serial data out, bit 0 of the TDR shift register.
+
+The AXI4-Lite ports are axi_awaddr[11:0], axi_awvalid, axi_awready,
+axi_wdata[31:0], axi_wstrb[3:0], axi_wvalid, axi_wready, axi_bresp[1:0],
+axi_bvalid, axi_bready, axi_araddr[11:0], axi_arvalid, axi_arready,
+axi_rdata[31:0], axi_rresp[1:0], axi_rvalid and axi_rready.
+
+Sample stream
+-------------
+
+Both streams carry one sample per cycle. A frame is 32 cycles, and
+``in_frame`` marks its first cycle even when that cycle has no valid sample.
+The channelizer sends each of the 32 slots once per frame in any order. The
+output leaves in position order, so ``out_slot`` follows the output map, and
+positions that the map disables, or whose window is not valid, have
+out_valid low. A router must align to ``out_frame`` and may ignore every
+other output while out_valid is low.
+
+Timing at the ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - L0, input port register to output port register
+     - to be fixed by the RTL, at most 64 cycles
+   * - Input delay, in_*
+     - 2.8 ns
+   * - Output delay, out_*
+     - 3.5 ns
+   * - AXI inputs and outputs, against axi_aclk
+     - 7.0 ns
+   * - TDR inputs and outputs, against tck
+     - 22 ns
+   * - Scan ports, and every port in shift
+     - 4.0 ns
+
+Register map
+------------
+
+Addresses are byte offsets. Every register is one 32-bit word and honours
+the byte strobes. Unused bits read 0. An access to an address that is not
+listed gets SLVERR, and a read of it returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5CA1_00TT
+     - [7:0] taps per branch T
+   * - 0x004
+     - WINDOW_ENABLE
+     - RW
+     - 0
+     - [3:0] one bit per window
+   * - 0x008
+     - STATUS
+     - RO
+     - 
+     - [0] locked, [1] sweep in progress, [2] MBIST run in progress,
+       [3] MBIST done, [4] MBIST pass, [5] last TDR request aborted,
+       [11:8] window valid
+   * - 0x00C
+     - FRAME_ERRORS
+     - RO, write clears
+     - 0
+     - [7:0] early, [15:8] late, [23:16] duplicate slot, [31:24] valid gap.
+       A write clears each counter whose byte strobe is set.
+   * - 0x010
+     - PROTO_COMMIT
+     - RW
+     - 0
+     - [0] synthesis, [1] analysis. Writing 1 requests a commit; the bit
+       reads 1 until the copy is made. Writing 0 has no effect.
+   * - 0x014
+     - MBIST_CONTROL
+     - RW
+     - 0x0000_0FFF
+     - [11:0] macro mask, [16] start (write 1, reads 0)
+   * - 0x018
+     - MBIST_FAIL
+     - RO
+     - 0
+     - [11:0] fail bit of each macro in the last run
+   * - 0x040 + 4w
+     - OFFSET[w]
+     - RW
+     - 0
+     - [23:0] phase increment per wideband sample of window w
+   * - 0x080 + 4s
+     - SLOT_MAP[s]
+     - RW
+     - 0x100 + s
+     - [4:0] position of input slot s, [8] enable
+   * - 0x100 + 4p
+     - DEPTH[p]
+     - RW
+     - 0
+     - [7:0] deskew depth of position p in frames; a value above 128 is
+       stored as 128
+   * - 0x180 + 4p
+     - CORRECTION[p]
+     - RW
+     - 0x0000_4000
+     - [15:0] I, [31:16] Q of the phase correction, Q2.14
+   * - 0x200 + 4p
+     - OUT_MAP[p]
+     - RW
+     - 0x100 + p
+     - [4:0] destination slot of position p, [8] enable
+   * - 0x300 + 4i
+     - SYNTH_PROTO[i]
+     - RW
+     - 16384 for i < 8, else 0
+     - [15:0] shadow coefficient ``hs[i]``, i below 8T
+   * - 0x380 + 4i
+     - ANALYSIS_PROTO[i]
+     - RW
+     - 16384 for i >= 8(T - 1), else 0
+     - [15:0] shadow coefficient ``ha[i]``, i below 8T
+
+AXI4-Lite behaviour
+-------------------
+
+The slave takes one write and one read at a time. It accepts the write
+address and the write data independently, in either order, and holds each
+until the other has arrived. The write is then made, and the response stays
+valid until axi_bready. A read returns its data one or two axi_aclk cycles
+after the address, and holds it until axi_rready. Responses are OKAY, or
+SLVERR for an address that is not listed.
+
+When a read and a write of the same register are accepted in the same cycle,
+the read returns the value from before the write.
+
+While rst_n is low, and until the reset release has passed its synchroniser,
+axi_awready, axi_wready, axi_arready, axi_bvalid and axi_rvalid are low. The
+first axi_aclk cycle after the release accepts a transfer. axi_aclk itself
+stays low during reset (Kopernik-SCA specification, Clocks and resets).
+
+Requests that meet on one resource
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - AXI read and write of one register in the same cycle
+     - The read returns the old value, then the write takes effect.
+   * - A write to WINDOW_ENABLE, OFFSET or PROTO_COMMIT near a frame start
+     - A write whose response completes at least 4 core cycles before the
+       input frame starts applies from that frame, a later one from that
+       frame or the next.
+   * - A write to the slot map, depth, correction or output map of an
+       enabled window
+     - Takes effect at an unspecified cycle. Disable the window first.
+   * - A write to a shadow prototype between a commit and its copy
+     - The copy may or may not include it.
+   * - MBIST start while a run is in progress
+     - An AXI start is ignored. A TDR request waits for the run to end.
+   * - MBIST start during the initialisation sweep
+     - The run begins when the sweep ends.
+   * - AXI start and TDR request in the same cycle, both idle
+     - The AXI start runs first, the TDR request waits for it.
+   * - MBIST run versus traffic
+     - From the cycle the run starts, no window is valid, and the store and
+       history are not written by the data path. After the run and its sweep,
+       every window waits out its hold-off from the next frame start.
+   * - Window enabled, disabled or reconfigured in mid-traffic
+     - Only that window's outputs change. A re-enabled window is invalid for
+       ``Dmax + 1 + 2(T - 1)`` frames.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+   * - rst_n alone
+     - Resets the core and AXI domains. The data path, configuration and
+       MBIST state return to their reset values, every window is disabled,
+       the block unlocks, and axi_aclk stops low. AXI accepts nothing until
+       the release has been synchronised. After release the initialisation
+       sweep runs (256 cycles). A TDR request already up after the release
+       is acknowledged with the aborted bit and starts no run. The TDR's
+       own state is kept.
+   * - tdr_rst_n alone
+     - Resets the TDR shift and update registers and drops its request. The
+       TDR ignores capture, shift and update and drives tdr_tdo low while
+       tdr_rst_n is low. A run in progress completes, and its result is
+       visible through AXI. Traffic and AXI are not touched.
+
+TDR segment
+-----------
+
+The segment is a 24-bit shift register on tck. On a rising tck edge with
+tdr_sel high, tdr_capture loads the capture word, tdr_shift shifts one bit
+in from tdr_tdi at bit 23 and out at bit 0, and tdr_update copies the
+shift register to the update fields. tdr_tdo is bit 0 of the shift register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Update (written)
+     - Capture (read)
+   * - [11:0]
+     - macro mask
+     - fail bits of the last TDR-started run
+   * - [12]
+     - start
+     - request pending or run in progress
+   * - [13]
+     - 
+     - done (result of a TDR-started run copied)
+   * - [14]
+     - 
+     - pass
+   * - [15]
+     - 
+     - aborted
+   * - [16]
+     - 
+     - refused: a start arrived while the core was in reset
+   * - [17]
+     - 
+     - core in reset
+   * - [23:18]
+     - 
+     - 0
+
+A start is refused while the core is in reset, and while a request is up.

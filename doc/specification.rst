@@ -1,0 +1,497 @@
+Kopernik-SCA specification
+==========================
+
+Kopernik-SCA (level ``sca``) is the fractional-bandwidth subchannel aggregator
+of the transparent satellite payload processor. The processor carries four of
+them, one per destination port group. Each block takes the 32 subchannel
+slots of the analysis channelizer, aligns them in time and phase, rebuilds up
+to four carriers as wideband streams, moves each carrier by a fractional
+offset onto the destination grid, and splits it again into subchannels for
+the router. It is one flat block in IHP SG13G2 at 7.0 ns (142.86 MHz) with
+about 34,000 placed cells and 12 SRAM macros.
+
+This document is the plan of the block. The ports and registers are given in
+Kopernik-SCA interface, and the review of the plan in Kopernik-SCA design
+review.
+
+Frames and positions
+--------------------
+
+A frame is 32 cycles and carries one sample of each of the 32 input slots.
+Every sample of a frame stands for the same instant, so the frame is the unit
+of time and the order of samples inside a frame is only transport.
+
+Inside the block a sample is named by its position ``p = 8w + b``, where
+``w`` (0 to 3) is the window and ``b`` (0 to 7) the bin. A window carries one
+carrier of 1 to 8 adjacent bins, and its unused bins carry zero, so the block
+aggregates up to four carriers. The slot map gives each input slot a position,
+and the output map gives each position a destination slot.
+
+A carrier's occupied band plus its fractional offset must stay inside its
+window's eight bins, because the 8-point transforms alias anything beyond.
+The reference model flags a configuration that breaks this rule.
+
+The taps per polyphase branch ``T`` (2 to 4) sizes the block. It is set by
+the localparam ``TAPS`` in ``sca_pkg``, and is 3 in this design (see
+Sizing). Each bank keeps ``T - 1`` past frames in history macros, so the block
+has ``8 + 2(T - 1)`` macros.
+
+Data path
+---------
+
+The data path runs west to east, one sample a cycle, with no backpressure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``sca_in``
+     - Input port registers, frame counter, framing checks, slot map,
+       window hold-off and per-frame snapshots of the configuration.
+   * - ``sca_deskew``
+     - Staging registers and the deskew store in eight single-port
+       256x48 macros.
+   * - ``sca_phase``
+     - Complex correction of each position, 12 bits in, 16 bits out.
+   * - ``sca_synth``
+     - 8-point IFFT of each window, then the 8-branch polyphase synthesis
+       filter with ``T - 1`` two-port 256x32 history macros.
+   * - ``sca_mixer``
+     - One NCO per window and the complex mixer.
+   * - ``sca_analysis``
+     - 8-branch polyphase analysis filter with ``T - 1`` history macros,
+       then the 8-point FFT.
+   * - ``sca_out``
+     - Output map, rounding and saturation to 12 bits, output port
+       registers.
+
+Side units are ``sca_regs`` (AXI4-Lite slave and register map),
+``sca_mbist`` (controller and one collar per macro), ``sca_tdr`` (JTAG TDR
+segment) and ``sca_clkrst`` (clock gates, divider, reset synchronisers, scan
+group gates and the test clock mux). SRAMs, clock gates, clock muxes and
+synchronisers sit behind the wrappers ``sca_sram_1p``, ``sca_sram_2p``,
+``sca_clock_gate``, ``sca_clock_mux`` and ``sca_sync``.
+
+Number formats
+~~~~~~~~~~~~~~
+
+All samples are two's complement, I and Q alike. Coefficients are 16-bit
+signed with 14 fraction bits (Q2.14), so 16384 is exactly 1.0. This keeps an
+identity correction, a delta prototype and a zero-offset NCO exact.
+
+Every stage computes its sum exactly and rounds once. ``rnd(x, k)`` is
+``floor((x + 2^(k-1)) / 2^k)``, an arithmetic shift with round half up.
+``satN(x)`` limits ``x`` to the signed N-bit range.
+
+Notation below: ``x_G[p]`` is the input sample of position ``p`` in input
+frame ``G``; the other letters name the output of each stage in bank frame
+``j``.
+
+Input and framing
+~~~~~~~~~~~~~~~~~
+
+The input port registers every cycle. ``in_frame`` marks cycle 0 of every
+frame and is read whether or not ``in_valid`` is high. A 32-cycle frame
+counter follows it:
+
+* After reset, and while an initialisation sweep or an MBIST run is in
+  progress, the block is unlocked. The first ``in_frame`` after that starts
+  frame counting (lock) and counts no error.
+* An ``in_frame`` where the counter expects cycle 0 is on time.
+* An ``in_frame`` at any other count ``c`` is off time. The counter restarts
+  at 0 in that cycle, and the frame that was cut short ends there. It counts
+  as a late frame start when ``c`` is 1 to 15 and as an early one when ``c``
+  is 16 to 31.
+* With no ``in_frame`` the counter runs on, and each wrap starts a new frame.
+* A cycle with ``in_valid`` low counts one valid gap, from the lock cycle
+  on.
+* Every repeat of a slot index within one frame counts one duplicate slot,
+  whether or not the slot map enables the slot. The later sample replaces the
+  earlier one. The slot index of a cycle with ``in_valid`` low is ignored.
+
+The four counters saturate at 255 and are cleared through the register
+``FRAME_ERRORS``. Framing errors never stall the pipeline.
+
+A valid sample of slot ``s`` is written to the position given by the slot map
+when the slot is enabled there, and dropped otherwise. A position that
+receives no sample during a frame carries zero for that frame. When two slots
+are mapped to one position, the later one in the frame wins.
+
+Deskew store
+~~~~~~~~~~~~
+
+Each position has a programmable depth ``D_p`` of 0 to 128 frames. The store
+gives out, in bank frame ``j`` (the input frame that runs while the store
+reads), for every position in order::
+
+    d_j[p] = x_(j-1-D_p)[p]
+
+Each position has two staging registers of 24 bits, used in turn by frame
+parity, so an arriving sample goes into the register of its frame's parity
+while the other register is read. Macro ``b`` holds bin ``b`` of all four
+windows as four rings of 128 samples, two samples to a 48-bit word, and each
+half is written alone through the bit mask. The ring of window ``w`` fills
+word addresses ``64w`` to ``64w + 63``, and sample index ``i`` (the input
+frame number modulo 128) sits in word ``64w + i[6:1]``, low half for even
+``i``.
+
+The store works to a fixed schedule. In cycle ``k = p`` of its frame ``j`` it
+reads position ``p`` from macro ``b = p mod 8`` at sample index
+``(j - 1 - D_p) mod 128``. In cycle ``k + 1`` it writes the staged sample of
+frame ``j - 1`` of the same position into the same macro at index
+``(j - 1) mod 128``. Reads walk the macros in turn, so a read never meets a
+write on one macro. Every ring entry is read before it is overwritten, so
+``D_p = 128`` reads the entry that is rewritten in the next cycle. With
+``D_p = 0`` the sample comes from the staging register.
+
+After an off-time frame start the store begins a new schedule at position 0.
+The write that was due in that cycle is dropped, so the read wins. Positions
+not visited in the cut frame keep stale ring entries, which the hold-off
+below keeps away from the output. The cut frame itself is invalid in every
+window, because its transforms were left with part of a window.
+
+The store's frame is the synthesis bank's gather frame, and counts in ``F``.
+
+Phase aligner
+~~~~~~~~~~~~~
+
+Each position has a correction ``c_p = cr + j*ci`` in Q2.14::
+
+    a_j[p] = sat16(rnd(d_j[p] * c_p, 10))      (I and Q alike)
+
+The identity correction (16384, 0) gives ``16 * d``.
+
+Synthesis bank
+~~~~~~~~~~~~~~
+
+The eight bins of window ``w`` (positions ``8w`` to ``8w + 7``) form the
+input ``X[k] = a_j[8w + k]`` of an 8-point IFFT::
+
+    v_j[8w + n] = sat16(rnd(sum_k X[k] * Wi(n*k mod 8), 18))
+
+``Wi(m)`` is ``exp(+j*2*pi*m/8)`` scaled by 2^15 with the component
+``sqrt(2)/2`` quantised to 23170, and ``Wf(m)`` below is its conjugate.
+The scaling by 2^18 divides the IFFT by 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - m
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Wi(m)
+     - 32768
+     - 23170 + 23170j
+     - 32768j
+     - -23170 + 23170j
+     - -32768
+     - -23170 - 23170j
+     - -32768j
+     - 23170 - 23170j
+
+The polyphase synthesis filter then applies branch ``n`` of the active
+synthesis prototype ``hs`` (``8T`` coefficients, Q2.14) over the last ``T``
+frames::
+
+    s_j[8w + n] = sat16(rnd(sum_(t=0..T-1) hs[8t + n] * v_(j-t)[8w + n], 14))
+
+The history macros keep ``v`` of the past ``T - 1`` frames. Macro ``h``
+(``h = 0`` to ``T - 2``) holds ``v_(j-1-h)``. Each is written on port A at
+address ``{frame parity, p}`` and read on port B at the other parity, so no
+word is read and written in the same cycle. Macro ``h + 1`` is written with
+the word that macro ``h`` gave out.
+
+Carrier mixer
+~~~~~~~~~~~~~
+
+Each window has a 24-bit phase ``phi_w``. The eight samples of a window pass
+back to back, and for each of them the phase is read, used, advanced by the
+window's offset ``f_w`` with wrap, and written back in the same cycle::
+
+    theta = phi_w[23:14]
+    m_j[8w + n] = sat16(rnd(s_j[8w + n] * (C(theta) + j*S(theta)), 14))
+    phi_w = (phi_w + f_w) mod 2^24
+
+``C(a)`` and ``S(a)`` are ``16384 * cos(2*pi*a/1024)`` and
+``16384 * sin(2*pi*a/1024)`` rounded to the nearest integer, so a positive
+offset moves the carrier up in frequency. An offset of ``f`` moves the
+carrier by ``8 * f / 2^24`` bins. The table is built from one quarter wave by
+symmetry and is generated with its generator in the repository.
+
+The phase runs on across frames and across offset changes. When the
+window's hold-off is loaded (see Hold-off), the window's first sample of that
+frame is mixed with phase 0, and the phase advances from there, so every
+valid output has a known phase.
+
+OFFSET is read as a two's complement number, so the shift runs from -4 bins
+(0x800000) to just under +4 bins. Bin ``k`` of a window spans ``k - 0.5``
+to ``k + 0.5``, and the window rule requires the shifted band to stay within
+-0.5 to 7.5.
+
+Analysis bank
+~~~~~~~~~~~~~
+
+The polyphase analysis filter applies the active analysis prototype ``ha``::
+
+    u_j[8w + n] = sat16(rnd(sum_(t=0..T-1) ha[8t + n] * m_(j-t)[8w + n], 14))
+
+and the 8-point FFT gives the bins of the destination grid::
+
+    z_j[8w + k] = sat16(rnd(sum_n u_j[8w + n] * Wf(n*k mod 8), 15))
+
+The analysis history macros keep ``m`` of the past ``T - 1`` frames in the
+same way as the synthesis bank.
+
+Output
+~~~~~~
+
+Position ``p`` of output frame ``j`` leaves in cycle ``p`` of that frame::
+
+    out_i = sat12(rnd(Re z_j[p], 4))      out_q = sat12(rnd(Im z_j[p], 4))
+
+``out_valid`` is high when the output map enables the position and the
+window is valid in frame ``j`` (see Hold-off). ``out_slot`` carries the
+position's destination slot. While ``out_valid`` is low, ``out_slot``,
+``out_i`` and ``out_q`` are zero. ``out_frame`` marks cycle 0 of every output
+frame, whatever ``out_valid`` is, exactly ``L0`` cycles after the
+``in_frame`` (or counter wrap) that started input frame ``j``.
+
+Configuration timing
+~~~~~~~~~~~~~~~~~~~~
+
+Every configuration item fits one 32-bit word, so a write is atomic. The
+window enables, the carrier offsets and the prototype commit bits are sampled
+at the start of each input frame, and apply to the whole of that frame's
+processing, bank by bank. A write whose response completes at least 4 core
+cycles before an input frame starts applies from that frame. One that
+completes later applies from that frame or the next.
+
+The slot map, depths, corrections and output map of a window must be changed
+only while the window is disabled, from three frames after the frame start
+at which the disable applies, since the frames before it are still in the
+pipeline. Otherwise the change takes effect at an unspecified cycle.
+
+Each bank's prototype has an active and a shadow set. Writes and reads go to
+the shadow set. A commit bit copies the shadow set to the active set at the
+start of the next input frame, and each bank uses the new set from that
+frame on. The commit bit reads 1 until the copy has been made. A commit made
+before the block locks is taken at the lock frame.
+
+Hold-off
+~~~~~~~~
+
+Each window has a hold-off counter ``H_w``. At the start of each input frame
+``G`` it is loaded with::
+
+    K_w = Dmax_w + 1 + 2(T - 1)
+
+where ``Dmax_w`` is the largest depth among the window's eight positions, on
+any of these events: the window's enable rises (as sampled), the block locks
+to its first frame start, an off-time frame start begins ``G``, or an MBIST
+run or initialisation sweep ended before ``G`` started. Otherwise ``H_w``
+counts down to 0. The window is valid in frame ``G`` when its enable is set
+and ``H_w`` is 0 after this update. While the block is unlocked, and for every
+frame that starts while a sweep or an MBIST run is in progress, no window is
+valid. From the cycle a run or sweep begins, samples already in the pipeline
+leave invalid too, since they may have read macros under test.
+
+This count covers both banks. Output frame ``j`` reads store frames ``j`` to
+``j - 2(T - 1)``, and those read input frames down to
+``j - 1 - Dmax - 2(T - 1)``, so it holds only samples that arrived from the
+event frame on when ``j >= G + K_w``. With ``T = 3`` and ``D = 0`` a
+re-enabled window is valid from the fifth frame after the event.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Latency counts from the frame start of the input frame that carries a sample
+to the frame start of the output frame that carries its main response::
+
+    latency = L0 + 32*D + 32*F cycles
+
+``L0`` is the pipeline depth in cycles from the input port to the output
+port, the same for every slot map and depth. It must be at most 64. The
+design value is given in Kopernik-SCA interface, Timing at the ports.
+
+``F`` is the banks' frame delay: the store's gather frame plus the frames by
+which the prototypes' main taps lag. A matched pair of prototypes, in which
+the analysis prototype is the synthesis prototype with the taps of each branch
+in reverse order (``ha[8t + n] = hs[8(T-1-t) + n]``), puts the main response
+``T - 1`` frames after the gather, so ``F = T``: 2, 3 and 4 frames for
+``T`` = 2, 3 and 4. The reset prototypes form such a pair: ``hs`` is 16384 at
+``t = 0`` and ``ha`` is 16384 at ``t = T - 1``, zero elsewhere, so a reset
+block with all windows enabled passes each sample through with a delay of
+``F`` frames and a rounding error of at most one LSB.
+
+The block takes one sample in and gives one sample out every cycle. With all
+32 positions enabled, 1000 cycles of steady state carry 1000 valid output
+samples.
+
+Memories
+--------
+
+SRAM clock to read data at the slow corner is 5.26 to 5.50 ns of the 7.0 ns
+period. Every macro's read data is therefore captured by flops next to its
+DOUT pins, with no logic in between, and only then crosses the strips. The
+macro clock may lead its capture flops. ``A_DLY`` and ``B_DLY`` are tied to 1.
+MBIST drives the macros' own BIST ports, selected by ``BIST_EN``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro number
+     - Unit
+     - Macro
+     - Contents
+   * - 0 to 7
+     - ``sca_deskew``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - Bin 0 to 7 of every window
+   * - 8 to 8 + T - 2
+     - ``sca_synth``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - ``v`` of frame ``j - 1`` onwards
+   * - 8 + T - 1 to 6 + 2T
+     - ``sca_analysis``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - ``m`` of frame ``j - 1`` onwards
+
+After every reset release, and after every MBIST run, an initialisation sweep
+writes zero to every word of every macro through the BIST ports (256 cycles).
+No window is valid meanwhile, so the output never carries power-up contents,
+and gate-level runs from random starts match the model.
+
+MBIST
+-----
+
+MBIST runs March C- on every selected macro in parallel, at speed on
+core_clk::
+
+    any(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); any(r0)
+
+Data backgrounds are all zeros and all ones, with the bit mask all ones. A
+two-port macro is written through port A and read through port B. A read
+that differs from the expected word sets the macro's fail bit. A run takes
+``10 * 256`` accesses plus a few cycles of pipeline, and is followed by the
+initialisation sweep of all macros. While a run or a sweep is in progress the
+store and history are not written by the data path.
+
+A run is started through AXI (``MBIST_CONTROL``) or through the TDR, with a
+mask of the macros to test. The result is the fail bit of each macro, a done
+bit and a pass bit (done with no fail among the selected macros).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+   * - ``core_clk``
+     - port core_clk
+     - 7.0 ns, and 10.0 ns in scan shift
+   * - ``axi_clk``
+     - core_clk through a clock gate enabled on every second cycle
+     - 14.0 ns
+   * - ``axi_aclk``
+     - axi_clk forwarded on the output port axi_aclk
+     - 14.0 ns
+   * - ``tck``
+     - port tck, asynchronous to core_clk
+     - 50.0 ns
+
+``axi_clk`` is core_clk through the gate ``u_clkrst/u_axi_gate``, whose
+enable is a divider flop that toggles every cycle. The divider is cleared
+synchronously, to the value that closes the gate, from a copy of rst_n that is
+synchronised to core_clk for both assertion and release. An asynchronous
+clear could cut a pulse short on the forwarded clock, which the chip's AXI
+master would take as a clock edge. axi_aclk therefore stays low from two
+core cycles after rst_n falls until two cycles after it rises. In test modes
+the gate is open and axi_clk equals core_clk.
+
+rst_n resets the core and AXI domains, with asynchronous assertion and release
+synchronised on core_clk. tdr_rst_n resets the tck domain, with release
+synchronised on tck. In test modes rst_n and tdr_rst_n reach the flops
+directly, and a clock mux selected by test_mode gives the TDR flops core_clk.
+Synchronisers, the divider and the shift-phase counter are off the scan
+chains.
+
+Crossings between tck and core_clk use two-flop synchronisers. MBIST control
+uses a level request with acknowledge:
+
+#. The TDR raises its request on an update with the start bit set, while no
+   request is up, no acknowledge is seen and the core is out of reset. The
+   mask is held stable while the request is up.
+#. The core sees the request rise through a synchroniser, starts a run with
+   the TDR's mask, and raises its acknowledge when the run and its sweep have
+   ended. A request that arrives while an AXI-started run is in progress waits
+   for that run to end.
+#. The TDR copies the result when it sees the acknowledge, and drops its
+   request. The core drops its acknowledge when it sees the request fall.
+
+Reset release is never taken as a request. When the core finds a request
+already up in its first synchronised sample after a reset, it acknowledges it
+at once with the aborted bit set and starts no run, so the TDR can drop the
+request and start again. When the TDR's request falls during a run (a
+tdr_rst_n alone), the run completes, its result is visible through AXI, and
+no acknowledge is raised.
+
+Each crossing is bounded by set_max_delay of at most one core_clk period.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Notes
+   * - ``func``
+     - 0
+     - 0
+     - macros' BIST_EN held at 0
+   * - ``mbist``
+     - 0
+     - 0
+     - macros' BIST_EN held at 1, at speed on core_clk
+   * - ``capture``
+     - 1
+     - 0
+     - all flops on core_clk, 7.0 ns
+   * - ``shift``
+     - 1
+     - free
+     - core_clk 10.0 ns, scan_en left free so that its reach to every SE and
+       TE pin and to the group gates is timed
+
+Test
+----
+
+All flops are scanned except clock and reset generation. There are 32
+chains, scan_in[31:0] on the west edge and scan_out[31:0] on the east edge,
+stitched by location from west to east, with lengths within 2%. The chains
+form four groups of eight. Each group's flops sit behind a group clock gate
+``u_clkrst/u_group_gate_g`` at the root of the tree. In shift a group's gate
+opens on the edges where a 2-bit shift-phase counter equals the group number.
+The counter is cleared while scan_en is 0, so group 0 always takes the first
+shift edge, group 1 the second, and so on. Each group holds 25% of the scan
+flops against the limit of 27%, and the groups interleave across the die to
+spread shift current. Functional clock gates are sg13g2_slgcp_1 with the test
+enable on scan_en.
+
+Sizing
+------
+
+The taps per branch ``T`` is set from the first synthesis to come nearest
+34,000 placed cells. The counts that decided it are kept in the run records.
