@@ -167,8 +167,8 @@ Timing at the ports
 
    * - Item
      - Value
-   * - L0, input port register to output port register
-     - to be fixed by the RTL, at most 64 cycles
+   * - L0, from in_frame at the input port to out_frame at the output port
+     - 48 core cycles (limit 64)
    * - Input delay, in_*
      - 2.8 ns
    * - Output delay, out_*

@@ -415,8 +415,10 @@ synchronously, to the value that closes the gate, from a copy of rst_n that is
 synchronised to core_clk for both assertion and release. An asynchronous
 clear could cut a pulse short on the forwarded clock, which the chip's AXI
 master would take as a clock edge. axi_aclk therefore stays low from two
-core cycles after rst_n falls until two cycles after it rises. In test modes
-the gate is open and axi_clk equals core_clk.
+core cycles after rst_n falls until two cycles after it rises. In scan
+capture the gate is open and axi_clk equals core_clk. In scan shift the gate
+opens with its scan group (see Test), so the AXI flops shift on their group's
+edges like every other scan flop.
 
 rst_n resets the core and AXI domains, with asynchronous assertion and release
 synchronised on core_clk. tdr_rst_n resets the tck domain, with release
