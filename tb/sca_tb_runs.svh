@@ -1,0 +1,816 @@
+// Directed runs of sca_tb
+
+localparam logic [31:0] MBIST_START = 32'h0001_0000;
+
+// Resets and waits
+
+task automatic let_synchronisers_fill();
+  repeat (3)
+    @(posedge tck);
+  @(posedge core_clk);
+  #(core_period_ns * 0.3);
+endtask
+
+// Both resets from the start of a run, then the initialisation sweep
+task automatic reset_block();
+  int index;
+  longint release_cycle;
+  logic [31:0] status;
+  let_synchronisers_fill();
+  rst_n = 1'b0;
+  tdr_rst_n = 1'b0;
+  index = begin_disturbance(cycle, cycle);
+  repeat (5)
+    @(posedge core_clk);
+  #(2.1);
+  tdr_rst_n = 1'b1;
+  repeat (2)
+    @(posedge core_clk);
+  #(core_period_ns * 0.37);
+  rst_n = 1'b1;
+  release_cycle = cycle;
+  reset_bench_configuration();
+  wait_sweep(index, release_cycle, status);
+  if (status !== 32'h0)
+    fail($sformatf("STATUS 0x%08h after the first sweep, expected 0", status));
+endtask
+
+// Polls STATUS through the sweep that follows a reset release
+task automatic wait_sweep(input int index, input longint release_cycle, output logic [31:0] status);
+  bit first;
+  longint limit;
+  first = 1;
+  limit = cycle + 4 * SWEEP_CYCLES;
+  forever begin
+    axi_read(STATUS_ADDRESS, status);
+    if (first && !status[STATUS_SWEEP])
+      fail($sformatf("STATUS 0x%08h: no initialisation sweep after the reset release", status));
+    first = 0;
+    if (status[STATUS_SWEEP] || status[STATUS_RUN]) begin
+      note_busy(index, read_address_cycle, read_data_cycle);
+    end else begin
+      note_end(index, read_data_cycle);
+      break;
+    end
+    if (cycle > limit)
+      fail("initialisation sweep did not end");
+  end
+  check_duration("initialisation sweep", release_cycle, release_cycle, disturbances[index].end_lo,
+                 disturbances[index].end_hi, SWEEP_CYCLES, 24);
+endtask
+
+// A span known only within bounds must be able to last nominal cycles and
+// cannot have lasted more than nominal + slack
+task automatic check_duration(input string what, input longint begin_lo, input longint begin_hi,
+                              input longint end_lo, input longint end_hi, input int nominal, input int slack);
+  if (end_hi - begin_lo < nominal)
+    fail($sformatf("%s lasted at most %0d cycles, expected %0d", what, end_hi - begin_lo, nominal));
+  if (end_lo - begin_hi > nominal + slack)
+    fail($sformatf("%s lasted at least %0d cycles, expected %0d", what, end_lo - begin_hi, nominal));
+endtask
+
+longint run_end_lo;
+longint run_end_hi;
+longint run_seen_at;
+
+// Polls STATUS until no sweep or MBIST run is in progress. With need_run a
+// run must have been seen first. Also bounds the end of the last run.
+task automatic wait_mbist(input int index, input bit need_run, input int timeout_cycles, output logic [31:0] status);
+  bit run_seen;
+  longint limit;
+  run_seen = 0;
+  run_end_lo = -1;
+  run_end_hi = -1;
+  run_seen_at = -1;
+  limit = cycle + timeout_cycles;
+  forever begin
+    axi_read(STATUS_ADDRESS, status);
+    if (status[STATUS_RUN]) begin
+      if (!run_seen)
+        run_seen_at = read_data_cycle;
+      run_seen = 1;
+      run_end_lo = read_address_cycle;
+      run_end_hi = -1;
+    end else if (run_seen && run_end_hi < 0) begin
+      run_end_hi = read_data_cycle;
+    end
+    if (status[STATUS_SWEEP] || status[STATUS_RUN]) begin
+      note_busy(index, read_address_cycle, read_data_cycle);
+    end else if (need_run && !run_seen) begin
+      note_waiting(index, read_address_cycle);
+    end else begin
+      note_end(index, read_data_cycle);
+      break;
+    end
+    if (cycle > limit)
+      fail($sformatf("MBIST not finished within %0d cycles (STATUS 0x%08h)", timeout_cycles, status));
+  end
+endtask
+
+// While a TDR-started run goes on, STATUS only narrows where the run began
+// and that it is still busy. Its end is taken from STATUS once the TDR has
+// its result.
+bit tracking = 0;
+
+task automatic track_busy(input int index);
+  logic [31:0] status;
+  while (tracking) begin
+    axi_read(STATUS_ADDRESS, status);
+    if (status[STATUS_SWEEP] || status[STATUS_RUN])
+      note_busy(index, read_address_cycle, read_data_cycle);
+  end
+endtask
+
+task automatic wait_tdr_run(input int index, input int timeout_reads, output logic [23:0] word, output logic [31:0] status);
+  tracking = 1;
+  fork
+    begin
+      tdr_wait_result(word, timeout_reads);
+      tracking = 0;
+    end
+    track_busy(index);
+  join
+  wait_mbist(index, 0, 2000, status);
+endtask
+
+// rst_n alone, asserted while axi_aclk is high so that a cut pulse would show
+task automatic pull_core_reset();
+  @(posedge axi_aclk);
+  #(core_period_ns / 4.0);
+  rst_n = 1'b0;
+endtask
+
+task automatic assert_core_reset(output int index);
+  pull_core_reset();
+  index = begin_disturbance(cycle, cycle);
+endtask
+
+task automatic release_core_reset(output longint release_cycle);
+  rst_n = 1'b1;
+  release_cycle = cycle;
+  reset_bench_configuration();
+endtask
+
+// Windows are written only while no frame can see the write half done:
+// before traffic, or while a reset or MBIST disturbance is still open.
+task automatic set_windows(input logic [3:0] mask);
+  if (input_source == SOURCE_TRAFFIC && disturbances[disturbances.size() - 1].end_hi != UNKNOWN)
+    fail("bench: WINDOW_ENABLE written in traffic outside a disturbance");
+  axi_write(WINDOW_ENABLE_ADDRESS, {28'h0, mask});
+  set_bench_windows(mask);
+endtask
+
+// Enabling disabled windows in traffic: the enable applies from a frame that
+// starts at least four cycles after the response, or from the one before.
+task automatic enable_windows_in_traffic(input logic [3:0] mask);
+  int index;
+  if (bench_window_enable != 4'h0)
+    fail("bench: windows enabled in traffic while some are enabled already");
+  index = begin_disturbance(cycle, cycle, 0);
+  axi_write(WINDOW_ENABLE_ADDRESS, {28'h0, mask});
+  set_bench_windows(mask);
+  note_end(index, write_response_cycle + 3);
+endtask
+
+task automatic start_directed_traffic();
+  scoreboard_on = 1;
+  start_traffic();
+endtask
+
+task automatic check_status_steady(input string what);
+  logic [31:0] status;
+  axi_read(STATUS_ADDRESS, status);
+  if ((status & ~32'h0000_0038) !== ({20'h0, bench_window_enable, 8'h01}))
+    fail($sformatf("%s: STATUS 0x%08h, expected locked, idle and window valid %b", what, status, bench_window_enable));
+endtask
+
+task automatic check_clean_end(input string what);
+  axi_expect(FRAME_ERRORS_ADDRESS, 32'h0, {what, ": FRAME_ERRORS with clean traffic"});
+  check_status_steady(what);
+  if (valid_samples_checked == 0)
+    fail({what, ": no valid output sample was checked"});
+  note($sformatf("%0d valid output samples checked, %0d AXI writes, %0d AXI reads", valid_samples_checked, write_count, read_count));
+  scoreboard_on = 0;
+endtask
+
+// Register map
+
+function automatic bit listed(input logic [11:0] address);
+  if (address[1:0] != 2'b00)
+    return 0;
+  if (address <= MBIST_FAIL_ADDRESS)
+    return 1;
+  if (address >= OFFSET_BASE && address < OFFSET_BASE + 16)
+    return 1;
+  if (address >= SLOT_MAP_BASE && address < OUT_MAP_BASE + 128)
+    return 1;
+  if (address >= SYNTH_PROTO_BASE && address < SYNTH_PROTO_BASE + 32 * TAPS)
+    return 1;
+  if (address >= ANALYSIS_PROTO_BASE && address < ANALYSIS_PROTO_BASE + 32 * TAPS)
+    return 1;
+  return 0;
+endfunction
+
+function automatic logic [31:0] reset_value(input logic [11:0] address);
+  int index;
+  index = int'(address[6:2]);
+  if (address == ID_ADDRESS)
+    return 32'h5CA1_0000 | TAPS;
+  if (address == MBIST_CONTROL_ADDRESS)
+    return 32'h0000_0FFF;
+  if (address >= SLOT_MAP_BASE && address < DEPTH_BASE)
+    return 32'h100 + index;
+  if (address >= CORRECTION_BASE && address < OUT_MAP_BASE)
+    return 32'h0000_4000;
+  if (address >= OUT_MAP_BASE && address < OUT_MAP_BASE + 128)
+    return 32'h100 + index;
+  if (address >= SYNTH_PROTO_BASE && address < SYNTH_PROTO_BASE + 32 * TAPS)
+    return ((address - SYNTH_PROTO_BASE) / 4 < 8) ? 32'd16384 : 32'd0;
+  if (address >= ANALYSIS_PROTO_BASE && address < ANALYSIS_PROTO_BASE + 32 * TAPS)
+    return ((address - ANALYSIS_PROTO_BASE) / 4 >= 8 * (TAPS - 1)) ? 32'd16384 : 32'd0;
+  return 32'h0;
+endfunction
+
+// Bits that read back as written; STATUS, FRAME_ERRORS and PROTO_COMMIT have
+// their own rules and the start bit of MBIST_CONTROL is left out
+function automatic logic [31:0] writable_bits(input logic [11:0] address);
+  if (address == WINDOW_ENABLE_ADDRESS)
+    return 32'h0000_000F;
+  if (address == MBIST_CONTROL_ADDRESS)
+    return 32'h0000_0FFF;
+  if (address >= OFFSET_BASE && address < OFFSET_BASE + 16)
+    return 32'h00FF_FFFF;
+  if (address >= SLOT_MAP_BASE && address < DEPTH_BASE)
+    return 32'h0000_011F;
+  if (address >= DEPTH_BASE && address < CORRECTION_BASE)
+    return 32'h0000_00FF;
+  if (address >= CORRECTION_BASE && address < OUT_MAP_BASE)
+    return 32'hFFFF_FFFF;
+  if (address >= OUT_MAP_BASE && address < OUT_MAP_BASE + 128)
+    return 32'h0000_011F;
+  if (address >= SYNTH_PROTO_BASE && address < ANALYSIS_PROTO_BASE + 32 * TAPS)
+    return 32'h0000_FFFF;
+  return 32'h0;
+endfunction
+
+function automatic logic [31:0] read_back(input logic [11:0] address, input logic [31:0] written);
+  logic [31:0] value;
+  value = written & writable_bits(address);
+  if (address >= DEPTH_BASE && address < CORRECTION_BASE && value > 128)
+    value = 128;
+  return value;
+endfunction
+
+task automatic check_reset_values(input string what);
+  for (int address = 0; address < 4096; address += 4) begin
+    if (!listed(address[11:0]) || address == STATUS_ADDRESS)
+      continue;
+    axi_expect(address[11:0], reset_value(address[11:0]), $sformatf("%s: reset value of 0x%03h", what, address));
+  end
+endtask
+
+// Same-cycle read and write of one register: the read returns the old value
+task automatic same_cycle_access(input logic [11:0] address, input logic [31:0] new_value);
+  logic [31:0] old_value;
+  logic [31:0] data;
+  logic [1:0] write_response;
+  logic [1:0] read_response;
+  int write_edges;
+  int read_edges;
+  axi_read(address, old_value);
+  if (old_value == read_back(address, new_value))
+    fail("bench: same-cycle test with no change of value");
+  fork
+    axi_write_full(address, new_value, 4'hF, 0, 0, 0, 0, write_response, write_edges);
+    axi_read_full(address, 0, 0, data, read_response, read_edges);
+  join
+  if (write_address_cycle != read_address_cycle)
+    fail($sformatf("read and write of 0x%03h offered together were taken in cycles %0d and %0d, so the same-cycle case was not exercised",
+                   address, read_address_cycle, write_address_cycle));
+  if (write_response !== RESPONSE_OKAY || read_response !== RESPONSE_OKAY)
+    fail($sformatf("same-cycle read and write of 0x%03h: responses %b and %b", address, read_response, write_response));
+  if (data !== old_value)
+    fail($sformatf("same-cycle read of 0x%03h returned 0x%08h, expected the old value 0x%08h", address, data, old_value));
+  axi_expect(address, read_back(address, new_value), "value after the same-cycle write");
+endtask
+
+task automatic run_registers();
+  logic [31:0] data;
+  logic [31:0] pattern;
+  logic [1:0] response;
+  int edges;
+  int index;
+  longint release_cycle;
+  logic [31:0] status;
+  logic [11:0] unlisted [8] = '{12'h01C, 12'h03C, 12'h050, 12'h07C, 12'h280, 12'h2FC, 12'h360, 12'hFFC};
+  logic [31:0] patterns [1024];
+
+  watchdog_ns = 300000.0;
+  reset_block();
+  check_reset_values("after the first reset");
+
+  // unlisted addresses
+  foreach (unlisted[k]) begin
+    axi_read_full(unlisted[k], 0, 0, data, response, edges);
+    if (response !== RESPONSE_SLVERR || data !== 32'h0)
+      fail($sformatf("read of unlisted 0x%03h: response %b, data 0x%08h, expected SLVERR and 0", unlisted[k], response, data));
+    axi_write_full(unlisted[k], 32'hFFFF_FFFF, 4'hF, 0, 0, 0, 0, response, edges);
+    if (response !== RESPONSE_SLVERR)
+      fail($sformatf("write of unlisted 0x%03h: response %b, expected SLVERR", unlisted[k], response));
+  end
+
+  // read-only registers keep their value
+  axi_write(ID_ADDRESS, 32'h0);
+  axi_write(STATUS_ADDRESS, 32'hFFFF_FFFF);
+  axi_write(MBIST_FAIL_ADDRESS, 32'hFFFF_FFFF);
+  axi_expect(ID_ADDRESS, reset_value(ID_ADDRESS), "ID after a write");
+  axi_expect(STATUS_ADDRESS, 32'h0, "STATUS after a write");
+  axi_expect(MBIST_FAIL_ADDRESS, 32'h0, "MBIST_FAIL after a write");
+  check_reset_values("after writes to unlisted and read-only addresses");
+
+  // every writable bit both ways
+  for (int pass = 0; pass < 2; pass++) begin
+    for (int address = 0; address < 4096; address += 4) begin
+      if (!listed(address[11:0]) || writable_bits(address[11:0]) == 0)
+        continue;
+      if (pass == 0)
+        patterns[address / 4] = $urandom();
+      pattern = (pass == 0) ? patterns[address / 4] : ~patterns[address / 4];
+      if (address == MBIST_CONTROL_ADDRESS)
+        pattern[16] = 1'b0;
+      axi_write(address[11:0], pattern);
+      axi_expect(address[11:0], read_back(address[11:0], pattern), $sformatf("read back of 0x%03h after 0x%08h", address, pattern));
+    end
+  end
+
+  // depth above 128 is stored as 128
+  for (int depth = 126; depth < 132; depth++) begin
+    axi_write(DEPTH_BASE + 12'h014, depth);
+    axi_expect(DEPTH_BASE + 12'h014, (depth > 128) ? 128 : depth, $sformatf("DEPTH written with %0d", depth));
+  end
+  axi_write(DEPTH_BASE + 12'h014, 255);
+  axi_expect(DEPTH_BASE + 12'h014, 128, "DEPTH written with 255");
+
+  // byte strobes
+  axi_write(CORRECTION_BASE + 12'h008, 32'hFFFF_FFFF);
+  axi_write_strobed(CORRECTION_BASE + 12'h008, 32'h0000_0000, 4'b0101);
+  axi_expect(CORRECTION_BASE + 12'h008, 32'hFF00_FF00, "CORRECTION after a write with strobe 0101");
+  axi_write_strobed(CORRECTION_BASE + 12'h008, 32'h1234_5678, 4'b1010);
+  axi_expect(CORRECTION_BASE + 12'h008, 32'h1200_5600, "CORRECTION after a write with strobe 1010");
+  axi_write_strobed(OFFSET_BASE + 12'h004, 32'hABCD_EF01, 4'b0010);
+  axi_expect(OFFSET_BASE + 12'h004, (read_back(OFFSET_BASE + 12'h004, ~patterns[(OFFSET_BASE + 4) / 4]) & 32'hFFFF_00FF) | 32'h0000_EF00,
+             "OFFSET after a write with strobe 0010");
+  axi_write_strobed(OFFSET_BASE + 12'h004, 32'h0, 4'b0000);
+  axi_expect(OFFSET_BASE + 12'h004, (read_back(OFFSET_BASE + 12'h004, ~patterns[(OFFSET_BASE + 4) / 4]) & 32'hFFFF_00FF) | 32'h0000_EF00,
+             "OFFSET after a write with no strobe");
+
+  // address and data in either order, slow responses
+  axi_write_full(CORRECTION_BASE + 12'h00C, 32'h1357_9BDF, 4'hF, 3, 0, 2, 0, response, edges);
+  if (response !== RESPONSE_OKAY)
+    fail("write with late address: not OKAY");
+  axi_write_full(CORRECTION_BASE + 12'h010, 32'h2468_ACE0, 4'hF, 0, 3, 0, 0, response, edges);
+  if (response !== RESPONSE_OKAY)
+    fail("write with late data: not OKAY");
+  axi_read_full(CORRECTION_BASE + 12'h00C, 3, 0, data, response, edges);
+  if (data !== 32'h1357_9BDF || response !== RESPONSE_OKAY)
+    fail($sformatf("slow read after a write with late address: 0x%08h", data));
+  axi_read_full(CORRECTION_BASE + 12'h010, 1, 0, data, response, edges);
+  if (data !== 32'h2468_ACE0 || response !== RESPONSE_OKAY)
+    fail($sformatf("slow read after a write with late data: 0x%08h", data));
+
+  // read and write of one register in one cycle
+  axi_write(OFFSET_BASE + 12'h008, 32'h00AA_5501);
+  same_cycle_access(OFFSET_BASE + 12'h008, 32'h0055_AA10);
+  same_cycle_access(SLOT_MAP_BASE + 12'h010, 32'h0000_0107);
+
+  // a prototype commit waits for a frame start
+  set_windows(4'h0);
+  axi_write(PROTO_COMMIT_ADDRESS, 32'h1);
+  axi_expect(PROTO_COMMIT_ADDRESS, 32'h1, "PROTO_COMMIT before any frame start");
+  axi_write(PROTO_COMMIT_ADDRESS, 32'h2);
+  axi_write(PROTO_COMMIT_ADDRESS, 32'h0);
+  repeat (100)
+    @(posedge core_clk);
+  axi_expect(PROTO_COMMIT_ADDRESS, 32'h3, "PROTO_COMMIT before any frame start");
+  start_directed_traffic();
+  repeat (2 * 32 + 16)
+    @(posedge core_clk);
+  axi_expect(PROTO_COMMIT_ADDRESS, 32'h0, "PROTO_COMMIT after two frame starts");
+
+  // rst_n in traffic restores the whole map
+  repeat (40)
+    @(posedge core_clk);
+  assert_core_reset(index);
+  repeat (6)
+    @(posedge core_clk);
+  #(1.3);
+  release_core_reset(release_cycle);
+  wait_sweep(index, release_cycle, status);
+  check_reset_values("after rst_n in traffic");
+  enable_windows_in_traffic(4'hF);
+  wait_full_frames(4, 20, "traffic after the reset values");
+  check_clean_end("registers");
+endtask
+
+// Resets
+
+task automatic run_resets();
+  int index;
+  longint release_cycle;
+  logic [31:0] status;
+  logic [31:0] data;
+  logic [1:0] write_response;
+  logic [1:0] read_response;
+  int write_edges;
+  int read_edges;
+  int first_axi_edge;
+  logic [23:0] word;
+  logic [23:0] pattern;
+  bit tdr_accepted;
+  real started;
+
+  watchdog_ns = 500000.0;
+  reset_block();
+  set_windows(4'hF);
+  start_directed_traffic();
+  wait_full_frames(4, 20, "traffic after the first reset");
+  check_status_steady("traffic after the first reset");
+
+  // state that rst_n must restore, and a TDR pattern it must keep
+  axi_write(SYNTH_PROTO_BASE, 32'h0000_1234);
+  axi_write(ANALYSIS_PROTO_BASE + 4 * (8 * TAPS - 1), 32'h0000_0777);
+  axi_write(MBIST_CONTROL_ADDRESS, 32'h0000_00AB);
+  pattern = 24'hA5_C3_96;
+  tdr_access(pattern, 0, 0, 0, word);
+
+  // rst_n alone in mid-traffic
+  note("rst_n alone in traffic");
+  assert_core_reset(index);
+  repeat (3)
+    @(posedge tck);
+  tdr_access(tdr_start_word(ALL_MACROS), 0, 1, 0, word);
+  if (word !== pattern)
+    fail($sformatf("TDR shift register read 0x%06h after rst_n, expected the pattern 0x%06h", word, pattern));
+  tdr_read(word);
+  if (!word[TDR_REFUSED] || !word[TDR_CORE_RESET] || word[TDR_PENDING])
+    fail($sformatf("TDR start during rst_n: capture 0x%06h, expected refused and core in reset", word));
+  tdr_access(tdr_start_word(ALL_MACROS), 0, 0, 0, word);
+
+  // transfers offered in reset must wait for axi_aclk and then go in its first cycle
+  @(posedge core_clk);
+  #(DRIVE_DELAY_NS);
+  fork
+    axi_write_full(MBIST_CONTROL_ADDRESS, MBIST_START | ALL_MACROS, 4'hF, 0, 0, 0, 1, write_response, write_edges);
+    axi_read_full(MBIST_CONTROL_ADDRESS, 0, 1, data, read_response, read_edges);
+    begin
+      repeat (2)
+        @(posedge core_clk);
+      #(core_period_ns * 0.61);
+      release_core_reset(release_cycle);
+      started = $realtime;
+      tdr_update_now();
+    end
+    begin
+      @(posedge axi_aclk);
+      first_axi_edge = int'(($realtime - started) / core_period_ns + 0.999);
+    end
+  join
+  if (first_axi_edge > 6)
+    fail($sformatf("axi_aclk restarted %0d core cycles after rst_n rose", first_axi_edge));
+  if (write_edges > 2 || read_edges > 2)
+    fail($sformatf("transfers offered in reset were taken at axi_aclk edges %0d and %0d after the restart, not in its first cycle",
+                   write_edges, read_edges));
+  if (write_response !== RESPONSE_OKAY || read_response !== RESPONSE_OKAY || data !== 32'h0000_0FFF)
+    fail($sformatf("first transfers after rst_n: responses %b %b, MBIST_CONTROL read 0x%08h, expected 0x00000FFF",
+                   write_response, read_response, data));
+  set_windows(4'hF);
+  axi_expect(WINDOW_ENABLE_ADDRESS, 32'hF, "WINDOW_ENABLE written in the sweep");
+  axi_expect(SYNTH_PROTO_BASE, 32'd16384, "SYNTH_PROTO[0] after rst_n");
+  axi_expect(ANALYSIS_PROTO_BASE + 4 * (8 * TAPS - 1), 32'd16384, "last ANALYSIS_PROTO after rst_n");
+
+  // the TDR update in the first tck cycle after release is refused or runs after the AXI start
+  tdr_read(word);
+  tdr_accepted = word[TDR_PENDING];
+  note($sformatf("TDR start in the first tck cycle after rst_n: %s (capture 0x%06h)", tdr_accepted ? "accepted" : "refused", word));
+  if (!tdr_accepted && !word[TDR_REFUSED])
+    fail($sformatf("TDR start after rst_n neither pending nor refused: capture 0x%06h", word));
+  if (word[TDR_CORE_RESET])
+    fail($sformatf("TDR still sees the core in reset: capture 0x%06h", word));
+  if (tdr_accepted) begin
+    wait_tdr_run(index, 400, word, status);
+    if (word[11:0] !== 12'h0 || !word[TDR_DONE] || !word[TDR_PASS] || word[TDR_ABORTED])
+      fail($sformatf("TDR-started run after rst_n: capture 0x%06h, expected done and pass", word));
+  end else begin
+    wait_mbist(index, 1, 12000, status);
+  end
+  if (!status[STATUS_DONE] || !status[STATUS_PASS] || status[STATUS_ABORTED])
+    fail($sformatf("MBIST started in the sweep: STATUS 0x%08h, expected done and pass", status));
+  axi_expect(MBIST_FAIL_ADDRESS, 32'h0, "MBIST_FAIL of the run started in the sweep");
+  wait_full_frames(4, 40, "traffic after rst_n and MBIST");
+  check_status_steady("traffic after rst_n and MBIST");
+
+  // tdr_rst_n alone in mid-traffic, with AXI busy across it
+  note("tdr_rst_n alone in traffic");
+  fork
+    begin
+      @(negedge tck);
+      #(7.0);
+      tdr_rst_n = 1'b0;
+      tdr_access(24'hFF_FFFF, 1, 1, 0, word);
+      #(31.0);
+      tdr_rst_n = 1'b1;
+
+      // the release passes two tck flops; the third edge is the first cycle out of reset
+      repeat (2)
+        @(posedge tck);
+      #(TDR_DRIVE_DELAY_NS);
+      tdr_access(tdr_start_word(ALL_MACROS), 1, 1, 1, word);
+      index = begin_disturbance(tdr_update_cycle, UNKNOWN);
+    end
+    begin
+      repeat (24)
+        axi_expect(ID_ADDRESS, reset_value(ID_ADDRESS), "ID read across tdr_rst_n");
+    end
+  join
+  if (word[TDR_PENDING] || word[TDR_CORE_RESET] || word[TDR_REFUSED] || word[23:18] !== 6'h0)
+    fail($sformatf("first capture after tdr_rst_n: 0x%06h", word));
+  wait_tdr_run(index, 400, word, status);
+  if (word[11:0] !== 12'h0 || !word[TDR_DONE] || !word[TDR_PASS] || word[TDR_ABORTED])
+    fail($sformatf("TDR-started run after tdr_rst_n: capture 0x%06h, expected done and pass", word));
+  wait_full_frames(3, 40, "traffic after the TDR-started run");
+
+  // rst_n while a TDR-started run is in progress
+  note("rst_n during a TDR-started run");
+  tdr_start(ALL_MACROS);
+  index = begin_disturbance(tdr_update_cycle, UNKNOWN);
+  do begin
+    axi_read(STATUS_ADDRESS, status);
+    note_busy(index, read_address_cycle, read_data_cycle);
+  end while (!status[STATUS_RUN]);
+  repeat (200)
+    @(posedge core_clk);
+  pull_core_reset();
+  repeat (12)
+    @(posedge core_clk);
+  #(2.9);
+  release_core_reset(release_cycle);
+  set_windows(4'hF);
+  fork
+    tdr_wait_result(word, 100);
+    wait_sweep(index, release_cycle, status);
+  join
+  if (!word[TDR_ABORTED] || word[TDR_PASS])
+    fail($sformatf("TDR request across rst_n: capture 0x%06h, expected aborted", word));
+  if (status[STATUS_RUN] || !status[STATUS_ABORTED])
+    fail($sformatf("STATUS 0x%08h after the aborted request, expected aborted and no run", status));
+  repeat (200) begin
+    axi_read(STATUS_ADDRESS, status);
+    if (status[STATUS_RUN])
+      fail("an MBIST run started for the request that rst_n aborted");
+  end
+  wait_full_frames(2, 40, "traffic after the aborted request");
+
+  // and a new TDR start works
+  tdr_start(12'h0F0);
+  index = begin_disturbance(tdr_update_cycle, UNKNOWN);
+  wait_tdr_run(index, 400, word, status);
+  if (word[11:0] !== 12'h0 || !word[TDR_DONE] || !word[TDR_PASS] || word[TDR_ABORTED])
+    fail($sformatf("TDR start after the aborted one: capture 0x%06h, expected done and pass", word));
+  if (status[STATUS_ABORTED] || !status[STATUS_PASS])
+    fail($sformatf("STATUS 0x%08h after a normal TDR-started run, expected pass and not aborted", status));
+  wait_full_frames(3, 40, "traffic at the end");
+  check_clean_end("resets");
+endtask
+
+// MBIST through AXI
+
+task automatic run_mbist_axi();
+  int index;
+  logic [31:0] status;
+  longint start_lo;
+  longint run_begin_hi;
+  longint second_start;
+  logic [31:0] correction;
+
+  watchdog_ns = 300000.0;
+  reset_block();
+
+  // some depth and correction, so that hold-offs differ by window
+  for (int p = 0; p < 32; p++) begin
+    bench_depth[p] = (p % 8 == 3) ? p / 8 * 2 : 0;
+    bench_correction_i[p] = 16384 - 512 * (p % 5);
+    bench_correction_q[p] = 700 * ((p % 3) - 1);
+    if (bench_depth[p] != 0)
+      axi_write(DEPTH_BASE + 4 * p, bench_depth[p]);
+    correction = {bench_correction_q[p][15:0], bench_correction_i[p][15:0]};
+    axi_write(CORRECTION_BASE + 4 * p, correction);
+  end
+  set_windows(4'hF);
+  start_directed_traffic();
+  wait_full_frames(3, 30, "traffic before MBIST");
+
+  // all 12 macros, with a second start in the middle of the run
+  note("MBIST through AXI on all macros");
+  start_lo = cycle;
+  index = begin_disturbance(start_lo, UNKNOWN);
+  axi_write(MBIST_CONTROL_ADDRESS, MBIST_START | ALL_MACROS);
+  fork
+    wait_mbist(index, 1, 8000, status);
+    begin
+      while (cycle < start_lo + MARCH_ACCESSES / 2)
+        @(posedge core_clk);
+      second_start = cycle;
+      axi_write(MBIST_CONTROL_ADDRESS, MBIST_START | 12'h001);
+    end
+  join
+  check_duration("MBIST run", start_lo, run_seen_at, run_end_lo, run_end_hi, MARCH_ACCESSES, 64);
+  check_duration("sweep after MBIST", run_end_lo, run_end_hi, disturbances[index].end_lo, disturbances[index].end_hi,
+                 SWEEP_CYCLES, 64);
+  if (!status[STATUS_DONE] || !status[STATUS_PASS])
+    fail($sformatf("MBIST on all macros: STATUS 0x%08h, expected done and pass", status));
+  axi_expect(MBIST_FAIL_ADDRESS, 32'h0, "MBIST_FAIL after the run on all macros");
+
+  // the ignored start must not run later either
+  for (int k = 0; k < 40; k++) begin
+    axi_read(STATUS_ADDRESS, status);
+    if (status[STATUS_RUN] || status[STATUS_SWEEP])
+      fail($sformatf("STATUS 0x%08h: a second run followed the start given during the first", status));
+  end
+  wait_full_frames(3, 40, "traffic after MBIST");
+  check_status_steady("traffic after MBIST");
+
+  // some macros only
+  note("MBIST through AXI on macros 0, 2, 5, 7, 8 and 10");
+  index = begin_disturbance(cycle, UNKNOWN);
+  axi_write(MBIST_CONTROL_ADDRESS, MBIST_START | 12'h5A5);
+  wait_mbist(index, 1, 8000, status);
+  if (!status[STATUS_DONE] || !status[STATUS_PASS])
+    fail($sformatf("MBIST on some macros: STATUS 0x%08h, expected done and pass", status));
+  axi_expect(MBIST_FAIL_ADDRESS, 32'h0, "MBIST_FAIL after the run on some macros");
+  axi_expect(MBIST_CONTROL_ADDRESS, 32'h0000_05A5, "MBIST_CONTROL after the run on some macros");
+  wait_full_frames(3, 40, "traffic after the second MBIST run");
+  check_clean_end("mbist_axi");
+endtask
+
+// MBIST through the TDR
+
+task automatic run_mbist_tdr();
+  int index;
+  logic [31:0] status;
+  logic [23:0] word;
+  longint axi_start;
+
+  watchdog_ns = 400000.0;
+  reset_block();
+  set_windows(4'hF);
+  start_directed_traffic();
+  wait_full_frames(2, 30, "traffic before MBIST");
+
+  tdr_read(word);
+  if (word !== 24'h0)
+    fail($sformatf("TDR capture 0x%06h after reset, expected 0", word));
+
+  // all 12 macros
+  note("MBIST through the TDR on all macros");
+  tdr_start(ALL_MACROS);
+  index = begin_disturbance(tdr_update_cycle, UNKNOWN);
+  tdr_read(word);
+  if (!word[TDR_PENDING] || word[TDR_DONE])
+    fail($sformatf("TDR capture 0x%06h just after the start, expected pending", word));
+  wait_tdr_run(index, 400, word, status);
+  if (word !== (24'h0 | (1 << TDR_DONE) | (1 << TDR_PASS)))
+    fail($sformatf("TDR result 0x%06h, expected done and pass with no fail bit", word));
+  if (!status[STATUS_DONE] || !status[STATUS_PASS])
+    fail($sformatf("STATUS 0x%08h after the TDR-started run, expected done and pass", status));
+  axi_expect(MBIST_FAIL_ADDRESS, 32'h0, "MBIST_FAIL after the TDR-started run");
+  wait_full_frames(3, 40, "traffic after the TDR-started run");
+
+  // a TDR request during an AXI-started run waits for it
+  note("TDR request during an AXI-started run");
+  axi_start = cycle;
+  index = begin_disturbance(axi_start, UNKNOWN);
+  axi_write(MBIST_CONTROL_ADDRESS, MBIST_START | ALL_MACROS);
+  do begin
+    axi_read(STATUS_ADDRESS, status);
+    note_busy(index, read_address_cycle, read_data_cycle);
+  end while (!status[STATUS_RUN]);
+  tdr_start(12'hF0F);
+  tdr_read(word);
+  if (!word[TDR_PENDING])
+    fail($sformatf("TDR capture 0x%06h: the request during an AXI-started run is not pending", word));
+  wait_tdr_run(index, 800, word, status);
+  if (cycle - axi_start < 2 * (MARCH_ACCESSES + SWEEP_CYCLES))
+    fail($sformatf("TDR request answered %0d cycles after the AXI start, too soon for two runs", cycle - axi_start));
+  if (word !== (24'h0 | (1 << TDR_DONE) | (1 << TDR_PASS)))
+    fail($sformatf("TDR result 0x%06h after waiting, expected done and pass", word));
+  wait_full_frames(3, 40, "traffic after two runs");
+
+  // tdr_rst_n during a TDR-started run: the run completes and reports through AXI
+  note("tdr_rst_n during a TDR-started run");
+  tdr_start(ALL_MACROS);
+  index = begin_disturbance(tdr_update_cycle, UNKNOWN);
+  do begin
+    axi_read(STATUS_ADDRESS, status);
+    note_busy(index, read_address_cycle, read_data_cycle);
+  end while (!status[STATUS_RUN]);
+  #(17.0);
+  tdr_rst_n = 1'b0;
+  #(120.0);
+  tdr_rst_n = 1'b1;
+  repeat (2)
+    @(posedge tck);
+  tdr_read(word);
+  if (word[TDR_PENDING])
+    fail($sformatf("TDR capture 0x%06h after tdr_rst_n, expected no request", word));
+  wait_mbist(index, 0, 8000, status);
+  if (!status[STATUS_DONE] || !status[STATUS_PASS])
+    fail($sformatf("STATUS 0x%08h after the run whose request tdr_rst_n dropped, expected done and pass", status));
+  axi_expect(MBIST_FAIL_ADDRESS, 32'h0, "MBIST_FAIL after the run whose request tdr_rst_n dropped");
+  wait_full_frames(2, 40, "traffic after the run across tdr_rst_n");
+
+  // no acknowledge is left up, so a new request goes through
+  tdr_start(12'h0C3);
+  index = begin_disturbance(tdr_update_cycle, UNKNOWN);
+  wait_tdr_run(index, 400, word, status);
+  if (word !== (24'h0 | (1 << TDR_DONE) | (1 << TDR_PASS)))
+    fail($sformatf("TDR result 0x%06h after tdr_rst_n, expected done and pass", word));
+  wait_full_frames(3, 40, "traffic at the end");
+  check_clean_end("mbist_tdr");
+endtask
+
+// Scan shift
+
+task automatic run_shift();
+  real shift_period_ns;
+  int shift_cycles;
+  logic [31:0] flips;
+  int index;
+  longint release_cycle;
+  logic [31:0] status;
+  real shift_from;
+
+  shift_period_ns = 10.0;
+  void'($value$plusargs("shift_period_ns=%f", shift_period_ns));
+  shift_cycles = 3000;
+  watchdog_ns = 200000.0;
+
+  // capture mode, then shift, at the shift clock
+  let_synchronisers_fill();
+  rst_n = 1'b0;
+  tdr_rst_n = 1'b0;
+  test_mode = 1'b1;
+  core_period_ns = shift_period_ns;
+  repeat (4)
+    @(posedge core_clk);
+  #(2.0);
+  rst_n = 1'b1;
+  tdr_rst_n = 1'b1;
+  repeat (4)
+    @(posedge core_clk);
+  #(DRIVE_DELAY_NS);
+  check_test_clock = 1;
+  repeat (16)
+    @(posedge core_clk);
+
+  #(DRIVE_DELAY_NS);
+  scan_en = 1'b1;
+  shift_from = $realtime;
+  for (int k = 0; k < shift_cycles; k++) begin
+    flips = '0;
+    while ($countones(flips) < 16)
+      flips[$urandom_range(31, 0)] = 1'b1;
+    scan_in = scan_in ^ flips;
+    @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+  end
+  $display("FIGURE shift_from_ns %0.1f", shift_from);
+  $display("FIGURE shift_to_ns %0.1f", $realtime);
+  scan_en = 1'b0;
+  repeat (4)
+    @(posedge core_clk);
+  #(DRIVE_DELAY_NS);
+  check_test_clock = 0;
+
+  // back to functional mode through a reset
+  rst_n = 1'b0;
+  index = begin_disturbance(cycle, cycle);
+  repeat (4)
+    @(posedge core_clk);
+  #(DRIVE_DELAY_NS);
+  test_mode = 1'b0;
+  scan_in = '0;
+  repeat (4)
+    @(posedge core_clk);
+  core_period_ns = period_ns;
+  repeat (4)
+    @(posedge core_clk);
+  #(core_period_ns * 0.3);
+  release_core_reset(release_cycle);
+  wait_sweep(index, release_cycle, status);
+  if (status !== 32'h0)
+    fail($sformatf("STATUS 0x%08h after the return to functional mode, expected 0", status));
+  set_windows(4'hF);
+  start_directed_traffic();
+  wait_full_frames(4, 20, "traffic after scan shift");
+  check_clean_end("shift");
+endtask
