@@ -137,3 +137,13 @@ run that covers it. Bench runs are named by their plusargs.
      - A request already up after reset is acknowledged with the aborted
        bit and starts no run.
      - test=resets (rst_n during a TDR-started run, then a new TDR start).
+   * - S6
+     - At ``T = 3`` the first synthesis gave 79,441 logic cells, more than
+       twice the estimate of 34,000, and ``T = 2`` gave 66,276.
+     - medium
+     - ``T = 2``, the allowed value nearest the estimate. The banks keep one
+       history macro each, so the block has 10 macros, and the two history
+       macros face each other across one pin channel. The data path's
+       multipliers and transforms were then restructured for area with
+       bit-identical results.
+     - Synthesis cell counts in the run records; all bench runs.

@@ -198,7 +198,7 @@ listed gets SLVERR, and a read of it returns 0.
    * - 0x000
      - ID
      - RO
-     - 0x5CA1_00TT
+     - 0x5CA1_0002
      - [7:0] taps per branch T
    * - 0x004
      - WINDOW_ENABLE
@@ -227,13 +227,13 @@ listed gets SLVERR, and a read of it returns 0.
    * - 0x014
      - MBIST_CONTROL
      - RW
-     - 0x0000_0FFF
-     - [11:0] macro mask, [16] start (write 1, reads 0)
+     - 0x0000_03FF
+     - [9:0] macro mask, [16] start (write 1, reads 0)
    * - 0x018
      - MBIST_FAIL
      - RO
      - 0
-     - [11:0] fail bit of each macro in the last run
+     - [9:0] fail bit of each macro in the last run
    * - 0x040 + 4w
      - OFFSET[w]
      - RW
@@ -270,6 +270,10 @@ listed gets SLVERR, and a read of it returns 0.
      - RW
      - 16384 for i >= 8(T - 1), else 0
      - [15:0] shadow coefficient ``ha[i]``, i below 8T
+
+Macros are numbered as in Kopernik-SCA specification, Memories: 0 to 7 are
+the store macros of bins 0 to 7, 8 is the synthesis history macro and 9 the
+analysis history macro.
 
 AXI4-Lite behaviour
 -------------------
@@ -359,8 +363,8 @@ shift register to the update fields. tdr_tdo is bit 0 of the shift register.
      - Update (written)
      - Capture (read)
    * - [11:0]
-     - macro mask
-     - fail bits of the last TDR-started run
+     - macro mask (bits 9:0 used)
+     - fail bits of the last TDR-started run (bits 9:0 used)
    * - [12]
      - start
      - request pending or run in progress

@@ -7,8 +7,10 @@ them, one per destination port group. Each block takes the 32 subchannel
 slots of the analysis channelizer, aligns them in time and phase, rebuilds up
 to four carriers as wideband streams, moves each carrier by a fractional
 offset onto the destination grid, and splits it again into subchannels for
-the router. It is one flat block in IHP SG13G2 at 7.0 ns (142.86 MHz) with
-about 34,000 placed cells and 12 SRAM macros.
+the router. It is one flat block in IHP SG13G2 at 7.0 ns (142.86 MHz). The
+customer's estimate was about 34,000 placed cells and 12 SRAM macros; with
+the taps per branch set by the first synthesis (see Sizing) it has 10
+macros.
 
 This document is the plan of the block. The ports and registers are given in
 Kopernik-SCA interface, and the review of the plan in Kopernik-SCA design
@@ -32,7 +34,7 @@ window's eight bins, because the 8-point transforms alias anything beyond.
 The reference model flags a configuration that breaks this rule.
 
 The taps per polyphase branch ``T`` (2 to 4) sizes the block. It is set by
-the localparam ``TAPS`` in ``sca_pkg``, and is 3 in this design (see
+the localparam ``TAPS`` in ``sca_pkg``, and is 2 in this design (see
 Sizing). Each bank keeps ``T - 1`` past frames in history macros, so the block
 has ``8 + 2(T - 1)`` macros.
 
@@ -496,4 +498,8 @@ Sizing
 ------
 
 The taps per branch ``T`` is set from the first synthesis to come nearest
-34,000 placed cells. The counts that decided it are kept in the run records.
+the estimate of 34,000 placed cells. The first synthesis of the full RTL gave
+79,441 logic cells at ``T = 3`` and 66,276 at ``T = 2`` (buffers left out),
+so ``T = 2``. The block then has 10 macros: the eight store macros and one
+history macro per bank. The counts and the runs that gave them are in the run
+records.

@@ -7,7 +7,7 @@ from pathlib import Path
 
 import numpy as np
 
-TAPS = 3
+TAPS = 2
 FRAME_CYCLES = 32
 POSITIONS = 32
 WINDOWS = 4

@@ -81,7 +81,8 @@ class Framing(unittest.TestCase):
         self.assertEqual(len(simulation.expect), len(case.words))
         marks = [line for line, word in enumerate(simulation.expect) if (word >> 30) & 1]
         self.assertEqual(marks, [32 * f for f in range(9)] + [8 * 32 + 24 + 32 * f for f in range(3)])
-        self.assertTrue(all(word >> 31 == 0 and word & 0x3FFFFFFF == 0 for word in simulation.expect[:5 * 32]))
+        wait = 1 + 2 * (model.TAPS - 1)
+        self.assertTrue(all(word >> 31 == 0 and word & 0x3FFFFFFF == 0 for word in simulation.expect[:wait * 32]))
 
 
 if __name__ == "__main__":

@@ -72,7 +72,9 @@ class Holdoff(unittest.TestCase):
         for _ in range(12):
             case.emit(model.zero_frame())
         simulation = model.simulate(case.words, case.writes)
-        self.assertEqual([first_valid_frames(simulation, w) for w in range(4)], [[5, 18]] * 3 + [[8, 21]])
+        wait = 1 + 2 * (model.TAPS - 1)
+        self.assertEqual([first_valid_frames(simulation, w) for w in range(4)],
+                         [[wait, 13 + wait]] * 3 + [[3 + wait, 16 + wait]])
 
     def test_holdoff_is_exactly_long_enough(self):
         for taps in (2, 3, 4):

@@ -2,7 +2,7 @@
 package sca_pkg;
 
   // Taps per polyphase branch, chosen from the first synthesis (2 to 4)
-  localparam int TAPS = 3;
+  localparam int TAPS = 2;
 
   localparam int HIST = TAPS - 1;
   localparam int MACROS = 8 + 2 * HIST;
