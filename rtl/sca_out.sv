@@ -63,8 +63,12 @@ module sca_out (
 
   assign frame_valid = analysis_start ? (frame_cut ? 4'd0 : analysis_side[3:0]) : frame_valid_q;
 
+  // No frame starts while the macros are busy, so the bits of the last frame
+  // are dropped then, and validity returns with the next frame start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_valid_q <= '0;
+    end else if (busy) begin
       frame_valid_q <= '0;
     end else begin
       frame_valid_q <= frame_valid;

@@ -6,273 +6,276 @@ module sca_sincos (
   output logic [15:0] sine
 );
 
-  function automatic logic [14:0] quarter(input logic [8:0] index);
-    case (index)
-      9'd0: quarter = 15'd0;
-      9'd1: quarter = 15'd101;
-      9'd2: quarter = 15'd201;
-      9'd3: quarter = 15'd302;
-      9'd4: quarter = 15'd402;
-      9'd5: quarter = 15'd503;
-      9'd6: quarter = 15'd603;
-      9'd7: quarter = 15'd704;
-      9'd8: quarter = 15'd804;
-      9'd9: quarter = 15'd904;
-      9'd10: quarter = 15'd1005;
-      9'd11: quarter = 15'd1105;
-      9'd12: quarter = 15'd1205;
-      9'd13: quarter = 15'd1306;
-      9'd14: quarter = 15'd1406;
-      9'd15: quarter = 15'd1506;
-      9'd16: quarter = 15'd1606;
-      9'd17: quarter = 15'd1706;
-      9'd18: quarter = 15'd1806;
-      9'd19: quarter = 15'd1906;
-      9'd20: quarter = 15'd2006;
-      9'd21: quarter = 15'd2105;
-      9'd22: quarter = 15'd2205;
-      9'd23: quarter = 15'd2305;
-      9'd24: quarter = 15'd2404;
-      9'd25: quarter = 15'd2503;
-      9'd26: quarter = 15'd2603;
-      9'd27: quarter = 15'd2702;
-      9'd28: quarter = 15'd2801;
-      9'd29: quarter = 15'd2900;
-      9'd30: quarter = 15'd2999;
-      9'd31: quarter = 15'd3098;
-      9'd32: quarter = 15'd3196;
-      9'd33: quarter = 15'd3295;
-      9'd34: quarter = 15'd3393;
-      9'd35: quarter = 15'd3492;
-      9'd36: quarter = 15'd3590;
-      9'd37: quarter = 15'd3688;
-      9'd38: quarter = 15'd3786;
-      9'd39: quarter = 15'd3883;
-      9'd40: quarter = 15'd3981;
-      9'd41: quarter = 15'd4078;
-      9'd42: quarter = 15'd4176;
-      9'd43: quarter = 15'd4273;
-      9'd44: quarter = 15'd4370;
-      9'd45: quarter = 15'd4467;
-      9'd46: quarter = 15'd4563;
-      9'd47: quarter = 15'd4660;
-      9'd48: quarter = 15'd4756;
-      9'd49: quarter = 15'd4852;
-      9'd50: quarter = 15'd4948;
-      9'd51: quarter = 15'd5044;
-      9'd52: quarter = 15'd5139;
-      9'd53: quarter = 15'd5235;
-      9'd54: quarter = 15'd5330;
-      9'd55: quarter = 15'd5425;
-      9'd56: quarter = 15'd5520;
-      9'd57: quarter = 15'd5614;
-      9'd58: quarter = 15'd5708;
-      9'd59: quarter = 15'd5803;
-      9'd60: quarter = 15'd5897;
-      9'd61: quarter = 15'd5990;
-      9'd62: quarter = 15'd6084;
-      9'd63: quarter = 15'd6177;
-      9'd64: quarter = 15'd6270;
-      9'd65: quarter = 15'd6363;
-      9'd66: quarter = 15'd6455;
-      9'd67: quarter = 15'd6547;
-      9'd68: quarter = 15'd6639;
-      9'd69: quarter = 15'd6731;
-      9'd70: quarter = 15'd6823;
-      9'd71: quarter = 15'd6914;
-      9'd72: quarter = 15'd7005;
-      9'd73: quarter = 15'd7096;
-      9'd74: quarter = 15'd7186;
-      9'd75: quarter = 15'd7276;
-      9'd76: quarter = 15'd7366;
-      9'd77: quarter = 15'd7456;
-      9'd78: quarter = 15'd7545;
-      9'd79: quarter = 15'd7635;
-      9'd80: quarter = 15'd7723;
-      9'd81: quarter = 15'd7812;
-      9'd82: quarter = 15'd7900;
-      9'd83: quarter = 15'd7988;
-      9'd84: quarter = 15'd8076;
-      9'd85: quarter = 15'd8163;
-      9'd86: quarter = 15'd8250;
-      9'd87: quarter = 15'd8337;
-      9'd88: quarter = 15'd8423;
-      9'd89: quarter = 15'd8509;
-      9'd90: quarter = 15'd8595;
-      9'd91: quarter = 15'd8680;
-      9'd92: quarter = 15'd8765;
-      9'd93: quarter = 15'd8850;
-      9'd94: quarter = 15'd8935;
-      9'd95: quarter = 15'd9019;
-      9'd96: quarter = 15'd9102;
-      9'd97: quarter = 15'd9186;
-      9'd98: quarter = 15'd9269;
-      9'd99: quarter = 15'd9352;
-      9'd100: quarter = 15'd9434;
-      9'd101: quarter = 15'd9516;
-      9'd102: quarter = 15'd9598;
-      9'd103: quarter = 15'd9679;
-      9'd104: quarter = 15'd9760;
-      9'd105: quarter = 15'd9841;
-      9'd106: quarter = 15'd9921;
-      9'd107: quarter = 15'd10001;
-      9'd108: quarter = 15'd10080;
-      9'd109: quarter = 15'd10159;
-      9'd110: quarter = 15'd10238;
-      9'd111: quarter = 15'd10316;
-      9'd112: quarter = 15'd10394;
-      9'd113: quarter = 15'd10471;
-      9'd114: quarter = 15'd10549;
-      9'd115: quarter = 15'd10625;
-      9'd116: quarter = 15'd10702;
-      9'd117: quarter = 15'd10778;
-      9'd118: quarter = 15'd10853;
-      9'd119: quarter = 15'd10928;
-      9'd120: quarter = 15'd11003;
-      9'd121: quarter = 15'd11077;
-      9'd122: quarter = 15'd11151;
-      9'd123: quarter = 15'd11224;
-      9'd124: quarter = 15'd11297;
-      9'd125: quarter = 15'd11370;
-      9'd126: quarter = 15'd11442;
-      9'd127: quarter = 15'd11514;
-      9'd128: quarter = 15'd11585;
-      9'd129: quarter = 15'd11656;
-      9'd130: quarter = 15'd11727;
-      9'd131: quarter = 15'd11797;
-      9'd132: quarter = 15'd11866;
-      9'd133: quarter = 15'd11935;
-      9'd134: quarter = 15'd12004;
-      9'd135: quarter = 15'd12072;
-      9'd136: quarter = 15'd12140;
-      9'd137: quarter = 15'd12207;
-      9'd138: quarter = 15'd12274;
-      9'd139: quarter = 15'd12340;
-      9'd140: quarter = 15'd12406;
-      9'd141: quarter = 15'd12472;
-      9'd142: quarter = 15'd12537;
-      9'd143: quarter = 15'd12601;
-      9'd144: quarter = 15'd12665;
-      9'd145: quarter = 15'd12729;
-      9'd146: quarter = 15'd12792;
-      9'd147: quarter = 15'd12854;
-      9'd148: quarter = 15'd12916;
-      9'd149: quarter = 15'd12978;
-      9'd150: quarter = 15'd13039;
-      9'd151: quarter = 15'd13100;
-      9'd152: quarter = 15'd13160;
-      9'd153: quarter = 15'd13219;
-      9'd154: quarter = 15'd13279;
-      9'd155: quarter = 15'd13337;
-      9'd156: quarter = 15'd13395;
-      9'd157: quarter = 15'd13453;
-      9'd158: quarter = 15'd13510;
-      9'd159: quarter = 15'd13567;
-      9'd160: quarter = 15'd13623;
-      9'd161: quarter = 15'd13678;
-      9'd162: quarter = 15'd13733;
-      9'd163: quarter = 15'd13788;
-      9'd164: quarter = 15'd13842;
-      9'd165: quarter = 15'd13896;
-      9'd166: quarter = 15'd13949;
-      9'd167: quarter = 15'd14001;
-      9'd168: quarter = 15'd14053;
-      9'd169: quarter = 15'd14104;
-      9'd170: quarter = 15'd14155;
-      9'd171: quarter = 15'd14206;
-      9'd172: quarter = 15'd14256;
-      9'd173: quarter = 15'd14305;
-      9'd174: quarter = 15'd14354;
-      9'd175: quarter = 15'd14402;
-      9'd176: quarter = 15'd14449;
-      9'd177: quarter = 15'd14497;
-      9'd178: quarter = 15'd14543;
-      9'd179: quarter = 15'd14589;
-      9'd180: quarter = 15'd14635;
-      9'd181: quarter = 15'd14680;
-      9'd182: quarter = 15'd14724;
-      9'd183: quarter = 15'd14768;
-      9'd184: quarter = 15'd14811;
-      9'd185: quarter = 15'd14854;
-      9'd186: quarter = 15'd14896;
-      9'd187: quarter = 15'd14937;
-      9'd188: quarter = 15'd14978;
-      9'd189: quarter = 15'd15019;
-      9'd190: quarter = 15'd15059;
-      9'd191: quarter = 15'd15098;
-      9'd192: quarter = 15'd15137;
-      9'd193: quarter = 15'd15175;
-      9'd194: quarter = 15'd15213;
-      9'd195: quarter = 15'd15250;
-      9'd196: quarter = 15'd15286;
-      9'd197: quarter = 15'd15322;
-      9'd198: quarter = 15'd15357;
-      9'd199: quarter = 15'd15392;
-      9'd200: quarter = 15'd15426;
-      9'd201: quarter = 15'd15460;
-      9'd202: quarter = 15'd15493;
-      9'd203: quarter = 15'd15525;
-      9'd204: quarter = 15'd15557;
-      9'd205: quarter = 15'd15588;
-      9'd206: quarter = 15'd15619;
-      9'd207: quarter = 15'd15649;
-      9'd208: quarter = 15'd15679;
-      9'd209: quarter = 15'd15707;
-      9'd210: quarter = 15'd15736;
-      9'd211: quarter = 15'd15763;
-      9'd212: quarter = 15'd15791;
-      9'd213: quarter = 15'd15817;
-      9'd214: quarter = 15'd15843;
-      9'd215: quarter = 15'd15868;
-      9'd216: quarter = 15'd15893;
-      9'd217: quarter = 15'd15917;
-      9'd218: quarter = 15'd15941;
-      9'd219: quarter = 15'd15964;
-      9'd220: quarter = 15'd15986;
-      9'd221: quarter = 15'd16008;
-      9'd222: quarter = 15'd16029;
-      9'd223: quarter = 15'd16049;
-      9'd224: quarter = 15'd16069;
-      9'd225: quarter = 15'd16088;
-      9'd226: quarter = 15'd16107;
-      9'd227: quarter = 15'd16125;
-      9'd228: quarter = 15'd16143;
-      9'd229: quarter = 15'd16160;
-      9'd230: quarter = 15'd16176;
-      9'd231: quarter = 15'd16192;
-      9'd232: quarter = 15'd16207;
-      9'd233: quarter = 15'd16221;
-      9'd234: quarter = 15'd16235;
-      9'd235: quarter = 15'd16248;
-      9'd236: quarter = 15'd16261;
-      9'd237: quarter = 15'd16273;
-      9'd238: quarter = 15'd16284;
-      9'd239: quarter = 15'd16295;
-      9'd240: quarter = 15'd16305;
-      9'd241: quarter = 15'd16315;
-      9'd242: quarter = 15'd16324;
-      9'd243: quarter = 15'd16332;
-      9'd244: quarter = 15'd16340;
-      9'd245: quarter = 15'd16347;
-      9'd246: quarter = 15'd16353;
-      9'd247: quarter = 15'd16359;
-      9'd248: quarter = 15'd16364;
-      9'd249: quarter = 15'd16369;
-      9'd250: quarter = 15'd16373;
-      9'd251: quarter = 15'd16376;
-      9'd252: quarter = 15'd16379;
-      9'd253: quarter = 15'd16381;
-      9'd254: quarter = 15'd16383;
-      9'd255: quarter = 15'd16384;
-      default: quarter = 15'd16384;
-    endcase
-  endfunction
+  // Entry i is round(16384 * sin(2 * pi * i / 1024)), at bits [15*i +: 15]
+  localparam logic [257*15-1:0] QUARTER = {
+    15'd16384,
+    15'd16384,
+    15'd16383,
+    15'd16381,
+    15'd16379,
+    15'd16376,
+    15'd16373,
+    15'd16369,
+    15'd16364,
+    15'd16359,
+    15'd16353,
+    15'd16347,
+    15'd16340,
+    15'd16332,
+    15'd16324,
+    15'd16315,
+    15'd16305,
+    15'd16295,
+    15'd16284,
+    15'd16273,
+    15'd16261,
+    15'd16248,
+    15'd16235,
+    15'd16221,
+    15'd16207,
+    15'd16192,
+    15'd16176,
+    15'd16160,
+    15'd16143,
+    15'd16125,
+    15'd16107,
+    15'd16088,
+    15'd16069,
+    15'd16049,
+    15'd16029,
+    15'd16008,
+    15'd15986,
+    15'd15964,
+    15'd15941,
+    15'd15917,
+    15'd15893,
+    15'd15868,
+    15'd15843,
+    15'd15817,
+    15'd15791,
+    15'd15763,
+    15'd15736,
+    15'd15707,
+    15'd15679,
+    15'd15649,
+    15'd15619,
+    15'd15588,
+    15'd15557,
+    15'd15525,
+    15'd15493,
+    15'd15460,
+    15'd15426,
+    15'd15392,
+    15'd15357,
+    15'd15322,
+    15'd15286,
+    15'd15250,
+    15'd15213,
+    15'd15175,
+    15'd15137,
+    15'd15098,
+    15'd15059,
+    15'd15019,
+    15'd14978,
+    15'd14937,
+    15'd14896,
+    15'd14854,
+    15'd14811,
+    15'd14768,
+    15'd14724,
+    15'd14680,
+    15'd14635,
+    15'd14589,
+    15'd14543,
+    15'd14497,
+    15'd14449,
+    15'd14402,
+    15'd14354,
+    15'd14305,
+    15'd14256,
+    15'd14206,
+    15'd14155,
+    15'd14104,
+    15'd14053,
+    15'd14001,
+    15'd13949,
+    15'd13896,
+    15'd13842,
+    15'd13788,
+    15'd13733,
+    15'd13678,
+    15'd13623,
+    15'd13567,
+    15'd13510,
+    15'd13453,
+    15'd13395,
+    15'd13337,
+    15'd13279,
+    15'd13219,
+    15'd13160,
+    15'd13100,
+    15'd13039,
+    15'd12978,
+    15'd12916,
+    15'd12854,
+    15'd12792,
+    15'd12729,
+    15'd12665,
+    15'd12601,
+    15'd12537,
+    15'd12472,
+    15'd12406,
+    15'd12340,
+    15'd12274,
+    15'd12207,
+    15'd12140,
+    15'd12072,
+    15'd12004,
+    15'd11935,
+    15'd11866,
+    15'd11797,
+    15'd11727,
+    15'd11656,
+    15'd11585,
+    15'd11514,
+    15'd11442,
+    15'd11370,
+    15'd11297,
+    15'd11224,
+    15'd11151,
+    15'd11077,
+    15'd11003,
+    15'd10928,
+    15'd10853,
+    15'd10778,
+    15'd10702,
+    15'd10625,
+    15'd10549,
+    15'd10471,
+    15'd10394,
+    15'd10316,
+    15'd10238,
+    15'd10159,
+    15'd10080,
+    15'd10001,
+    15'd9921,
+    15'd9841,
+    15'd9760,
+    15'd9679,
+    15'd9598,
+    15'd9516,
+    15'd9434,
+    15'd9352,
+    15'd9269,
+    15'd9186,
+    15'd9102,
+    15'd9019,
+    15'd8935,
+    15'd8850,
+    15'd8765,
+    15'd8680,
+    15'd8595,
+    15'd8509,
+    15'd8423,
+    15'd8337,
+    15'd8250,
+    15'd8163,
+    15'd8076,
+    15'd7988,
+    15'd7900,
+    15'd7812,
+    15'd7723,
+    15'd7635,
+    15'd7545,
+    15'd7456,
+    15'd7366,
+    15'd7276,
+    15'd7186,
+    15'd7096,
+    15'd7005,
+    15'd6914,
+    15'd6823,
+    15'd6731,
+    15'd6639,
+    15'd6547,
+    15'd6455,
+    15'd6363,
+    15'd6270,
+    15'd6177,
+    15'd6084,
+    15'd5990,
+    15'd5897,
+    15'd5803,
+    15'd5708,
+    15'd5614,
+    15'd5520,
+    15'd5425,
+    15'd5330,
+    15'd5235,
+    15'd5139,
+    15'd5044,
+    15'd4948,
+    15'd4852,
+    15'd4756,
+    15'd4660,
+    15'd4563,
+    15'd4467,
+    15'd4370,
+    15'd4273,
+    15'd4176,
+    15'd4078,
+    15'd3981,
+    15'd3883,
+    15'd3786,
+    15'd3688,
+    15'd3590,
+    15'd3492,
+    15'd3393,
+    15'd3295,
+    15'd3196,
+    15'd3098,
+    15'd2999,
+    15'd2900,
+    15'd2801,
+    15'd2702,
+    15'd2603,
+    15'd2503,
+    15'd2404,
+    15'd2305,
+    15'd2205,
+    15'd2105,
+    15'd2006,
+    15'd1906,
+    15'd1806,
+    15'd1706,
+    15'd1606,
+    15'd1506,
+    15'd1406,
+    15'd1306,
+    15'd1205,
+    15'd1105,
+    15'd1005,
+    15'd904,
+    15'd804,
+    15'd704,
+    15'd603,
+    15'd503,
+    15'd402,
+    15'd302,
+    15'd201,
+    15'd101,
+    15'd0
+  };
 
+  logic [8:0]  rising_index;
+  logic [8:0]  falling_index;
   logic [14:0] rising;
   logic [14:0] falling;
 
-  assign rising  = quarter({1'b0, angle[7:0]});
-  assign falling = quarter(9'd256 - {1'b0, angle[7:0]});
+  assign rising_index  = {1'b0, angle[7:0]};
+  assign falling_index = 9'd256 - rising_index;
+  assign rising        = QUARTER[15*rising_index +: 15];
+  assign falling       = QUARTER[15*falling_index +: 15];
 
   always_comb begin
     case (angle[9:8])

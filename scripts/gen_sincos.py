@@ -63,21 +63,24 @@ def render(table):
         "  output logic [15:0] sine",
         ");",
         "",
-        "  function automatic logic [14:0] quarter(input logic [8:0] index);",
-        "    case (index)",
+        "  // Entry i is round(16384 * sin(2 * pi * i / 1024)), at bits [15*i +: 15]",
+        f"  localparam logic [{len(table)}*15-1:0] QUARTER = {{",
     ]
-    for index, value in enumerate(table[:-1]):
-        lines.append(f"      9'd{index}: quarter = 15'd{value};")
+    for index in reversed(range(len(table))):
+        separator = "," if index else ""
+        lines.append(f"    15'd{table[index]}{separator}")
     lines += [
-        f"      default: quarter = 15'd{table[-1]};",
-        "    endcase",
-        "  endfunction",
+        "  };",
         "",
+        "  logic [8:0]  rising_index;",
+        "  logic [8:0]  falling_index;",
         "  logic [14:0] rising;",
         "  logic [14:0] falling;",
         "",
-        "  assign rising  = quarter({1'b0, angle[7:0]});",
-        "  assign falling = quarter(9'd256 - {1'b0, angle[7:0]});",
+        "  assign rising_index  = {1'b0, angle[7:0]};",
+        "  assign falling_index = 9'd256 - rising_index;",
+        "  assign rising        = QUARTER[15*rising_index +: 15];",
+        "  assign falling       = QUARTER[15*falling_index +: 15];",
         "",
         "  always_comb begin",
         "    case (angle[9:8])",

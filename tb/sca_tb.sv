@@ -7,8 +7,10 @@ module sca_tb;
 
   // Design constants the bench checks against
   localparam int L0 = 48;
-  localparam int TAPS = 3;
+  localparam int TAPS = 2;
   localparam int FRAME_DELAY = TAPS;
+  localparam int MACROS = 8 + 2 * (TAPS - 1);
+  localparam logic [11:0] ALL_MACROS = 12'((1 << MACROS) - 1);
   localparam int L0_LIMIT = 64;
 
   localparam real TCK_PERIOD_NS = 50.0;
@@ -125,6 +127,11 @@ module sca_tb;
     failed = 1;
     $display("BENCH FAIL %s: %s (time %0.1f ns, core cycle %0d)", test_name, message, $realtime, cycle);
     $finish;
+  endfunction
+
+  // Core cycle c runs from its rising edge, (c - 0.5) periods after time 0
+  function automatic real cycle_time(input longint value);
+    return (value - 0.5) * core_period_ns;
   endfunction
 
   function automatic void note(input string message);

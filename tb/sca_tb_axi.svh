@@ -29,6 +29,7 @@ localparam int AXI_TIMEOUT_EDGES = 64;
 bit write_busy = 0;
 bit read_busy = 0;
 longint write_address_cycle;
+longint write_data_cycle;
 longint write_response_cycle;
 longint read_address_cycle;
 longint read_data_cycle;
@@ -114,6 +115,7 @@ task automatic axi_write_full(
     if (axi_wvalid && seen_wready) begin
       axi_wvalid = 1'b0;
       data_done = 1;
+      write_data_cycle = cycle;
     end
 
     // late offers

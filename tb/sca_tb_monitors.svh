@@ -22,6 +22,9 @@ always @(posedge core_clk)
   if (rst_n)
     edges_since_release++;
 
+always @(posedge core_clk)
+  last_core_rise = $realtime;
+
 always @(negedge tdr_rst_n) begin
   tdr_reset_fall_time = $realtime;
   tdr_reset_seen = 1;
@@ -53,6 +56,7 @@ always @(negedge tck)
 // apart. In reset the clock stops low once the reset has passed its
 // synchroniser and the divider's own register.
 real last_axi_rise = -1.0;
+real last_core_rise = -1.0;
 bit last_axi_rise_functional = 0;
 real functional_since = 0.0;
 
@@ -79,16 +83,37 @@ always @(negedge axi_aclk) begin
   if (reset_seen) begin
     if (core_clk !== 1'b0)
       fail("axi_aclk fell while core_clk was high (short pulse)");
-    if ($realtime - last_axi_rise < core_period_ns / 2.0 - 0.001)
-      fail($sformatf("axi_aclk pulse of %0.3f ns, shorter than the core_clk high phase", $realtime - last_axi_rise));
+    if (last_axi_rise > last_core_rise + 0.001)
+      fail($sformatf("axi_aclk pulse of %0.3f ns, shorter than the core_clk high phase of %0.3f ns",
+                     $realtime - last_axi_rise, $realtime - last_core_rise));
   end
 end
 
-// In test modes the gate is open and axi_aclk follows core_clk
+// In scan capture axi_aclk follows core_clk. In shift it pulses with one
+// scan group, on every fourth edge from the first shift edge on.
+int shift_edges = 0;
+int axi_shift_group = -1;
+
 always @(posedge core_clk) begin
   if (check_test_clock) begin
     #(0.1);
-    if (check_test_clock && axi_aclk !== 1'b1)
-      fail($sformatf("axi_aclk missed a core_clk edge with test_mode %b, scan_en %b", test_mode, scan_en));
+    if (check_test_clock && !scan_en) begin
+      shift_edges = 0;
+      if (axi_aclk !== 1'b1)
+        fail("axi_aclk missed a core_clk edge in scan capture");
+    end
+    if (check_test_clock && scan_en) begin
+      if (shift_edges < 4 && axi_aclk === 1'b1) begin
+        if (axi_shift_group >= 0 && axi_shift_group != shift_edges)
+          fail($sformatf("axi_aclk pulsed on shift edges %0d and %0d, which belong to two scan groups", axi_shift_group, shift_edges));
+        axi_shift_group = shift_edges;
+      end
+      if (shift_edges == 4 && axi_shift_group < 0)
+        fail("axi_aclk did not pulse in the first four shift edges");
+      if (shift_edges >= 4 && (axi_aclk === 1'b1) != (shift_edges % 4 == axi_shift_group))
+        fail($sformatf("axi_aclk %s on shift edge %0d, against scan group %0d", (axi_aclk === 1'b1) ? "pulsed" : "missed",
+                       shift_edges, axi_shift_group));
+      shift_edges++;
+    end
   end
 end

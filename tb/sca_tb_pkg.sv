@@ -38,8 +38,6 @@ package sca_tb_pkg;
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
 
-  localparam int MACROS = 12;
-  localparam logic [11:0] ALL_MACROS = 12'hFFF;
   localparam int MARCH_ACCESSES = 10 * 256;
   localparam int SWEEP_CYCLES = 256;
 

@@ -3,11 +3,17 @@
 // The directed runs keep the reset prototypes, zero offsets, identity slot
 // and output maps, so the bench computes every output sample itself with
 // reference_window. What it cannot know exactly is when a reset or an MBIST
-// run ends, so each such disturbance is kept as cycle bounds, and a frame
-// near a bound may be valid or not. A valid sample must always be exact.
+// run begins and ends, so each such disturbance is kept as cycle bounds, and
+// a sample near a bound may be valid or not. A valid sample must always be
+// exact.
 
 localparam int MAX_FRAMES = 4096;
 localparam longint UNKNOWN = 64'h3FFF_FFFF_FFFF_FFFF;
+
+// STATUS is a copy of the core's flags a few cycles late, and the busy flag
+// may outlast a sweep by two cycles. A busy reading therefore bounds the end
+// only from its address cycle less this margin.
+localparam int STATUS_LAG = 8;
 
 typedef enum int {
   SOURCE_IDLE,
@@ -163,15 +169,15 @@ endfunction
 function automatic void note_busy(input int index, input longint sampled_after, input longint seen_at);
   if (disturbances[index].begin_hi > seen_at)
     disturbances[index].begin_hi = seen_at;
-  if (disturbances[index].end_lo < sampled_after)
-    disturbances[index].end_lo = sampled_after;
+  if (disturbances[index].end_lo < sampled_after - STATUS_LAG)
+    disturbances[index].end_lo = sampled_after - STATUS_LAG;
   if (disturbances[index].end_hi != UNKNOWN && disturbances[index].end_hi <= sampled_after)
     disturbances[index].end_hi = UNKNOWN;
 endfunction
 
 function automatic void note_waiting(input int index, input longint sampled_after);
-  if (disturbances[index].end_lo < sampled_after)
-    disturbances[index].end_lo = sampled_after;
+  if (disturbances[index].end_lo < sampled_after - STATUS_LAG)
+    disturbances[index].end_lo = sampled_after - STATUS_LAG;
 endfunction
 
 function automatic void note_end(input int index, input longint seen_at);
@@ -231,19 +237,24 @@ function automatic frame_class_t class_after(input int index, input int j, input
   return FRAME_EITHER;
 endfunction
 
-// A frame still in flight when a disturbance began may be valid or not,
-// unless it was invalid already
-function automatic frame_class_t frame_class(input int j, input int window);
+// Class of output frame j in one window in output cycle now. A reset or
+// MBIST run also takes the samples already in the pipeline: from the cycle it
+// certainly began they leave invalid, and before that they may.
+function automatic frame_class_t frame_class(input int j, input int window, input longint now);
   longint start;
   bit in_flight;
   frame_class_t result;
   start = frame_start[j];
   in_flight = 0;
   for (int index = disturbances.size() - 1; index >= 0; index--) begin
-    if (disturbances[index].begin_lo > start + L0 + 31)
+    if (disturbances[index].begin_lo > now)
       continue;
     if (start < disturbances[index].begin_hi) begin
-      in_flight = 1;
+      if (disturbances[index].unlocks) begin
+        if (now >= disturbances[index].begin_hi)
+          return FRAME_INVALID;
+        in_flight = 1;
+      end
       continue;
     end
     result = class_after(index, j, window);
@@ -265,6 +276,31 @@ function automatic bit frame_mark_required(input int j);
     return disturbances[index].end_hi != UNKNOWN && start > disturbances[index].end_hi;
   end
   return 0;
+endfunction
+
+function automatic string cycle_text(input longint value);
+  return (value == UNKNOWN) ? "unknown" : $sformatf("%0d", value);
+endfunction
+
+// The disturbance behind a frame's class, for failure messages
+function automatic string explain_frame(input int j);
+  longint start;
+  string text;
+  start = frame_start[j];
+  text = $sformatf("frame %0d started at cycle %0d", j, start);
+  for (int index = disturbances.size() - 1; index >= 0; index--) begin
+    if (disturbances[index].begin_lo > cycle)
+      continue;
+    text = {text, $sformatf("; the last disturbance began in cycles %0d to %s and was still busy in cycle %0d",
+                            disturbances[index].begin_lo, cycle_text(disturbances[index].begin_hi), disturbances[index].end_lo)};
+    if (disturbances[index].end_hi != UNKNOWN)
+      text = {text, $sformatf(", idle by cycle %0d", disturbances[index].end_hi)};
+    if (start > disturbances[index].end_lo)
+      text = {text, $sformatf(", so the hold-off counts from frame %0d or %0d", first_frame_after(disturbances[index].end_lo),
+                              first_frame_after(disturbances[index].end_hi))};
+    break;
+  end
+  return text;
 endfunction
 
 task automatic compute_expected(input int j);
@@ -328,11 +364,12 @@ task automatic check_output_cycle();
   if (expected_frame != j)
     compute_expected(j);
   window = position / 8;
-  expected_class = frame_class(j, window);
+  expected_class = frame_class(j, window, cycle);
 
   if (out_valid === 1'b1) begin
     if (expected_class == FRAME_INVALID)
-      fail($sformatf("out_valid high in output frame %0d, position %0d, which must be invalid", j, position));
+      fail($sformatf("out_valid high in output frame %0d, position %0d, which must be invalid, with out_i %0d out_q %0d against %0d %0d from its samples (%s)",
+                     j, position, sign_extend12(out_i), sign_extend12(out_q), expected_i[position], expected_q[position], explain_frame(j)));
     if (!expected_known[position])
       fail($sformatf("out_valid high in output frame %0d, position %0d, whose samples predate the traffic", j, position));
     if (out_slot !== position[4:0])
@@ -344,7 +381,7 @@ task automatic check_output_cycle();
     frame_valid_positions++;
   end else if (out_valid === 1'b0) begin
     if (expected_class == FRAME_VALID)
-      fail($sformatf("out_valid low in output frame %0d, position %0d, which must be valid", j, position));
+      fail($sformatf("out_valid low in output frame %0d, position %0d, which must be valid (%s)", j, position, explain_frame(j)));
     if (out_slot !== '0 || out_i !== '0 || out_q !== '0)
       fail($sformatf("output frame %0d, position %0d: out_slot, out_i or out_q not zero with out_valid low", j, position));
   end else begin

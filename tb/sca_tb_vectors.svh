@@ -277,7 +277,10 @@ task automatic run_vectors(input string run);
   while (vector_compared < expect_lines)
     @(posedge core_clk);
   vector_compare_on = 0;
-  note($sformatf("%0d lines of expect.hex matched, L0 %0d", vector_compared, L0));
+  note($sformatf("%0d lines of expect.hex matched; the first out_frame came %0d cycles after the first in_frame (L0 %0d)",
+                 vector_compared, first_out_frame_offset, L0));
+  if (first_out_frame_offset != L0)
+    fail($sformatf("first out_frame %0d cycles after the first in_frame, expected L0 = %0d", first_out_frame_offset, L0));
 
   case (run)
     "workload": workload_figures();
@@ -315,8 +318,8 @@ task automatic workload_figures();
     count += output_record[t + L0][31];
   end
   $display("FIGURE samples_per_kcycle %0d", count);
-  $display("FIGURE power_from_ns %0.1f", (vector_c0 + L0 + power_first) * core_period_ns);
-  $display("FIGURE power_to_ns %0.1f", (vector_c0 + L0 + power_first + power_lines) * core_period_ns);
+  $display("FIGURE power_from_ns %0.1f", cycle_time(vector_c0 + L0 + power_first));
+  $display("FIGURE power_to_ns %0.1f", cycle_time(vector_c0 + L0 + power_first + power_lines));
 endtask
 
 // L0 from each impulse, found in the recorded outputs without the bench's L0
@@ -346,7 +349,7 @@ task automatic latency_figures();
     if (word[29:25] != slot[4:0] || !word[31])
       fail($sformatf("latency: impulse %0d expected word %08h does not carry slot %0d", n, word, slot));
 
-    // the response leaves in the output frame D + F frames on, at most L0_LIMIT + 31 cycles after that frame's input start
+    // the response leaves in output frame G + D + F, within L0_LIMIT + 31 cycles of its start
     found = -1;
     for (int t = frame_line + 32 * (depth + delay); t <= frame_line + 32 * (depth + delay) + 2 * L0_LIMIT + 31; t++)
       if (t < MAX_LINES + 256 && output_record[t] === word) begin
@@ -362,9 +365,9 @@ task automatic latency_figures();
     else if (found - line != measured)
       fail($sformatf("latency: L0 is %0d for impulse %0d but %0d before, so it moves with the slot map or depth", found - line, n, measured));
   end
+  $display("FIGURE latency_cycles %0d", measured);
   if (measured > L0_LIMIT)
     fail($sformatf("latency: L0 is %0d cycles, above the limit of %0d", measured, L0_LIMIT));
-  $display("FIGURE latency_cycles %0d", measured);
 endtask
 
 task automatic framing_figures();
