@@ -41,3 +41,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+# Power from the workload run's full-scale span (the bench prints its bounds)
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
+# Project faults
+[[fault]]
+patch = "tests/faults/sram_1p_stuck_read_bit.patch"
+fails = "bench:run/test=mbist_axi"
