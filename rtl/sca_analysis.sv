@@ -36,8 +36,8 @@ module sca_analysis
 );
 
   // Filter sample at cycle 1, filter out and FFT in at FILTERED
-  localparam int FILTERED = 4;
-  localparam int LATENCY  = FILTERED + 12;
+  localparam int FILTERED = 3;
+  localparam int LATENCY  = FILTERED + 13;
 
   // Start and side band delay
   logic [LATENCY:1]       start_q;

@@ -1,9 +1,9 @@
 // Eight-point DFT of one window, one bin in and one bin out per cycle, output
-// n leaving 12 cycles after input bin n. As bins 4 to 7 arrive we fold them
-// with bins 0 to 3 into sums and differences, and the folded window moves to
-// a second bank that the output side reads for the next eight cycles. Output n
-// is 32768 * P + 23170 * Q, where P and Q are sums of folded bins turned by
-// powers of j, so the only multiply is by the constant and we round once.
+// n leaving 13 cycles after input bin n. One complex butterfly does both
+// radix-2 passes, first bins 4 to 7 against bins 0 to 3 from a delay line,
+// then the results two apart, in place. Outputs n and n + 4 come from one final
+// butterfly as 32768 * U + Z and 32768 * U - Z, where for odd n the term Z is
+// turned by 1 + j and multiplied by 23170, so each output is rounded once.
 module sca_dft8 #(
   parameter bit INVERSE = 1'b1,
   parameter int SHIFT   = 18
@@ -18,295 +18,333 @@ module sca_dft8 #(
   output logic [15:0] out_q
 );
 
-  localparam int FOLD  = 17;
-  localparam int WIDE  = 19;
-  localparam int TOTAL = 36;
+  localparam int WIDTH   = 18;
+  localparam int TURNED  = WIDTH + 1;
+  localparam int PRODUCT = TURNED + 15;
+  localparam int FINAL   = TURNED + 1;
+  localparam int DROP    = SHIFT - 15;
 
-  localparam logic signed [15:0] ROOT_HALF = 16'sd23170;
+  // Rounding constant in units of 2^15
+  localparam logic signed [FINAL-1:0] ROUND = (SHIFT > 15) ? FINAL'(1 << (SHIFT - 16)) : '0;
 
-  // a + j^quarter * b
-  function automatic logic [2*WIDE-1:0] add_turned(
-    input logic signed [WIDE-1:0] a_re,
-    input logic signed [WIDE-1:0] a_im,
-    input logic signed [WIDE-1:0] b_re,
-    input logic signed [WIDE-1:0] b_im,
-    input logic [1:0]             quarter
-  );
-    logic signed [WIDE-1:0] re;
-    logic signed [WIDE-1:0] im;
-    case (quarter)
-      2'd0: begin
-        re = a_re + b_re;
-        im = a_im + b_im;
-      end
-      2'd1: begin
-        re = a_re - b_im;
-        im = a_im + b_re;
-      end
-      2'd2: begin
-        re = a_re - b_re;
-        im = a_im - b_im;
-      end
-      default: begin
-        re = a_re + b_im;
-        im = a_im - b_re;
-      end
-    endcase
-    return {im, re};
-  endfunction
+  // The forward transform is the inverse one with I and Q swapped on both sides
+  logic signed [15:0] sample_re;
+  logic signed [15:0] sample_im;
 
-  // Folding
-  logic [7:0][FOLD-1:0]   fold_i;
-  logic [7:0][FOLD-1:0]   fold_q;
-  logic signed [FOLD-1:0] sample_i;
-  logic signed [FOLD-1:0] sample_q;
-  logic signed [FOLD-1:0] sum_i;
-  logic signed [FOLD-1:0] sum_q;
-  logic signed [FOLD-1:0] difference_i;
-  logic signed [FOLD-1:0] difference_q;
-  logic [2:0]             partner;
+  assign sample_re = INVERSE ? in_i : in_q;
+  assign sample_im = INVERSE ? in_q : in_i;
 
-  assign partner      = {1'b0, in_bin[1:0]};
-  assign sample_i     = FOLD'(signed'(in_i));
-  assign sample_q     = FOLD'(signed'(in_q));
-  assign sum_i        = signed'(fold_i[partner]) + sample_i;
-  assign sum_q        = signed'(fold_q[partner]) + sample_q;
-  assign difference_i = signed'(fold_i[partner]) - sample_i;
-  assign difference_q = signed'(fold_q[partner]) - sample_q;
+  // Bins 0 to 3, four cycles back
+  logic signed [15:0] line_re [4];
+  logic signed [15:0] line_im [4];
 
-  for (genvar slot = 0; slot < 4; slot++) begin : g_fold
-    logic                   low_enable;
-    logic                   high_enable;
-    logic                   low_clock;
-    logic                   high_clock;
-    logic signed [FOLD-1:0] low_i;
-    logic signed [FOLD-1:0] low_q;
-    logic signed [FOLD-1:0] high_i;
-    logic signed [FOLD-1:0] high_q;
-
-    // Slot k takes bin k and then the sum with bin k + 4
-    assign low_enable = in_bin[1:0] == slot;
-
-    sca_clock_gate u_low_gate (
-      .clk        (clk),
-      .enable     (low_enable),
-      .test_enable(scan_en),
-      .gated_clk  (low_clock)
-    );
-
-    always_ff @(posedge low_clock) begin
-      low_i <= in_bin[2] ? sum_i : sample_i;
-      low_q <= in_bin[2] ? sum_q : sample_q;
-    end
-
-    // Slot k + 4 takes the difference
-    assign high_enable = in_bin == 3'(slot + 4);
-
-    sca_clock_gate u_high_gate (
-      .clk        (clk),
-      .enable     (high_enable),
-      .test_enable(scan_en),
-      .gated_clk  (high_clock)
-    );
-
-    always_ff @(posedge high_clock) begin
-      high_i <= difference_i;
-      high_q <= difference_q;
-    end
-
-    assign fold_i[slot]     = low_i;
-    assign fold_q[slot]     = low_q;
-    assign fold_i[slot + 4] = high_i;
-    assign fold_q[slot + 4] = high_q;
-  end
-
-  // Window bank, loaded with bin 7 while its pair completes
-  logic                   bank_clock;
-  logic signed [FOLD-1:0] bank_i [8];
-  logic signed [FOLD-1:0] bank_q [8];
-
-  sca_clock_gate u_bank_gate (
-    .clk        (clk),
-    .enable     (in_bin == 3'd7),
-    .test_enable(scan_en),
-    .gated_clk  (bank_clock)
-  );
-
-  always_ff @(posedge bank_clock) begin
-    for (int k = 0; k < 8; k++) begin
-      if (k == 3) begin
-        bank_i[k] <= sum_i;
-        bank_q[k] <= sum_q;
-      end else if (k == 7) begin
-        bank_i[k] <= difference_i;
-        bank_q[k] <= difference_q;
-      end else begin
-        bank_i[k] <= fold_i[k];
-        bank_q[k] <= fold_q[k];
-      end
+  always_ff @(posedge clk) begin
+    line_re[0] <= sample_re;
+    line_im[0] <= sample_im;
+    for (int k = 1; k < 4; k++) begin
+      line_re[k] <= line_re[k-1];
+      line_im[k] <= line_im[k-1];
     end
   end
 
-  // Output bin, counted from the bank load
-  logic [2:0] output_bin;
+  // Pass two and the final pairs of a window run in the eight cycles after its
+  // bin 7, counted here rather than taken from the bins, so that a frame cut
+  // short does not spoil the window before it.
+  logic [2:0] round_q;
+  logic       active_q;
+  logic       pass_two;
+  logic       final_pairs;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      output_bin <= '0;
+      round_q  <= '0;
+      active_q <= 1'b0;
     end else if (in_bin == 3'd7) begin
-      output_bin <= '0;
+      round_q  <= '0;
+      active_q <= 1'b1;
     end else begin
-      output_bin <= output_bin + 3'd1;
+      round_q  <= round_q + 3'd1;
+      active_q <= active_q && round_q != 3'd7;
     end
   end
 
-  // Even and odd halves
-  logic [1:0]             half_turn;
-  logic [1:0]             odd_turn;
-  logic signed [WIDE-1:0] even_a_i;
-  logic signed [WIDE-1:0] even_a_q;
-  logic signed [WIDE-1:0] even_b_i;
-  logic signed [WIDE-1:0] even_b_q;
-  logic signed [WIDE-1:0] odd_a_i;
-  logic signed [WIDE-1:0] odd_a_q;
-  logic signed [WIDE-1:0] odd_b_i;
-  logic signed [WIDE-1:0] odd_b_q;
-  logic signed [WIDE-1:0] even_i;
-  logic signed [WIDE-1:0] even_q;
-  logic signed [WIDE-1:0] odd_i;
-  logic signed [WIDE-1:0] odd_q;
+  assign pass_two    = active_q && !round_q[2];
+  assign final_pairs = active_q && round_q[2];
 
-  assign half_turn = INVERSE ? output_bin[1:0] : 2'd0 - output_bin[1:0];
-  assign odd_turn  = INVERSE ? output_bin[2:1] : 2'd0 - output_bin[2:1];
+  // Pass one fills the plus bank with x[k] + x[k+4] and the minus bank with
+  // x[k] - x[k+4]. Pass two overwrites them with U and V of each output pair.
+  logic signed [WIDTH-1:0] plus_re [4];
+  logic signed [WIDTH-1:0] plus_im [4];
+  logic signed [WIDTH-1:0] minus_re [4];
+  logic signed [WIDTH-1:0] minus_im [4];
 
-  assign even_a_i = WIDE'(output_bin[0] ? bank_i[4] : bank_i[0]);
-  assign even_a_q = WIDE'(output_bin[0] ? bank_q[4] : bank_q[0]);
-  assign even_b_i = WIDE'(output_bin[0] ? bank_i[6] : bank_i[2]);
-  assign even_b_q = WIDE'(output_bin[0] ? bank_q[6] : bank_q[2]);
-  assign odd_a_i  = WIDE'(output_bin[0] ? bank_i[5] : bank_i[1]);
-  assign odd_a_q  = WIDE'(output_bin[0] ? bank_q[5] : bank_q[1]);
-  assign odd_b_i  = WIDE'(output_bin[0] ? bank_i[7] : bank_i[3]);
-  assign odd_b_q  = WIDE'(output_bin[0] ? bank_q[7] : bank_q[3]);
+  // Butterfly operands. In the turned pass-two cycles the second operand is
+  // multiplied by j, which swaps its parts and the real outputs.
+  logic                    turned;
+  logic signed [WIDTH-1:0] first_re;
+  logic signed [WIDTH-1:0] first_im;
+  logic signed [WIDTH-1:0] second_re;
+  logic signed [WIDTH-1:0] second_im;
 
-  assign {even_q, even_i} = add_turned(even_a_i, even_a_q, even_b_i, even_b_q, half_turn);
-  assign {odd_q, odd_i}   = add_turned(odd_a_i, odd_a_q, odd_b_i, odd_b_q, half_turn);
-
-  logic signed [WIDE-1:0] even_i_q;
-  logic signed [WIDE-1:0] even_q_q;
-  logic signed [WIDE-1:0] odd_i_q;
-  logic signed [WIDE-1:0] odd_q_q;
-  logic                   odd_bin_q;
-  logic [1:0]             odd_turn_q;
-
-  always_ff @(posedge clk) begin
-    even_i_q   <= even_i;
-    even_q_q   <= even_q;
-    odd_i_q    <= odd_i;
-    odd_q_q    <= odd_q;
-    odd_bin_q  <= output_bin[0];
-    odd_turn_q <= odd_turn;
-  end
-
-  // P and Q of output n
-  logic signed [WIDE-1:0] joined_i;
-  logic signed [WIDE-1:0] joined_q;
-  logic signed [WIDE-1:0] odd_sum;
-  logic signed [WIDE-1:0] odd_difference;
-  logic signed [WIDE-1:0] plain_i;
-  logic signed [WIDE-1:0] plain_q;
-  logic signed [WIDE-1:0] root_i;
-  logic signed [WIDE-1:0] root_q;
-  logic                   root_negate_i;
-  logic                   root_negate_q;
-  logic [1:0]             root_turn;
-
-  assign {joined_q, joined_i} = add_turned(even_i_q, even_q_q, odd_i_q, odd_q_q, odd_turn_q);
-  assign odd_sum        = odd_i_q + odd_q_q;
-  assign odd_difference = odd_i_q - odd_q_q;
-
-  // For odd n the factor (1 + j) j^r, or (1 - j)(-j)^r, is a swap and two signs,
-  // which we carry to the final adder instead of negating here.
-  assign root_turn = INVERSE ? odd_turn_q : odd_turn_q - 2'd1;
+  assign turned = pass_two && round_q[1];
 
   always_comb begin
-    plain_i = odd_bin_q ? even_i_q : joined_i;
-    plain_q = odd_bin_q ? even_q_q : joined_q;
-    case (root_turn)
-      2'd0: begin
-        root_i        = odd_difference;
-        root_q        = odd_sum;
-        root_negate_i = 1'b0;
-        root_negate_q = 1'b0;
+    case ({pass_two, round_q[1:0]})
+      3'b100: begin
+        first_re  = plus_re[0];
+        first_im  = plus_im[0];
+        second_re = plus_re[2];
+        second_im = plus_im[2];
       end
-      2'd1: begin
-        root_i        = odd_sum;
-        root_q        = odd_difference;
-        root_negate_i = 1'b1;
-        root_negate_q = 1'b0;
+      3'b101: begin
+        first_re  = plus_re[1];
+        first_im  = plus_im[1];
+        second_re = plus_re[3];
+        second_im = plus_im[3];
       end
-      2'd2: begin
-        root_i        = odd_difference;
-        root_q        = odd_sum;
-        root_negate_i = 1'b1;
-        root_negate_q = 1'b1;
+      3'b110: begin
+        first_re  = minus_re[1];
+        first_im  = minus_im[1];
+        second_re = minus_im[3];
+        second_im = minus_re[3];
+      end
+      3'b111: begin
+        first_re  = minus_re[0];
+        first_im  = minus_im[0];
+        second_re = minus_im[2];
+        second_im = minus_re[2];
       end
       default: begin
-        root_i        = odd_sum;
-        root_q        = odd_difference;
-        root_negate_i = 1'b0;
-        root_negate_q = 1'b1;
+        first_re  = WIDTH'(line_re[3]);
+        first_im  = WIDTH'(line_im[3]);
+        second_re = WIDTH'(sample_re);
+        second_im = WIDTH'(sample_im);
       end
     endcase
-    if (!odd_bin_q) begin
-      root_i = '0;
-      root_q = '0;
+  end
+
+  logic signed [WIDTH-1:0] sum_re;
+  logic signed [WIDTH-1:0] sum_im;
+  logic signed [WIDTH-1:0] difference_re;
+  logic signed [WIDTH-1:0] difference_im;
+  logic signed [WIDTH-1:0] upper_re;
+  logic signed [WIDTH-1:0] upper_im;
+  logic signed [WIDTH-1:0] lower_re;
+  logic signed [WIDTH-1:0] lower_im;
+
+  assign sum_re        = first_re + second_re;
+  assign sum_im        = first_im + second_im;
+  assign difference_re = first_re - second_re;
+  assign difference_im = first_im - second_im;
+
+  assign upper_re = turned ? difference_re : sum_re;
+  assign upper_im = sum_im;
+  assign lower_re = turned ? sum_re : difference_re;
+  assign lower_im = difference_im;
+
+  // Bank writes: pass one at bins 4 to 7, pass two in round cycles 0 to 3
+  logic [3:0] pass_one_write;
+  logic [3:0] pass_two_write;
+  logic [3:0] plus_enable;
+  logic [3:0] minus_enable;
+
+  for (genvar k = 0; k < 4; k++) begin : g_write
+    assign pass_one_write[k] = in_bin == 3'(k + 4);
+    assign pass_two_write[k] = pass_two && round_q[1:0] == 2'(k);
+  end
+
+  assign plus_enable[0]  = pass_one_write[0] || pass_two_write[0];
+  assign plus_enable[1]  = pass_one_write[1] || pass_two_write[1];
+  assign plus_enable[2]  = pass_one_write[2] || pass_two_write[0];
+  assign plus_enable[3]  = pass_one_write[3] || pass_two_write[1];
+  assign minus_enable[0] = pass_one_write[0];
+  assign minus_enable[1] = pass_one_write[1] || pass_two_write[2];
+  assign minus_enable[2] = pass_one_write[2] || pass_two_write[3];
+  assign minus_enable[3] = pass_one_write[3] || pass_two_write[3];
+
+  for (genvar k = 0; k < 4; k++) begin : g_bank
+    logic plus_clock;
+    logic minus_clock;
+
+    sca_clock_gate u_plus_gate (
+      .clk        (clk),
+      .enable     (plus_enable[k]),
+      .test_enable(scan_en),
+      .gated_clk  (plus_clock)
+    );
+
+    sca_clock_gate u_minus_gate (
+      .clk        (clk),
+      .enable     (minus_enable[k]),
+      .test_enable(scan_en),
+      .gated_clk  (minus_clock)
+    );
+
+    logic signed [WIDTH-1:0] plus_word_re;
+    logic signed [WIDTH-1:0] plus_word_im;
+    logic signed [WIDTH-1:0] minus_word_re;
+    logic signed [WIDTH-1:0] minus_word_im;
+
+    // U2 and V2 go where a2 and a3 were, U1 where b2 was
+    always_ff @(posedge plus_clock) begin
+      if (k >= 2 && pass_two) begin
+        plus_word_re <= lower_re;
+        plus_word_im <= lower_im;
+      end else begin
+        plus_word_re <= upper_re;
+        plus_word_im <= upper_im;
+      end
     end
+
+    always_ff @(posedge minus_clock) begin
+      if (k == 2 && pass_two) begin
+        minus_word_re <= upper_re;
+        minus_word_im <= upper_im;
+      end else begin
+        minus_word_re <= lower_re;
+        minus_word_im <= lower_im;
+      end
+    end
+
+    assign plus_re[k]  = plus_word_re;
+    assign plus_im[k]  = plus_word_im;
+    assign minus_re[k] = minus_word_re;
+    assign minus_im[k] = minus_word_im;
   end
 
-  logic signed [WIDE-1:0] plain_i_q;
-  logic signed [WIDE-1:0] plain_q_q;
-  logic signed [WIDE-1:0] root_i_q;
-  logic signed [WIDE-1:0] root_q_q;
-  logic                   root_negate_i_q;
-  logic                   root_negate_q_q;
+  // Parts of (1 + j)V come from the sum and difference of the parts of V.
+  // V1 is taken straight from the butterfly in round cycle 2, V3 from the bank
+  // in cycle 4.
+  logic                     turn_enable;
+  logic                     turn_clock;
+  logic signed [WIDTH-1:0]  turn_in_re;
+  logic signed [WIDTH-1:0]  turn_in_im;
+  logic signed [TURNED-1:0] turn_sum_q;
+  logic signed [TURNED-1:0] turn_difference_q;
 
-  always_ff @(posedge clk) begin
-    plain_i_q       <= plain_i;
-    plain_q_q       <= plain_q;
-    root_i_q        <= root_i;
-    root_q_q        <= root_q;
-    root_negate_i_q <= root_negate_i;
-    root_negate_q_q <= root_negate_q;
-  end
+  assign turn_enable = active_q && (round_q == 3'd2 || round_q == 3'd4);
+  assign turn_in_re  = round_q[2] ? minus_re[1] : upper_re;
+  assign turn_in_im  = round_q[2] ? minus_im[1] : upper_im;
 
-  // Products
-  logic signed [WIDE-1:0]  plain_i_d;
-  logic signed [WIDE-1:0]  plain_q_d;
-  logic signed [TOTAL-1:0] product_i;
-  logic signed [TOTAL-1:0] product_q;
-  logic                    root_negate_i_d;
-  logic                    root_negate_q_d;
-
-  always_ff @(posedge clk) begin
-    plain_i_d       <= plain_i_q;
-    plain_q_d       <= plain_q_q;
-    product_i       <= TOTAL'(root_i_q) * TOTAL'(ROOT_HALF);
-    product_q       <= TOTAL'(root_q_q) * TOTAL'(ROOT_HALF);
-    root_negate_i_d <= root_negate_i_q;
-    root_negate_q_d <= root_negate_q_q;
-  end
-
-  // Sum, round and saturate, with the sign of Q folded in as invert and carry
-  function automatic logic [15:0] round_saturate(
-    input logic signed [WIDE-1:0]  plain,
-    input logic signed [TOTAL-1:0] product,
-    input logic                    negate
+  sca_clock_gate u_turn_gate (
+    .clk        (clk),
+    .enable     (turn_enable),
+    .test_enable(scan_en),
+    .gated_clk  (turn_clock)
   );
-    logic signed [TOTAL-1:0]       total;
-    logic signed [TOTAL-SHIFT-1:0] shifted;
-    total = (TOTAL'(plain) <<< 15) + (product ^ {TOTAL{negate}})
-          + (TOTAL'(1) <<< (SHIFT - 1)) + TOTAL'(negate);
-    shifted = (TOTAL-SHIFT)'(total >>> SHIFT);
+
+  always_ff @(posedge turn_clock) begin
+    turn_sum_q        <= TURNED'(turn_in_re) + TURNED'(turn_in_im);
+    turn_difference_q <= TURNED'(turn_in_re) - TURNED'(turn_in_im);
+  end
+
+  // Products by 23170, the difference in round cycles 3 and 5, the sum in 4
+  // and 6.
+  // Shifts and adds map smaller here than the generic multiplier.
+  logic signed [PRODUCT-1:0] factor;
+  logic signed [PRODUCT-1:0] product;
+  logic                      difference_clock;
+  logic                      sum_clock;
+  logic signed [PRODUCT-1:0] product_difference_q;
+  logic signed [PRODUCT-1:0] product_sum_q;
+
+  assign factor  = PRODUCT'(round_q[0] ? turn_difference_q : turn_sum_q);
+  assign product = (factor <<< 14) + (factor <<< 13) - (factor <<< 11)
+                 + (factor <<< 9) + (factor <<< 7) + (factor <<< 1);
+
+  sca_clock_gate u_difference_gate (
+    .clk        (clk),
+    .enable     (active_q && (round_q == 3'd3 || round_q == 3'd5)),
+    .test_enable(scan_en),
+    .gated_clk  (difference_clock)
+  );
+
+  sca_clock_gate u_sum_gate (
+    .clk        (clk),
+    .enable     (active_q && (round_q == 3'd4 || round_q == 3'd6)),
+    .test_enable(scan_en),
+    .gated_clk  (sum_clock)
+  );
+
+  always_ff @(posedge difference_clock) begin
+    product_difference_q <= product;
+  end
+
+  always_ff @(posedge sum_clock) begin
+    product_sum_q <= product;
+  end
+
+  // Final pair n in round cycle 4 + n, with Z equal to 32768 V0,
+  // 23170 (1 + j)V1, 32768 jV2 and 23170 (1 + j)jV3
+  logic signed [WIDTH-1:0]   base_re;
+  logic signed [WIDTH-1:0]   base_im;
+  logic signed [PRODUCT-1:0] scaled_re;
+  logic signed [PRODUCT-1:0] scaled_im;
+  logic                      swap;
+
+  assign swap = round_q[1];
+
+  always_comb begin
+    case (round_q[1:0])
+      2'd0: begin
+        base_re   = plus_re[0];
+        base_im   = plus_im[0];
+        scaled_re = PRODUCT'(plus_re[1]) <<< 15;
+        scaled_im = PRODUCT'(plus_im[1]) <<< 15;
+      end
+      2'd1: begin
+        base_re   = minus_re[2];
+        base_im   = minus_im[2];
+        scaled_re = product_difference_q;
+        scaled_im = product_sum_q;
+      end
+      2'd2: begin
+        base_re   = plus_re[2];
+        base_im   = plus_im[2];
+        scaled_re = PRODUCT'(plus_im[3]) <<< 15;
+        scaled_im = PRODUCT'(plus_re[3]) <<< 15;
+      end
+      default: begin
+        base_re   = minus_re[3];
+        base_im   = minus_im[3];
+        scaled_re = product_sum_q;
+        scaled_im = product_difference_q;
+      end
+    endcase
+  end
+
+  // Only the high part of Z is added. Its low 15 bits, with those of the
+  // rounding constant, give a carry into the sum and a borrow from the
+  // difference.
+  function automatic logic [2*FINAL-1:0] final_pair(
+    input logic signed [WIDTH-1:0]   base,
+    input logic signed [PRODUCT-1:0] scaled
+  );
+    logic signed [FINAL-1:0] high;
+    logic [14:0]             low;
+    logic                    carry;
+    logic                    borrow;
+    logic signed [FINAL-1:0] rounded;
+    logic signed [FINAL-1:0] plus;
+    logic signed [FINAL-1:0] minus;
+    high = FINAL'(scaled >>> 15);
+    low  = scaled[14:0];
+    if (SHIFT > 15) begin
+      carry  = 1'b0;
+      borrow = low != '0;
+    end else begin
+      carry  = low[14];
+      borrow = low[14] && low[13:0] != '0;
+    end
+    rounded = FINAL'(base) + ROUND;
+    plus    = rounded + high + FINAL'(carry);
+    minus   = rounded + ~high + FINAL'(!borrow);
+    return {plus, minus};
+  endfunction
+
+  function automatic logic [15:0] saturate(input logic signed [FINAL-1:0] value);
+    logic signed [FINAL-DROP-1:0] shifted;
+    shifted = (FINAL-DROP)'(value >>> DROP);
     if (shifted > 32767) begin
       return 16'sh7fff;
     end else if (shifted < -32768) begin
@@ -315,9 +353,42 @@ module sca_dft8 #(
     return shifted[15:0];
   endfunction
 
+  logic signed [FINAL-1:0] plus_out_re;
+  logic signed [FINAL-1:0] plus_out_im;
+  logic signed [FINAL-1:0] minus_out_re;
+  logic signed [FINAL-1:0] minus_out_im;
+  logic [15:0]             early_re;
+  logic [15:0]             early_im;
+  logic [15:0]             late_re;
+  logic [15:0]             late_im;
+
+  assign {plus_out_re, minus_out_re} = final_pair(base_re, scaled_re);
+  assign {plus_out_im, minus_out_im} = final_pair(base_im, scaled_im);
+
+  // Pairs 2 and 3 take the real part of Z negated, which swaps their real outputs
+  assign early_re = swap ? saturate(minus_out_re) : saturate(plus_out_re);
+  assign late_re  = swap ? saturate(plus_out_re) : saturate(minus_out_re);
+  assign early_im = saturate(plus_out_im);
+  assign late_im  = saturate(minus_out_im);
+
+  // Outputs n + 4 wait four cycles
+  logic [15:0] wait_re [4];
+  logic [15:0] wait_im [4];
+  logic [15:0] out_re;
+  logic [15:0] out_im;
+
   always_ff @(posedge clk) begin
-    out_i <= round_saturate(plain_i_d, product_i, root_negate_i_d);
-    out_q <= round_saturate(plain_q_d, product_q, root_negate_q_d);
+    wait_re[0] <= late_re;
+    wait_im[0] <= late_im;
+    for (int k = 1; k < 4; k++) begin
+      wait_re[k] <= wait_re[k-1];
+      wait_im[k] <= wait_im[k-1];
+    end
+    out_re <= final_pairs ? early_re : wait_re[3];
+    out_im <= final_pairs ? early_im : wait_im[3];
   end
+
+  assign out_i = INVERSE ? out_re : out_im;
+  assign out_q = INVERSE ? out_im : out_re;
 
 endmodule

@@ -99,14 +99,16 @@ module sca_mixer (
   end
 
   // Input register
-  logic [15:0] sample_i_q [1:2];
-  logic [15:0] sample_q_q [1:2];
+  logic [15:0] sample_i_q [1:3];
+  logic [15:0] sample_q_q [1:3];
 
   always_ff @(posedge clk) begin
     sample_i_q[1] <= synth_i;
     sample_q_q[1] <= synth_q;
     sample_i_q[2] <= sample_i_q[1];
     sample_q_q[2] <= sample_q_q[1];
+    sample_i_q[3] <= sample_i_q[2];
+    sample_q_q[3] <= sample_q_q[2];
   end
 
   // Phase update, the one-cycle loop
@@ -164,50 +166,39 @@ module sca_mixer (
     sine_q   <= sine;
   end
 
-  // Partial products, with the table value split into a signed high byte and
-  // an unsigned low byte so that each multiply fits its cycle
-  function automatic logic [49:0] split_multiply(input logic signed [15:0] sample,
-                                                 input logic signed [15:0] factor);
-    logic signed [24:0] high;
-    logic signed [24:0] low;
-    high = sample * signed'(factor[15:8]);
-    low  = sample * signed'({1'b0, factor[7:0]});
-    return {high, low};
-  endfunction
-
-  logic signed [24:0] real_cosine_high;
-  logic signed [24:0] real_cosine_low;
-  logic signed [24:0] imaginary_sine_high;
-  logic signed [24:0] imaginary_sine_low;
-  logic signed [24:0] real_sine_high;
-  logic signed [24:0] real_sine_low;
-  logic signed [24:0] imaginary_cosine_high;
-  logic signed [24:0] imaginary_cosine_low;
+  // Factors of the three-multiply complex product, with (a + jb)(c + jd)
+  // taken as k1 = c(a + b), k2 = a(d - c) and k3 = b(c + d). The table
+  // values lie within +-16384, so their sum and difference fit 16 bits.
+  logic signed [16:0] sample_sum_q;
+  logic signed [15:0] cosine_factor_q;
+  logic signed [15:0] table_difference_q;
+  logic signed [15:0] table_sum_q;
 
   always_ff @(posedge clk) begin
-    {real_cosine_high, real_cosine_low}           <= split_multiply(sample_i_q[2], cosine_q);
-    {imaginary_sine_high, imaginary_sine_low}     <= split_multiply(sample_q_q[2], sine_q);
-    {real_sine_high, real_sine_low}               <= split_multiply(sample_i_q[2], sine_q);
-    {imaginary_cosine_high, imaginary_cosine_low} <= split_multiply(sample_q_q[2], cosine_q);
+    sample_sum_q       <= 17'(signed'(sample_i_q[2])) + 17'(signed'(sample_q_q[2]));
+    cosine_factor_q    <= cosine_q;
+    table_difference_q <= sine_q - cosine_q;
+    table_sum_q        <= cosine_q + sine_q;
   end
 
-  // Products
-  logic signed [31:0] real_by_cosine;
-  logic signed [31:0] imaginary_by_sine;
-  logic signed [31:0] real_by_sine;
-  logic signed [31:0] imaginary_by_cosine;
+  // Products. Both results fit 32 bits, so k1 is kept to 32 bits too.
+  logic signed [32:0] common;
+  logic signed [31:0] product_common;
+  logic signed [31:0] product_real;
+  logic signed [31:0] product_imaginary;
+
+  assign common = sample_sum_q * cosine_factor_q;
 
   always_ff @(posedge clk) begin
-    real_by_cosine      <= (32'(real_cosine_high) <<< 8) + 32'(real_cosine_low);
-    imaginary_by_sine   <= (32'(imaginary_sine_high) <<< 8) + 32'(imaginary_sine_low);
-    real_by_sine        <= (32'(real_sine_high) <<< 8) + 32'(real_sine_low);
-    imaginary_by_cosine <= (32'(imaginary_cosine_high) <<< 8) + 32'(imaginary_cosine_low);
+    product_common    <= common[31:0];
+    product_real      <= signed'(sample_q_q[3]) * table_sum_q;
+    product_imaginary <= signed'(sample_i_q[3]) * table_difference_q;
   end
 
   // Sum, round and saturate
-  function automatic logic [15:0] round_saturate(input logic signed [33:0] total);
-    logic signed [19:0] shifted;
-    shifted = 20'(total >>> 14);
+  function automatic logic [15:0] round_saturate(input logic signed [31:0] total);
+    logic signed [17:0] shifted;
+    shifted = 18'(total >>> 14);
     if (shifted > 32767) begin
       return 16'sh7fff;
     end else if (shifted < -32768) begin
@@ -217,8 +208,8 @@ module sca_mixer (
   endfunction
 
   always_ff @(posedge clk) begin
-    mixer_i <= round_saturate(34'(real_by_cosine) - 34'(imaginary_by_sine) + 34'sd8192);
-    mixer_q <= round_saturate(34'(real_by_sine) + 34'(imaginary_by_cosine) + 34'sd8192);
+    mixer_i <= round_saturate(product_common - product_real + 32'sd8192);
+    mixer_q <= round_saturate(product_common + product_imaginary + 32'sd8192);
   end
 
   // Output position

@@ -1,8 +1,8 @@
 // Phase aligner: complex multiply of each stored sample by its position's
-// correction in Q2.14, rounded by 2^10 and saturated to 16 bits. The
-// correction is looked up in the first stage, the four products are
-// registered in the second, and the sums are rounded in the third, so the
-// phase stream leaves three cycles after the store stream.
+// correction in Q2.14, rounded by 2^10 and saturated to 16 bits. We use three
+// multiplies, k1 = c(a + b), k2 = a(d - c) and k3 = b(c + d), form their
+// factors in the first stage, register the products in the second and add them
+// in the third, so the phase stream leaves three cycles after the store stream.
 module sca_phase (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,19 +12,19 @@ module sca_phase (
   input  logic [4:0]       store_pos,
   input  logic [11:0]      store_i,
   input  logic [11:0]      store_q,
-  input  logic [10:0]       store_side,
+  input  logic [10:0]      store_side,
   input  logic [32*32-1:0] correction,
 
   output logic             phase_start,
   output logic [4:0]       phase_pos,
   output logic [15:0]      phase_i,
   output logic [15:0]      phase_q,
-  output logic [10:0]       phase_side
+  output logic [10:0]      phase_side
 );
 
   // Stream control, three stages
-  logic [2:0] start_q;
-  logic [4:0] pos_q [3];
+  logic [2:0]  start_q;
+  logic [4:0]  pos_q [3];
   logic [10:0] side_q [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -35,7 +35,7 @@ module sca_phase (
         side_q[s] <= '0;
       end
     end else begin
-      start_q <= {start_q[1:0], store_start};
+      start_q   <= {start_q[1:0], store_start};
       pos_q[0]  <= store_pos;
       side_q[0] <= store_side;
       for (int s = 1; s < 3; s++) begin
@@ -49,30 +49,47 @@ module sca_phase (
   assign phase_pos   = pos_q[2];
   assign phase_side  = side_q[2];
 
-  // Correction lookup
-  logic signed [11:0] sample_i_q;
-  logic signed [11:0] sample_q_q;
+  // Correction of the next position, looked up a cycle ahead so that the
+  // factor sums do not follow the 32-way select. After an off-time frame
+  // start the guess is wrong for position 0 only, and that frame is invalid
+  // in every window.
+  logic [4:0]         next_pos;
   logic signed [15:0] correction_i_q;
   logic signed [15:0] correction_q_q;
 
+  assign next_pos = store_pos + 5'd1;
+
   always_ff @(posedge clk) begin
-    sample_i_q     <= store_i;
-    sample_q_q     <= store_q;
-    correction_i_q <= correction[store_pos*32 +: 16];
-    correction_q_q <= correction[store_pos*32 + 16 +: 16];
+    correction_i_q <= correction[next_pos*32 +: 16];
+    correction_q_q <= correction[next_pos*32 + 16 +: 16];
   end
 
-  // Products
-  logic signed [27:0] product_ii_q;
-  logic signed [27:0] product_qq_q;
-  logic signed [27:0] product_iq_q;
-  logic signed [27:0] product_qi_q;
+  // Factors
+  logic signed [11:0] sample_i_q;
+  logic signed [11:0] sample_q_q;
+  logic signed [12:0] sample_sum_q;
+  logic signed [15:0] correction_real_q;
+  logic signed [16:0] correction_difference_q;
+  logic signed [16:0] correction_sum_q;
 
   always_ff @(posedge clk) begin
-    product_ii_q <= sample_i_q * correction_i_q;
-    product_qq_q <= sample_q_q * correction_q_q;
-    product_iq_q <= sample_i_q * correction_q_q;
-    product_qi_q <= sample_q_q * correction_i_q;
+    sample_i_q              <= store_i;
+    sample_q_q              <= store_q;
+    sample_sum_q            <= 13'(signed'(store_i)) + 13'(signed'(store_q));
+    correction_real_q       <= correction_i_q;
+    correction_difference_q <= 17'(correction_q_q) - 17'(correction_i_q);
+    correction_sum_q        <= 17'(correction_i_q) + 17'(correction_q_q);
+  end
+
+  // Products, kept to the 29 bits that hold both results
+  logic signed [28:0] product_common;
+  logic signed [28:0] product_real;
+  logic signed [28:0] product_imaginary;
+
+  always_ff @(posedge clk) begin
+    product_common    <= sample_sum_q * correction_real_q;
+    product_real      <= correction_sum_q * sample_q_q;
+    product_imaginary <= correction_difference_q * sample_i_q;
   end
 
   // Sums, rounding and saturation
@@ -88,15 +105,9 @@ module sca_phase (
     end
   endfunction
 
-  logic signed [28:0] sum_i;
-  logic signed [28:0] sum_q;
-
-  assign sum_i = 29'(product_ii_q) - 29'(product_qq_q);
-  assign sum_q = 29'(product_iq_q) + 29'(product_qi_q);
-
   always_ff @(posedge clk) begin
-    phase_i <= round_saturate(sum_i);
-    phase_q <= round_saturate(sum_q);
+    phase_i <= round_saturate(product_common - product_real);
+    phase_q <= round_saturate(product_common + product_imaginary);
   end
 
 endmodule

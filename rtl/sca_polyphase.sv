@@ -2,7 +2,7 @@
 // same position in earlier frames come from one two-port macro per frame,
 // written at {frame parity, p} and read at the other parity, and macro h + 1
 // takes the word that macro h gave out. Reads go out four cycles ahead of the
-// sample, so the filter never waits, and the result leaves three cycles later.
+// sample, so the filter never waits, and the result leaves two cycles later.
 module sca_polyphase #(
   parameter int TAPS      = sca_pkg::TAPS,
   parameter int RESET_TAP = 0
@@ -33,8 +33,7 @@ module sca_polyphase #(
   output logic [(TAPS-1)*32-1:0] mem_rdata
 );
 
-  localparam int PAST  = TAPS - 1;
-  localparam int TOTAL = 35;
+  localparam int PAST = TAPS - 1;
 
   // Position pipeline, from the read address to the write address
   logic       functional_q;
@@ -163,18 +162,14 @@ module sca_polyphase #(
     assign mem_rdata[h*32 +: 32] = rdata_q[h];
   end
 
-  // Partial products, with the coefficient split into a signed high byte and
-  // an unsigned low byte so that each multiply fits its cycle
-  localparam int PARTIAL = 25;
-  localparam int PIECES  = 2 * TAPS;
-  localparam int GROUPS  = (PIECES + 2) / 3;
+  // Products, one 16 x 16 multiply per tap and part
+  localparam int PRODUCT = 32;
+  localparam int TOTAL   = PRODUCT + $clog2(TAPS);
 
   logic signed [15:0]        term_i [TAPS];
   logic signed [15:0]        term_q [TAPS];
-  logic signed [PARTIAL-1:0] high_i [TAPS];
-  logic signed [PARTIAL-1:0] high_q [TAPS];
-  logic signed [PARTIAL-1:0] low_i [TAPS];
-  logic signed [PARTIAL-1:0] low_q [TAPS];
+  logic signed [PRODUCT-1:0] product_i [TAPS];
+  logic signed [PRODUCT-1:0] product_q [TAPS];
 
   always_comb begin
     term_i[0] = sample_i;
@@ -187,46 +182,13 @@ module sca_polyphase #(
 
   always_ff @(posedge clk) begin
     for (int tap = 0; tap < TAPS; tap++) begin
-      high_i[tap] <= term_i[tap] * signed'(coefficient_q[tap][15:8]);
-      high_q[tap] <= term_q[tap] * signed'(coefficient_q[tap][15:8]);
-      low_i[tap]  <= term_i[tap] * signed'({1'b0, coefficient_q[tap][7:0]});
-      low_q[tap]  <= term_q[tap] * signed'({1'b0, coefficient_q[tap][7:0]});
+      product_i[tap] <= coefficient_q[tap] * term_i[tap];
+      product_q[tap] <= coefficient_q[tap] * term_q[tap];
     end
   end
 
-  // Pieces summed three at a time
-  logic signed [TOTAL-1:0] piece_i [PIECES];
-  logic signed [TOTAL-1:0] piece_q [PIECES];
-  logic signed [TOTAL-1:0] group_i [GROUPS];
-  logic signed [TOTAL-1:0] group_q [GROUPS];
-
-  always_comb begin
-    for (int tap = 0; tap < TAPS; tap++) begin
-      piece_i[2*tap]   = TOTAL'(high_i[tap]) <<< 8;
-      piece_q[2*tap]   = TOTAL'(high_q[tap]) <<< 8;
-      piece_i[2*tap+1] = TOTAL'(low_i[tap]);
-      piece_q[2*tap+1] = TOTAL'(low_q[tap]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < GROUPS; group++) begin
-      logic signed [TOTAL-1:0] partial_i;
-      logic signed [TOTAL-1:0] partial_q;
-      partial_i = '0;
-      partial_q = '0;
-      for (int member = 0; member < 3; member++) begin
-        if (3 * group + member < PIECES) begin
-          partial_i = partial_i + piece_i[3*group+member];
-          partial_q = partial_q + piece_q[3*group+member];
-        end
-      end
-      group_i[group] <= partial_i;
-      group_q[group] <= partial_q;
-    end
-  end
-
-  // Sum, round and saturate
+  // Sum, round and saturate. Up to four registered products and the rounding
+  // constant are added in one stage, which fits the cycle as a carry-save sum.
   function automatic logic [15:0] round_saturate(input logic signed [TOTAL-1:0] total);
     logic signed [TOTAL-15:0] shifted;
     shifted = (TOTAL-14)'(total >>> 14);
@@ -243,9 +205,9 @@ module sca_polyphase #(
     logic signed [TOTAL-1:0] total_q;
     total_i = TOTAL'(1 <<< 13);
     total_q = TOTAL'(1 <<< 13);
-    for (int group = 0; group < GROUPS; group++) begin
-      total_i = total_i + group_i[group];
-      total_q = total_q + group_q[group];
+    for (int tap = 0; tap < TAPS; tap++) begin
+      total_i = total_i + TOTAL'(product_i[tap]);
+      total_q = total_q + TOTAL'(product_q[tap]);
     end
     result_i <= round_saturate(total_i);
     result_q <= round_saturate(total_q);

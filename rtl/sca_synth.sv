@@ -35,9 +35,9 @@ module sca_synth
   output logic [HIST*32-1:0]   mem_rdata
 );
 
-  // Input register at cycle 1, IFFT out and filter sample at 13
-  localparam int TRANSFORM = 13;
-  localparam int LATENCY   = TRANSFORM + 3;
+  // Input register at cycle 1, IFFT out and filter sample at 14
+  localparam int TRANSFORM = 14;
+  localparam int LATENCY   = TRANSFORM + 2;
   localparam int LOOKAHEAD = TRANSFORM - 4;
   localparam int SELECT    = TRANSFORM - 1;
 
