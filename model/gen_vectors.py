@@ -22,14 +22,14 @@ latency
   L0 = (cycle of the response) - (cycle of input line 0) - (its expect line), and
   the latency from frame start to frame start as L0 + 32 (D + F).
 
-framing
+framing and deskew
   0  FRAME_ERRORS as it reads after the last input line
   1  early, 2 late, 3 duplicate slot, 4 valid gap, the same counts one by one
   The valid-gap counter runs on by one for every cycle with in_valid low after the
   last line, and saturates at 255. The other three stay as they are while in_frame
   stays low.
 
-deskew, carriers and reconfig need no figures.
+carriers, saturation and reconfig need no figures.
 """
 
 import argparse
@@ -310,6 +310,17 @@ def all_valid_span(simulation):
     return first, len(simulation.expect) - first
 
 
+def error_figures(simulation):
+    errors = simulation.errors
+    return [
+        (errors.register(), "FRAME_ERRORS after the last line"),
+        (errors.early, "early frame starts"),
+        (errors.late, "late frame starts"),
+        (errors.duplicate, "duplicate slots"),
+        (errors.gap, "valid gaps"),
+    ]
+
+
 # Runs
 
 def workload(root):
@@ -440,7 +451,12 @@ def latency(root):
 
 
 def deskew(root):
-    """Depths of 0, 1, 127 and 128 with arrival orders that put samples after their read slots."""
+    """Depths of 0, 1, 127 and 128 with arrival orders that put samples after their read slots.
+
+    Once every window is valid, each position misses its sample in two frames in a row, one of
+    each frame parity, so that both of its staging registers must give zero. The zeros of
+    position p leave in output frames 132 + 2 (p mod 16) and 133 + 2 (p mod 16).
+    """
     case = Case("deskew", 3)
     rng = case.rng
     enable_all(case)
@@ -452,8 +468,18 @@ def deskew(root):
     ]
     case.configure(slot_map=scrambled_map(rng), out_map=[(int(s), True) for s in rng.permutation(POSITIONS)],
                    depth=[d for window in window_depths for d in window])
+    depth = case.configuration_at(-1).depth
 
-    frames = 128 + 1 + 2 * (TAPS - 1) + 12
+    # input frames in which each position misses its sample
+    delay = TAPS
+    first_gap = model.MAX_DEPTH + 1 + 2 * (TAPS - 1) + 1
+    missing = {}
+    for position in range(POSITIONS):
+        for step in range(2):
+            output_frame = first_gap + 2 * (position % (POSITIONS // 2)) + step
+            missing.setdefault(output_frame - depth[position] - delay, []).append(position)
+
+    frames = first_gap + POSITIONS + 2
     ascending = list(range(POSITIONS))
     while case.frame < frames:
         kind = case.frame % 5
@@ -472,10 +498,13 @@ def deskew(root):
             positions = [int(p) for p in rng.permutation(POSITIONS)]
         case.sync()
         content = np.array(case.sample(POSITIONS))
-        case.emit(content, case.slots_for(positions))
+        order = case.slots_for(positions)
+        slot_of = {position: slot for slot, (position, enabled) in enumerate(case.configuration.slot_map) if enabled}
+        gaps = [order.index(slot_of[p]) for p in missing.get(case.frame, [])]
+        case.emit(content, order, gaps=gaps, junk_gaps=True)
 
     simulation = case.simulate()
-    return case.save(simulation, None, root), simulation
+    return case.save(simulation, error_figures(simulation), root), simulation
 
 
 def carriers(root):
@@ -499,7 +528,7 @@ def carriers(root):
         if first[window]:
             case.setup(offset_register(window), first[window])
 
-    # a few frames in which the eight bins of window 2 add up in phase, to reach every saturation
+    # a few frames in which the eight bins of window 2 add up in phase and drive the banks into saturation
     change = 26
     while case.frame < change:
         content = case.carrier_content()
@@ -514,8 +543,113 @@ def carriers(root):
     return case.save(simulation, None, root), simulation
 
 
+def aligned_bins(sample, direction, free):
+    """Bins of one window that drive IFFT output sample as far as they can along direction (I, Q).
+
+    Parts of a bin that do not count keep their value from free. A part that counts is at full
+    scale, so the sum reaches the limit of an even output only in the upward direction, and never
+    that of output 0, whose parts add without a sign change."""
+    d_i, d_q = direction
+    bins = np.array(free, dtype=np.int64)
+    for k in range(BINS):
+        w_i, w_q = model.INVERSE_TWIDDLE[(sample * k) % BINS]
+        for part, weight in ((0, d_i * w_i + d_q * w_q), (1, d_q * w_i - d_i * w_q)):
+            if weight > 0:
+                bins[k, part] = 2047
+            elif weight < 0:
+                bins[k, part] = -2048
+    return bins
+
+
+def through_correction(bins, corrections, aim):
+    """Inputs whose corrected samples are the given bins times 16, where a full-scale part is moved out to aim."""
+    inputs = np.zeros_like(bins)
+    for b, (value, correction) in enumerate(zip(bins, corrections)):
+        wanted = complex(*(aim if v == 2047 else -aim if v == -2048 else 16 * int(v) for v in value))
+        x = wanted * 1024 / complex(*correction)
+        inputs[b] = (min(2047, max(-2048, round(x.real))), min(2047, max(-2048, round(x.imag))))
+    return inputs
+
+
+def saturation(root):
+    """Every limit that a stage can reach, in I and Q, with each IFFT and FFT output on its own.
+
+    Windows 0 and 1 carry all eight bins at zero offset, behind corrections of magnitude 1.9, and
+    in every other frame drive one IFFT output to a limit. Windows 2 and 3 carry seven bins moved
+    by one bin each way and take tones and pairs of equal frames, which saturate the FFT outputs,
+    both polyphase filters and the mixer. Frames of small random samples lie in between, so that
+    a limit one LSB off still reaches the 12-bit output.
+    """
+    case = Case("saturation", 8)
+    rng = case.rng
+    enable_all(case)
+
+    correction = [(UNIT, 0)] * POSITIONS
+    for position in range(2 * BINS):
+        angle = rng.uniform(0, 2 * math.pi)
+        correction[position] = (int(round(1.9 * UNIT * math.cos(angle))), int(round(1.9 * UNIT * math.sin(angle))))
+    case.configure(slot_map=scrambled_map(rng), out_map=[(int(s), True) for s in rng.permutation(POSITIONS)],
+                   correction=correction)
+
+    # both prototypes with a second tap, so that two equal frames add up
+    case.load_prototypes([UNIT] * BINS + [UNIT // 2] * BINS, [UNIT // 2] * BINS + [3 * UNIT // 4] * BINS)
+
+    carrier = [(0, 8), (0, 8), (0, 7), (1, 7)]
+    offsets = [0, 0, bins_to_offset(1.0), bins_to_offset(-1.0)]
+    for window, (first_bin, width) in enumerate(carrier):
+        case.set_carrier(window, first_bin, width)
+    case.check_carriers(offsets)
+    for window in (2, 3):
+        case.setup(offset_register(window), offsets[window])
+
+    axes = [(1, 0), (-1, 0), (0, 1), (0, -1)]
+    diagonals = [(1, 1), (1, -1), (-1, 1), (-1, -1)]
+    reachable = [(n, d) for n in range(1, BINS) for d in axes if n % 2 or max(d) > 0]
+    peaks = [reachable[(7 * i) % len(reachable)] for i in range(len(reachable))]
+
+    # windows 2 and 3: a tone in every bin and a pair for every odd output and diagonal, each followed by small samples
+    plans = {}
+    for window in (2, 3):
+        plan = []
+        for i in range(2 * BINS):
+            if i % 2 == 0:
+                plan += [("tone", i // 2, diagonals[(i // 2 + window) % 4])] * 2 + [("small",)]
+            plan += [("peak", 2 * (i % 4) + 1, diagonals[(i // 4 + window) % 4])] * 2 + [("small",)]
+        plans[window] = plan
+
+    def small():
+        return (case.sample(BINS) * 3 // 10).astype(np.int64)
+
+    count = 0
+    while case.frame < 112:
+        content = model.zero_frame()
+        for window, (first_bin, width) in enumerate(carrier):
+            if window < 2:
+                bins = small()
+                if (case.frame + window) % 2:
+                    bins = aligned_bins(*peaks[count % len(peaks)], bins)
+                    count += 1
+                bins = through_correction(bins, correction[BINS * window:BINS * window + BINS], 40000)
+            else:
+                step = plans[window][(case.frame + 5 * window) % len(plans[window])]
+                if step[0] == "small":
+                    bins = small()
+                elif step[0] == "tone":
+                    bins = np.zeros((BINS, 2), dtype=np.int64)
+                    bins[first_bin + step[1] % width] = [2047 if d > 0 else -2048 for d in step[2]]
+                else:
+                    bins = aligned_bins(step[1], step[2], small())
+            bins[:first_bin] = 0
+            bins[first_bin + width:] = 0
+            content[BINS * window:BINS * window + BINS] = bins
+        case.emit(content)
+
+    simulation = case.simulate()
+    return case.save(simulation, None, root), simulation
+
+
 def framing(root):
-    """Gap, duplicate slot, missing in_frame, early and late frame starts, with deep positions."""
+    """Gap, duplicate slot, missing in_frame, early and late frame starts at even and odd counts, with deep positions."""
     case = Case("framing", 5)
     rng = case.rng
     enable_all(case)
@@ -570,16 +704,19 @@ def framing(root):
     case.emit(random_content(), deepest_first(), cut=16)
     run_to(case.frame + holdoff + 3)
 
+    # off-time starts at odd counts, inside a window, so that the cut frame has an odd length
+    case.emit(random_content(), deepest_first(), cut=13)
+    run_to(case.frame + holdoff + 3)
+    case.emit(random_content(), deepest_first(), cut=27)
+    run_to(case.frame + holdoff + 3)
+
+    # late starts in the first bins of a frame, while window 3 of the valid frame before is still in the banks
+    for count in (1, 4, 7):
+        case.emit(random_content(), deepest_first(), cut=count)
+        run_to(case.frame + holdoff + 3)
+
     simulation = case.simulate()
-    errors = simulation.errors
-    figures = [
-        (errors.register(), "FRAME_ERRORS after the last line"),
-        (errors.early, "early frame starts"),
-        (errors.late, "late frame starts"),
-        (errors.duplicate, "duplicate slots"),
-        (errors.gap, "valid gaps"),
-    ]
-    return case.save(simulation, figures, root), simulation
+    return case.save(simulation, error_figures(simulation), root), simulation
 
 
 def reconfig(root):
@@ -661,6 +798,7 @@ RUNS = {
     "latency": latency,
     "deskew": deskew,
     "carriers": carriers,
+    "saturation": saturation,
     "framing": framing,
     "reconfig": reconfig,
 }

@@ -131,11 +131,79 @@ class RunPurposes(unittest.TestCase):
                 self.assertTrue(all(w & 0xFFFFFF == 0 or (w >> 25) & 0x1F != slot for w in others))
         self.assertGreaterEqual(len(depths), 6)
 
-    def test_framing_figures_are_the_counts_of_the_input(self):
-        figures = model.read_hex(CASES / "framing" / "figures.hex")
+    def test_error_figures_are_the_counts_of_the_input(self):
+        for name in ("framing", "deskew"):
+            with self.subTest(run=name):
+                figures = model.read_hex(CASES / name / "figures.hex")
+                _, errors = model.parse_input(model.read_hex(CASES / name / "input.hex"))
+                self.assertEqual(figures, [errors.register(), errors.early, errors.late, errors.duplicate, errors.gap])
         _, errors = model.parse_input(model.read_hex(CASES / "framing" / "input.hex"))
-        self.assertEqual(figures, [errors.register(), errors.early, errors.late, errors.duplicate, errors.gap])
         self.assertTrue(errors.early >= 2 and errors.late >= 1 and errors.duplicate >= 1 and errors.gap >= 2)
+
+    def test_framing_cuts_frames_of_odd_and_even_length_from_both_sides(self):
+        frames, _ = model.parse_input(model.read_hex(CASES / "framing" / "input.hex"))
+        cuts = [(following.kind, frame.length % 2) for frame, following in zip(frames, frames[1:])
+                if following.kind in ("early", "late")]
+        self.assertLessEqual({("early", 0), ("early", 1), ("late", 0), ("late", 1)}, set(cuts))
+
+    def test_framing_cuts_a_frame_early_after_a_valid_frame(self):
+        simulation = model.run_case(CASES / "framing")
+        frames = simulation.frames
+        short = [frame for frame, following in zip(frames, frames[1:])
+                 if following.kind == "late" and frame.length < model.BINS]
+        self.assertGreaterEqual(len({frame.length for frame in short}), 3)
+        for frame in short:
+            with self.subTest(length=frame.length):
+                before = frames[frame.index - 1]
+                self.assertTrue(all(simulation.settings[before.index].valid))
+                window = simulation.expect[before.start + 3 * model.BINS:before.start + 4 * model.BINS]
+                self.assertTrue(all(word >> 31 for word in window))
+
+    def test_deskew_run_leaves_every_staging_register_without_a_sample_once(self):
+        words = model.read_hex(CASES / "deskew" / "input.hex")
+        writes = model.read_setup(CASES / "deskew" / "setup.hex")
+        simulation = model.simulate(words, writes)
+        setting = simulation.settings[-1]
+        self.assertTrue(all(enabled for _, enabled in setting.slot_map))
+        self.assertEqual(simulation.errors.gap, 2 * model.POSITIONS)
+
+        # where each gap leaves the block, and which frame parity it had
+        gaps = {}
+        for frame in simulation.frames[:-model.TAPS]:
+            received = {setting.slot_map[slot][0] for slot, _, _ in frame.arrivals}
+            for position in set(range(model.POSITIONS)) - received:
+                output = simulation.frames[frame.index + setting.depth[position] + model.TAPS]
+                self.assertTrue(simulation.settings[output.index].valid[position // model.BINS])
+                gaps[(position, frame.index % 2)] = output.start + position
+        self.assertEqual(len(gaps), 2 * model.POSITIONS)
+
+        # a staging register that kept its last sample through a frame without one shows at every gap
+        original = model.gather
+        try:
+            for parity in (0, 1):
+                count = [0]
+                kept = {}
+
+                def stale_gather(arrivals, slot_map):
+                    x = original(arrivals, slot_map)
+                    received = {slot_map[slot][0] for slot, _, _ in arrivals if slot_map[slot][1]}
+                    for position in range(model.POSITIONS):
+                        if count[0] % 2 == parity:
+                            if position in received:
+                                kept[position] = x[position].copy()
+                            elif position in kept:
+                                x[position] = kept[position]
+                    count[0] += 1
+                    return x
+
+                model.gather = stale_gather
+                stale = model.simulate(words, writes).expect
+                for position in range(model.POSITIONS):
+                    with self.subTest(position=position, parity=parity):
+                        line = gaps[(position, parity)]
+                        self.assertNotEqual(stale[line], simulation.expect[line])
+        finally:
+            model.gather = original
 
     def test_deskew_run_reaches_depth_128_with_samples_after_their_read_slot(self):
         simulation = model.run_case(CASES / "deskew")

@@ -4,30 +4,26 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
+synth = "build/flow/1_synth.v"
 odb = "build/flow/final/sca.odb"
 gds = "build/flow/final/sca.gds"
 
 # Modes, each read with its own case analysis
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/sca.sdc"]
-vars = { MODE = "func" }
+sdc = ["flow/sdc/func.sdc", "flow/sdc/sca.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["flow/sdc/sca.sdc"]
-vars = { MODE = "mbist" }
+sdc = ["flow/sdc/mbist.sdc", "flow/sdc/sca.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["flow/sdc/sca.sdc"]
-vars = { MODE = "capture" }
+sdc = ["flow/sdc/capture.sdc", "flow/sdc/sca.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/sdc/sca.sdc"]
-vars = { MODE = "shift" }
+sdc = ["flow/sdc/shift.sdc", "flow/sdc/sca.sdc"]
 
 # Kit macros, by master
 [[macro]]

@@ -149,12 +149,14 @@ module sca_tb;
     end
   end
 
+  bit tck_running = 1;
+
   initial begin
     tck = 1'b0;
     #(TCK_PHASE_NS);
     forever begin
       #(TCK_PERIOD_NS / 2.0);
-      tck = ~tck;
+      tck = tck_running ? ~tck : 1'b0;
     end
   end
 
@@ -217,7 +219,11 @@ module sca_tb;
       "workload": run_vectors("workload");
       "latency": run_vectors("latency");
       "deskew": run_vectors("deskew");
-      "carriers": run_vectors("carriers");
+      // the saturation case rides on the carriers run, to keep the run count down
+      "carriers": begin
+        run_vectors("carriers");
+        run_vectors("saturation");
+      end
       "framing": run_vectors("framing");
       "reconfig": run_vectors("reconfig");
       "registers": run_registers();

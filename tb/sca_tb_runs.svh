@@ -261,6 +261,17 @@ function automatic logic [31:0] read_back(input logic [11:0] address, input logi
   return value;
 endfunction
 
+// What a register reads after a write with byte strobes
+function automatic logic [31:0] strobed_value(input logic [11:0] address, input logic [31:0] old_value,
+                                              input logic [31:0] data, input logic [3:0] strobe);
+  logic [31:0] value;
+  value = old_value;
+  for (int lane = 0; lane < 4; lane++)
+    if (strobe[lane])
+      value[8 * lane +: 8] = data[8 * lane +: 8];
+  return read_back(address, value);
+endfunction
+
 task automatic check_reset_values(input string what);
   for (int address = 0; address < 4096; address += 4) begin
     if (!listed(address[11:0]) || address == STATUS_ADDRESS)
@@ -305,6 +316,8 @@ task automatic run_registers();
   logic [11:0] unlisted [8] = '{12'h01C, 12'h03C, 12'h050, 12'h07C, 12'h280, SYNTH_PROTO_BASE + 12'(32 * TAPS),
                                 ANALYSIS_PROTO_BASE + 12'(32 * TAPS), 12'hFFC};
   logic [31:0] patterns [1024];
+  logic [31:0] held [1024];
+  logic [3:0] strobe;
 
   watchdog_ns = 300000.0;
   reset_block();
@@ -341,7 +354,35 @@ task automatic run_registers();
         pattern[16] = 1'b0;
       axi_write(address[11:0], pattern);
       axi_expect(address[11:0], read_back(address[11:0], pattern), $sformatf("read back of 0x%03h after 0x%08h", address, pattern));
+      held[address / 4] = read_back(address[11:0], pattern);
     end
+  end
+
+  // byte strobes on every register, each lane written once and left alone once
+  for (int address = 0; address < 4096; address += 4) begin
+    if (!listed(address[11:0]) || writable_bits(address[11:0]) == 0)
+      continue;
+    strobe = 4'($urandom_range(14, 1));
+    for (int round = 0; round < 2; round++) begin
+      pattern = $urandom();
+      if (address == MBIST_CONTROL_ADDRESS)
+        pattern[16] = 1'b0;
+      axi_write_strobed(address[11:0], pattern, strobe);
+      held[address / 4] = strobed_value(address[11:0], held[address / 4], pattern, strobe);
+      axi_expect(address[11:0], held[address / 4], $sformatf("read back of 0x%03h after 0x%08h with strobe %b", address, pattern, strobe));
+      strobe = ~strobe;
+    end
+  end
+
+  // read and write of one register in one cycle, on every register
+  for (int address = 0; address < 4096; address += 4) begin
+    if (!listed(address[11:0]) || writable_bits(address[11:0]) == 0)
+      continue;
+    pattern = ~held[address / 4];
+    if (address == MBIST_CONTROL_ADDRESS)
+      pattern[16] = 1'b0;
+    same_cycle_access(address[11:0], pattern);
+    held[address / 4] = read_back(address[11:0], pattern);
   end
 
   // depth above 128 is stored as 128
@@ -359,10 +400,10 @@ task automatic run_registers();
   axi_write_strobed(CORRECTION_BASE + 12'h008, 32'h1234_5678, 4'b1010);
   axi_expect(CORRECTION_BASE + 12'h008, 32'h1200_5600, "CORRECTION after a write with strobe 1010");
   axi_write_strobed(OFFSET_BASE + 12'h004, 32'hABCD_EF01, 4'b0010);
-  axi_expect(OFFSET_BASE + 12'h004, (read_back(OFFSET_BASE + 12'h004, ~patterns[(OFFSET_BASE + 4) / 4]) & 32'hFFFF_00FF) | 32'h0000_EF00,
+  axi_expect(OFFSET_BASE + 12'h004, (held[(OFFSET_BASE + 4) / 4] & 32'hFFFF_00FF) | 32'h0000_EF00,
              "OFFSET after a write with strobe 0010");
   axi_write_strobed(OFFSET_BASE + 12'h004, 32'h0, 4'b0000);
-  axi_expect(OFFSET_BASE + 12'h004, (read_back(OFFSET_BASE + 12'h004, ~patterns[(OFFSET_BASE + 4) / 4]) & 32'hFFFF_00FF) | 32'h0000_EF00,
+  axi_expect(OFFSET_BASE + 12'h004, (held[(OFFSET_BASE + 4) / 4] & 32'hFFFF_00FF) | 32'h0000_EF00,
              "OFFSET after a write with no strobe");
 
   // address and data in either order, slow responses
@@ -378,11 +419,6 @@ task automatic run_registers();
   axi_read_full(CORRECTION_BASE + 12'h010, 1, 0, data, response, edges);
   if (data !== 32'h2468_ACE0 || response !== RESPONSE_OKAY)
     fail($sformatf("slow read after a write with late data: 0x%08h", data));
-
-  // read and write of one register in one cycle
-  axi_write(OFFSET_BASE + 12'h008, 32'h00AA_5501);
-  same_cycle_access(OFFSET_BASE + 12'h008, 32'h0055_AA10);
-  same_cycle_access(SLOT_MAP_BASE + 12'h010, 32'h0000_0107);
 
   // a prototype commit waits for a frame start
   set_windows(4'h0);
@@ -743,6 +779,43 @@ endtask
 
 // Scan shift
 
+// In scan capture the TDR flops take core_clk through the test clock mux, so
+// with tck stopped a shift and a capture must still work, in step with core_clk
+task automatic tdr_in_capture_mode();
+  logic [23:0] word;
+  logic [23:0] first_pattern;
+  logic [23:0] second_pattern;
+
+  tck_running = 0;
+  #(TCK_PERIOD_NS);
+  if (tck !== 1'b0)
+    fail("tck did not stop");
+  tdr_on_core = 1;
+
+  first_pattern = 24'h5A_C3_96;
+  second_pattern = 24'hE1_2D_78;
+  tdr_access(first_pattern, 0, 0, 0, word);
+  tdr_access(second_pattern, 0, 0, 0, word);
+  if (word !== first_pattern)
+    fail($sformatf("TDR shift on core_clk in test mode: read 0x%06h, expected 0x%06h", word, first_pattern));
+
+  // capture while rst_n holds the core, so that the capture word is not zero
+  rst_n = 1'b0;
+  repeat (4)
+    @(posedge core_clk);
+  tdr_access(24'h0, 1, 0, 0, word);
+  if (word !== 24'h1 << TDR_CORE_RESET)
+    fail($sformatf("TDR capture on core_clk in test mode: read 0x%06h, expected core in reset alone (0x%06h)", word,
+                   24'h1 << TDR_CORE_RESET));
+  rst_n = 1'b1;
+  repeat (4)
+    @(posedge core_clk);
+
+  tdr_on_core = 0;
+  tck_running = 1;
+  note("TDR shift and capture on core_clk in scan capture, with tck stopped");
+endtask
+
 task automatic run_shift();
   real shift_period_ns;
   int shift_cycles;
@@ -774,6 +847,7 @@ task automatic run_shift();
   check_test_clock = 1;
   repeat (16)
     @(posedge core_clk);
+  tdr_in_capture_mode();
 
   #(DRIVE_DELAY_NS);
   scan_en = 1'b1;

@@ -5,6 +5,27 @@
 bit tdr_busy = 0;
 longint tdr_update_cycle;
 
+// In test mode the TDR flops run on core_clk, and the strobes follow it
+bit tdr_on_core = 0;
+
+task automatic tdr_rise();
+  if (tdr_on_core)
+    @(posedge core_clk);
+  else
+    @(posedge tck);
+endtask
+
+task automatic tdr_fall();
+  if (tdr_on_core)
+    @(negedge core_clk);
+  else
+    @(negedge tck);
+endtask
+
+task automatic tdr_drive_delay();
+  #(tdr_on_core ? DRIVE_DELAY_NS : TDR_DRIVE_DELAY_NS);
+endtask
+
 localparam logic [23:0] TDR_START = 24'h00_1000;
 
 function automatic logic [23:0] tdr_start_word(input logic [11:0] mask);
@@ -13,7 +34,7 @@ endfunction
 
 // Capture (optional), shift 24 bits LSB first while reading tdr_tdo, then
 // update (optional). With drive_now the first strobe goes on the ports at
-// once, so that it is taken at the next tck edge.
+// once, so that it is taken at the next TDR clock edge.
 task automatic tdr_access(
   input logic [23:0] shift_word,
   input bit do_capture,
@@ -24,34 +45,34 @@ task automatic tdr_access(
   wait (!tdr_busy);
   tdr_busy = 1;
   if (!drive_now) begin
-    @(posedge tck);
-    #(TDR_DRIVE_DELAY_NS);
+    tdr_rise();
+    tdr_drive_delay();
   end
 
   tdr_sel = 1'b1;
   if (do_capture) begin
     tdr_capture = 1'b1;
-    @(posedge tck);
-    #(TDR_DRIVE_DELAY_NS);
+    tdr_rise();
+    tdr_drive_delay();
     tdr_capture = 1'b0;
   end
 
   tdr_shift = 1'b1;
   for (int i = 0; i < 24; i++) begin
     tdr_tdi = shift_word[i];
-    @(negedge tck);
+    tdr_fall();
     read_word[i] = tdr_tdo;
-    @(posedge tck);
-    #(TDR_DRIVE_DELAY_NS);
+    tdr_rise();
+    tdr_drive_delay();
   end
   tdr_shift = 1'b0;
   tdr_tdi = 1'b0;
 
   if (do_update) begin
     tdr_update = 1'b1;
-    @(posedge tck);
+    tdr_rise();
     tdr_update_cycle = cycle;
-    #(TDR_DRIVE_DELAY_NS);
+    tdr_drive_delay();
     tdr_update = 1'b0;
   end
   tdr_sel = 1'b0;

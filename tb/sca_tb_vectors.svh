@@ -254,6 +254,8 @@ task automatic run_vectors(input string run);
   find_vector_frames();
   watchdog_ns = $realtime + (input_lines + 20000) * core_period_ns;
 
+  // a run may play a second case, so the tail of the first must stop before the reset
+  input_source = SOURCE_IDLE;
   reset_block();
   axi_expect(ID_ADDRESS, 32'h5CA1_0000 | TAPS, "ID");
 
@@ -282,15 +284,14 @@ task automatic run_vectors(input string run);
   if (first_out_frame_offset != L0)
     fail($sformatf("first out_frame %0d cycles after the first in_frame, expected L0 = %0d", first_out_frame_offset, L0));
 
+  // the tail keeps the frame counters still, so FRAME_ERRORS holds
   case (run)
     "workload": workload_figures();
     "latency": latency_figures();
-    "framing": framing_figures();
+    "framing", "deskew": error_figures();
     default: ;
   endcase
-
-  // the tail keeps the frame counters still, so FRAME_ERRORS holds
-  if (run != "framing")
+  if (run != "framing" && run != "deskew")
     axi_expect(FRAME_ERRORS_ADDRESS, 32'h0, "FRAME_ERRORS after clean traffic");
   axi_read(STATUS_ADDRESS, value);
   if (!value[STATUS_LOCKED])
@@ -370,12 +371,14 @@ task automatic latency_figures();
     fail($sformatf("latency: L0 is %0d cycles, above the limit of %0d", measured, L0_LIMIT));
 endtask
 
-task automatic framing_figures();
+task automatic error_figures();
   logic [31:0] expected;
-  expected = figure_words[0];
+  expected = figure(0);
   if (expected !== {figure_words[4][7:0], figure_words[3][7:0], figure_words[2][7:0], figure_words[1][7:0]})
-    fail("framing: figures.hex word 0 does not match words 1 to 4");
-  axi_expect(FRAME_ERRORS_ADDRESS, expected, "FRAME_ERRORS after the framing traffic");
+    fail($sformatf("%s: figures.hex word 0 does not match words 1 to 4", test_name));
+  if (expected == 32'h0)
+    fail($sformatf("%s: figures.hex expects no framing error", test_name));
+  axi_expect(FRAME_ERRORS_ADDRESS, expected, "FRAME_ERRORS after the traffic");
 
   // clear by byte: early and duplicate first, then the rest
   axi_write_strobed(FRAME_ERRORS_ADDRESS, 32'hFFFF_FFFF, 4'b0101);
