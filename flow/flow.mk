@@ -1,0 +1,93 @@
+# Flow of sca from RTL through placement
+
+FLOW_BUILD ?= build/flow
+FLOW_RTL   ?= rtl
+FLOW_MODE  ?= flow
+FLOW_MODES  = func mbist capture shift
+
+flow_root     := $(abspath $(FLOW_BUILD))
+flow_results   = $(flow_root)/orfs/results/ihp-sg13g2/sca/base
+flow_reports   = $(flow_root)/orfs/reports/ihp-sg13g2/sca/base
+flow_common    = flow/open.tcl $(sort $(wildcard flow/sdc/*.sdc))
+flow_openroad  = env FLOW_BUILD=$(flow_root) FLOW_MODE=$(FLOW_MODE) QT_QPA_PLATFORM=offscreen \
+                 openroad -no_init -threads 8 -exit
+flow_orfs      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(flow_root)/orfs \
+                 SCA_RTL=$(abspath $(FLOW_RTL))
+
+.PHONY: synth floorplan place groute check-floorplan flow-force
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_5_pdn.odb
+place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/sca_placed.png \
+       $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/3_place.$(mode).timing.rpt)
+groute: $(FLOW_BUILD)/4_groute.odb \
+        $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/4_groute.$(mode).timing.rpt)
+
+# The checksum file of a stage is rewritten only when its inputs' checksums
+# or settings change, and the stage's own target depends on nothing else.
+define flow_checksum
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out flow-force,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run a stage script into its log, and show the log's end if it fails.
+define flow_run
+	@echo "flow: $(2)"
+	@$(flow_openroad) flow/$(1).tcl > $(FLOW_BUILD)/$(2).log 2>&1 \
+	  || { tail -n 40 $(FLOW_BUILD)/$(2).log; exit 1; }
+endef
+
+# Synthesis
+$(FLOW_BUILD)/1_synth.sha256: $(sort $(wildcard $(FLOW_RTL)/*.sv $(FLOW_RTL)/*.svh)) flow/synth.tcl flow/config.mk flow-force
+	$(flow_checksum)
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.sha256
+	@echo "flow: 1_synth"
+	@rm -rf $(flow_root)/orfs
+	@$(flow_orfs) $(flow_results)/1_2_yosys.v > $(FLOW_BUILD)/1_synth.log 2>&1 \
+	  || { tail -n 40 $(FLOW_BUILD)/1_synth.log; exit 1; }
+	@cp $(flow_reports)/synth_stat.txt $(FLOW_BUILD)/1_synth.stat
+	@cp $(flow_results)/1_2_yosys.v $@
+
+# OpenROAD stages: name, script, input
+define flow_stage
+$(FLOW_BUILD)/$(1).sha256: $(3) flow/$(2).tcl $(flow_common) flow-force
+	$$(call flow_checksum,mode $(FLOW_MODE))
+
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sha256
+	$$(call flow_run,$(2),$(1))
+endef
+
+$(eval $(call flow_stage,2_1_scan,scan,$(FLOW_BUILD)/1_synth.v))
+$(eval $(call flow_stage,2_2_floorplan,floorplan,$(FLOW_BUILD)/2_1_scan.odb))
+$(eval $(call flow_stage,2_3_pins,pins,$(FLOW_BUILD)/2_2_floorplan.odb))
+$(eval $(call flow_stage,2_4_macros,macros,$(FLOW_BUILD)/2_3_pins.odb))
+$(eval $(call flow_stage,2_5_pdn,pdn,$(FLOW_BUILD)/2_4_macros.odb))
+$(eval $(call flow_stage,3_gplace,gplace,$(FLOW_BUILD)/2_5_pdn.odb))
+$(eval $(call flow_stage,3_place,dplace,$(FLOW_BUILD)/3_gplace.odb))
+$(eval $(call flow_stage,4_groute,groute,$(FLOW_BUILD)/3_place.odb))
+
+# Picture and timing reports of the placed block
+$(FLOW_BUILD)/sca_placed.sha256: $(FLOW_BUILD)/3_place.odb flow/images.tcl flow/open.tcl flow-force
+	$(flow_checksum)
+
+$(FLOW_BUILD)/sca_placed.png: $(FLOW_BUILD)/sca_placed.sha256
+	$(call flow_run,images,sca_placed)
+
+define flow_timing
+$(FLOW_BUILD)/$(1).$(2).sha256: $(FLOW_BUILD)/$(1).odb flow/timing.tcl $(flow_common) flow-force
+	$$(flow_checksum)
+
+$(FLOW_BUILD)/$(1).$(2).timing.rpt: $(FLOW_BUILD)/$(1).$(2).sha256
+	@echo "flow: timing $(1) $(2)"
+	@env TIMING_STAGE=$(1) TIMING_MODE=$(2) $$(flow_openroad) flow/timing.tcl \
+	  > $(FLOW_BUILD)/$(1).$(2).timing.log 2>&1 \
+	  || { tail -n 40 $(FLOW_BUILD)/$(1).$(2).timing.log; exit 1; }
+endef
+$(foreach stage,3_place 4_groute,$(foreach mode,$(FLOW_MODES),$(eval $(call flow_timing,$(stage),$(mode)))))
+
+# Floorplan targets held against the placed block
+check-floorplan: $(FLOW_BUILD)/3_place.odb
+	python3 scripts/check_floorplan.py $<
