@@ -86,6 +86,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
+      "flow/sdc/func.sdc",
       "flow/sdc/sca.sdc"
     ]
   },

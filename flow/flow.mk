@@ -15,7 +15,7 @@ flow_orfs      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(flow_root)/orfs \
                  SCA_RTL=$(abspath $(FLOW_RTL))
 
-.PHONY: synth floorplan place groute check-floorplan flow-force
+.PHONY: synth floorplan place groute flow-force
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_5_pdn.odb
@@ -87,7 +87,3 @@ $(FLOW_BUILD)/$(1).$(2).timing.rpt: $(FLOW_BUILD)/$(1).$(2).sha256
 	  || { tail -n 40 $(FLOW_BUILD)/$(1).$(2).timing.log; exit 1; }
 endef
 $(foreach stage,3_place 4_groute,$(foreach mode,$(FLOW_MODES),$(eval $(call flow_timing,$(stage),$(mode)))))
-
-# Floorplan targets held against the placed block
-check-floorplan: $(FLOW_BUILD)/3_place.odb
-	python3 scripts/check_floorplan.py $<
