@@ -1,0 +1,61 @@
+Runs of sca
+===========
+
+One row per run that decided something. Slack is at the slow corner with 5%
+OCV and the specified uncertainty, hold at the fast corner; before the clock
+tree both are with ideal clocks. Cells are those after scan replacement
+without ABC buffers, unless the row says placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS func / capture (ns)
+     - TNS func (ns)
+     - Hold (ns)
+     - Overflow
+     - Router DRC
+     - Cells
+     - Record
+   * - First synthesis, T = 3
+     - 000b6fd
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 79,441 logic
+     - 2026-12-20-synthesis
+   * - First synthesis, T = 2
+     - 000b6fd with TAPS = 2
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 66,276 logic
+     - 2026-12-20-synthesis
+   * - T = 3, no setup repair
+     - 000b6fd
+     - detailed placement
+     - -2.21 / -2.21
+     - -24.00
+     - -0.33
+     - 
+     - 
+     - 79,431
+     - 2026-12-20-placement
+   * - T = 2 after the area rework
+     - 397b1e5
+     - global route trial
+     - -0.29 / -0.29 (placement), -0.66 (global route)
+     - -1.21
+     - -0.30
+     - 0
+     - 
+     - 55,818 (70,556 placed)
+     - 2026-12-20-placement
