@@ -1,0 +1,102 @@
+# Kopernik-SCA
+
+Kopernik-SCA (level `sca`) is the fractional-bandwidth subchannel aggregator of
+a transparent satellite payload processor, one of four per processor. It takes
+32 subchannel slots from the analysis channelizer, deskews them by up to 128
+frames, corrects their phase, rebuilds up to four carriers through an 8-point
+IFFT and a polyphase synthesis filter, moves each carrier by a fractional
+offset with an NCO, and splits it again onto the destination grid with a
+polyphase analysis filter and an 8-point FFT. It is one flat block in IHP
+SG13G2 at 7.0 ns (142.86 MHz), with an AXI4-Lite slave, MBIST on every macro,
+a JTAG TDR segment and full scan.
+
+![placed layout](doc/images/sca_placed.png)
+
+The picture is the placed block of commit 397b1e5, written by flow/images.tcl
+(`make place`) and reduced to 1000 pixels: the ten macros stand along the
+north edge in facing pairs, and the data path runs west to east below them.
+
+## Targets and results
+
+Figures come from the runs named in the last column; sign-off has not yet
+been run on a routed layout, so no row is signed off.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock | 7.0 ns (142.86 MHz), setup and hold clean in every mode, slow corner with OCV, hold also at fast | Placement, ideal clocks: setup -0.29 ns in func, mbist and capture, +1.16 ns in shift; hold -0.30 ns before repair | `make place`, commit 397b1e5, runs/2026-12-20-placement.rst |
+| Port budgets | in 2.8 ns, out 3.5 ns, AXI 7.0 ns, TDR 22 ns, scan 4.0 ns | sdc, constrained and exceptions pass in all four modes | `signoff run --early` on the placed database, commit 397b1e5 |
+| Throughput | one sample in and out every cycle | 1000 samples per 1000 cycles | bench run test=workload, commit 474f225 |
+| Latency | L0 at most 64 cycles, plus 32(D + F) | L0 = 48 cycles, F = 2 frames at T = 2 | bench run test=latency, commit 474f225 |
+| Size | about 34,000 placed cells (estimate), T from 2 to 4 | T = 2; 55,818 cells after scan replacement, 70,556 placed | runs/2026-12-20-synthesis.rst, runs/2026-12-20-placement.rst |
+| Starting utilisation | 53% | 53.0% (core 2632.8 x 1315.4 um) | floorplan check, commit 397b1e5 |
+| Bench | passes on RTL | 11 of 11 runs pass | `signoff run --only lock,design,bench`, commit 474f225 |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 | `signoff run --only mutants`, commit 474f225 (open, see below) |
+| IR drop | 2% per rail at 1.25 times either workload | not run | open |
+| Scan | no shift edge over 27% of scan flops, chains within 2% | chains not stitched yet | open |
+| Hold buffers | under 8% of cell area | no clock tree yet | open |
+| MBIST on the final netlist, DRC, LVS | pass | not run | open |
+
+## State
+
+The design is at its trial netlist: the full RTL at T = 2 (10 SRAM macros),
+its specification, reference model and bench, the constraints of all four
+modes, and the flow through placement and a global-route trial. RTL freeze
+has not been declared. Nothing is signed off.
+
+Closed:
+- Specification (doc/specification.rst), interface (doc/interface.rst),
+  integration notes and the review table (doc/design_review.rst), with the
+  cases of the second review of the plan fixed in the design.
+- The taps per branch, set to 2 by the first synthesis, and the data path's
+  area rework with bit-identical results.
+- Bench on the RTL, all runs; placement within 0.35 ns of the period in func
+  and capture; global route without overflow.
+
+Open:
+- Mutants: 25 of 30 caught against 26. The five survivors cannot change an
+  output of the block; they are listed in signoff/pending with the reason.
+- Cell count: 70,556 placed cells, about twice the estimate, of which 5,351
+  are tie cells on the reset pins of flops without reset.
+- Clock tree, hold repair, scan stitching, routing, GDS and the whole
+  sign-off run, with IR drop for both workloads, MBIST on the final netlist
+  and the shift simulation through every chain.
+- The pin channels are crowded before the clock tree (72 to 78% mean usage,
+  peaks at 100%), and the worst placed path runs through a chain of
+  rebuffer cells that repair left behind.
+
+## Building and testing
+
+The project needs the installed tools of the machine: the `signoff` command
+(the project's sign-off), OpenROAD-flow-scripts with the IHP SG13G2 platform
+(`$FLOW_HOME`), the kit in `$PDK_ROOT/ihp-sg13g2`, Yosys with read_slang,
+OpenROAD, Verilator, KLayout and Python 3 with NumPy.
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the model's tests, checks that the committed vectors are what the
+generator writes, runs `signoff run signoff/sca.toml --only
+lock,design,bench,mutants`, builds the flow through global and detailed
+placement, runs `signoff run --early` on the placed database in every mode, and
+holds the placed design to the floorplan targets. `build/` may be a link to a
+folder elsewhere; every stage reruns when the content of its inputs changes.
+
+Other targets: `make bench` (RTL bench only), `make vectors` (regenerate the
+vectors from the model), `make place` and `make groute` (flow stages), and
+`make signoff` (the whole sign-off run, outside CI).
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `sca_pkg.sv` sets the taps per branch |
+| `tb/` | Self-checking top-level testbench |
+| `model/` | Bit-true reference model, its tests and the vector generator |
+| `tests/cases/` | Vectors generated by the model |
+| `tests/faults/` | Deliberate faults that sign-off plants to see the bench fail |
+| `flow/` | Synthesis, constraints by mode, and the OpenROAD stages |
+| `signoff/` | Sign-off configuration, locked limits and open items |
+| `scripts/` | Generators and the project's own checks |
+| `doc/` | Specification, interface, integration notes and review table |
+| `runs/` | Table of runs and a record of each run that decided something |
