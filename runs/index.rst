@@ -28,7 +28,7 @@ without ABC buffers, unless the row says placed.
      - 
      - 
      - 79,441 logic
-     - 2026-12-20-synthesis
+     - First synthesis and the taps per branch
    * - First synthesis, T = 2
      - 000b6fd with TAPS = 2
      - synthesis
@@ -38,7 +38,7 @@ without ABC buffers, unless the row says placed.
      - 
      - 
      - 66,276 logic
-     - 2026-12-20-synthesis
+     - First synthesis and the taps per branch
    * - T = 3, no setup repair
      - 000b6fd
      - detailed placement
@@ -48,7 +48,7 @@ without ABC buffers, unless the row says placed.
      - 
      - 
      - 79,431
-     - 2026-12-20-placement
+     - First floorplan and placement
    * - T = 2 after the area rework
      - 397b1e5
      - global route trial
@@ -58,4 +58,4 @@ without ABC buffers, unless the row says placed.
      - 0
      - 
      - 55,818 (70,556 placed)
-     - 2026-12-20-placement
+     - First floorplan and placement

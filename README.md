@@ -23,11 +23,11 @@ been run on a routed layout, so no row is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 7.0 ns (142.86 MHz), setup and hold clean in every mode, slow corner with OCV, hold also at fast | Placement, ideal clocks: setup -0.29 ns in func, mbist and capture, +1.16 ns in shift; hold -0.30 ns before repair | `make place`, commit 397b1e5, runs/2026-12-20-placement.rst |
+| Clock | 7.0 ns (142.86 MHz), setup and hold clean in every mode, slow corner with OCV, hold also at fast | Placement, ideal clocks: setup -0.29 ns in func, mbist and capture, +1.16 ns in shift; hold -0.30 ns before repair | `make place`, commit 397b1e5 (run record First floorplan and placement) |
 | Port budgets | in 2.8 ns, out 3.5 ns, AXI 7.0 ns, TDR 22 ns, scan 4.0 ns | sdc, constrained and exceptions pass in all four modes | `signoff run --early` on the placed database, commit 397b1e5 |
 | Throughput | one sample in and out every cycle | 1000 samples per 1000 cycles | bench run test=workload, commit 474f225 |
 | Latency | L0 at most 64 cycles, plus 32(D + F) | L0 = 48 cycles, F = 2 frames at T = 2 | bench run test=latency, commit 474f225 |
-| Size | about 34,000 placed cells (estimate), T from 2 to 4 | T = 2; 55,818 cells after scan replacement, 70,556 placed | runs/2026-12-20-synthesis.rst, runs/2026-12-20-placement.rst |
+| Size | about 34,000 placed cells (estimate), T from 2 to 4 | T = 2; 55,818 cells after scan replacement, 70,556 placed | run records First synthesis and the taps per branch, and First floorplan and placement |
 | Starting utilisation | 53% | 53.0% (core 2632.8 x 1315.4 um) | floorplan check, commit 397b1e5 |
 | Bench | passes on RTL | 11 of 11 runs pass | `signoff run --only lock,design,bench`, commit 474f225 |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 | `signoff run --only mutants`, commit 474f225 (open, see below) |
@@ -44,9 +44,9 @@ modes, and the flow through placement and a global-route trial. RTL freeze
 has not been declared. Nothing is signed off.
 
 Closed:
-- Specification (doc/specification.rst), interface (doc/interface.rst),
-  integration notes and the review table (doc/design_review.rst), with the
-  cases of the second review of the plan fixed in the design.
+- Kopernik-SCA specification, Kopernik-SCA interface, the integration notes
+  and the design review table, with the cases of the second review of the
+  plan fixed in the design.
 - The taps per branch, set to 2 by the first synthesis, and the data path's
   area rework with bit-identical results.
 - Bench on the RTL, all runs; placement within 0.35 ns of the period in func
