@@ -30,6 +30,7 @@ been run on a routed layout, so no row is signed off.
 | Size | about 34,000 placed cells (estimate), T from 2 to 4 | T = 2; 55,818 cells after scan replacement, 70,556 placed | run records First synthesis and the taps per branch, and First floorplan and placement |
 | Starting utilisation | 53% | 53.0% (core 2632.8 x 1315.4 um) | floorplan check, commit 397b1e5 |
 | Bench | passes on RTL | 11 of 11 runs pass | `signoff run --only lock,design,bench`, commit 474f225 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | `signoff run --only coverage`, commit 474f225 |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 | `signoff run --only mutants`, commit 474f225 (open, see below) |
 | IR drop | 2% per rail at 1.25 times either workload | not run | open |
 | Scan | no shift edge over 27% of scan flops, chains within 2% | chains not stitched yet | open |
@@ -77,7 +78,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's tests, checks that the committed vectors are what the
 generator writes, runs `signoff run signoff/sca.toml --only
-lock,design,bench,mutants`, builds the flow through global and detailed
+lock,design,bench,coverage,mutants`, builds the flow through global and detailed
 placement, runs `signoff run --early` on the placed database in every mode, and
 holds the placed design to the floorplan targets. On a clean clone of commit
 397b1e5 it took 17 minutes with 8 threads and passed every step, with the
