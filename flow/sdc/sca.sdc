@@ -9,8 +9,10 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 # axi_clk and its forwarded copy
 set axi_gate u_clkrst/u_axi_gate/u_cell
 if {$sca_mode in {func mbist}} {
+  # The scan stage copies the gate once per scan group, and every copy
+  # carries axi_clk.
   create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 \
-    [get_pins $axi_gate/GCLK]
+    [get_pins $axi_gate*/GCLK]
   create_generated_clock -name axi_aclk -source [get_pins $axi_gate/GCLK] -master_clock axi_clk \
     -divide_by 1 [get_ports axi_aclk]
 } else {
