@@ -1,4 +1,4 @@
-# Flow of sca from RTL through placement
+# Flow of sca from RTL to GDS
 
 FLOW_BUILD ?= build/flow
 FLOW_RTL   ?= rtl
@@ -9,13 +9,14 @@ flow_root     := $(abspath $(FLOW_BUILD))
 flow_results   = $(flow_root)/orfs/results/ihp-sg13g2/sca/base
 flow_reports   = $(flow_root)/orfs/reports/ihp-sg13g2/sca/base
 flow_common    = flow/open.tcl $(sort $(wildcard flow/sdc/*.sdc))
-flow_openroad  = env FLOW_BUILD=$(flow_root) FLOW_MODE=$(FLOW_MODE) QT_QPA_PLATFORM=offscreen \
-                 openroad -no_init -threads 8 -exit
+FLOW_THREADS ?= 8
+flow_openroad  = env FLOW_BUILD=$(flow_root) FLOW_MODE=$(FLOW_MODE) FLOW_THREADS=$(FLOW_THREADS) QT_QPA_PLATFORM=offscreen \
+                 openroad -no_init -threads $(FLOW_THREADS) -exit
 flow_orfs      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(flow_root)/orfs \
                  SCA_RTL=$(abspath $(FLOW_RTL))
 
-.PHONY: synth floorplan place groute flow-force
+.PHONY: synth floorplan place groute cts route final flow-force
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_5_pdn.odb
@@ -23,6 +24,12 @@ place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/sca_placed.png \
        $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/3_place.$(mode).timing.rpt)
 groute: $(FLOW_BUILD)/4_groute.odb \
         $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/4_groute.$(mode).timing.rpt)
+cts: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/4_cts.clock.rpt \
+     $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/4_cts.$(mode).timing.rpt)
+route: $(FLOW_BUILD)/5_2_route.odb \
+       $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/5_1_grt.$(mode).timing.rpt)
+final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/sca_routed.png \
+       $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/6_final.$(mode).timing.rpt)
 
 # The checksum file of a stage is rewritten only when its inputs' checksums
 # or settings change, and the stage's own target depends on nothing else.
@@ -68,6 +75,38 @@ $(eval $(call flow_stage,2_5_pdn,pdn,$(FLOW_BUILD)/2_4_macros.odb))
 $(eval $(call flow_stage,3_gplace,gplace,$(FLOW_BUILD)/2_5_pdn.odb))
 $(eval $(call flow_stage,3_place,dplace,$(FLOW_BUILD)/3_gplace.odb))
 $(eval $(call flow_stage,4_groute,groute,$(FLOW_BUILD)/3_place.odb))
+$(eval $(call flow_stage,4_cts,cts,$(FLOW_BUILD)/3_place.odb))
+$(eval $(call flow_stage,5_1_grt,route_global,$(FLOW_BUILD)/4_cts.odb flow/tree.tcl))
+$(eval $(call flow_stage,5_2_route,route_detail,$(FLOW_BUILD)/5_1_grt.odb))
+$(eval $(call flow_stage,6_final,finish,$(FLOW_BUILD)/5_2_route.odb))
+
+# Insertion delay and skew of the tree at each corner
+$(FLOW_BUILD)/4_cts.clock.sha256: $(FLOW_BUILD)/4_cts.odb flow/clocks.tcl flow/tree.tcl $(flow_common) flow-force
+	$(call flow_checksum,mode $(FLOW_MODE))
+
+$(FLOW_BUILD)/4_cts.clock.rpt: $(FLOW_BUILD)/4_cts.clock.sha256
+	@echo "flow: clocks 4_cts"
+	@for corner in slow fast; do \
+	  env CLOCK_STAGE=4_cts CLOCK_CORNER=$$corner $(flow_openroad) flow/clocks.tcl \
+	    > $(FLOW_BUILD)/4_cts.clock.$$corner.log 2>&1 \
+	    || { tail -n 40 $(FLOW_BUILD)/4_cts.clock.$$corner.log; exit 1; }; \
+	done
+	@cat $(FLOW_BUILD)/4_cts.clock.slow.rpt $(FLOW_BUILD)/4_cts.clock.fast.rpt > $@
+
+# GDS from the final DEF, with the cells' own layouts
+flow_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+            $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+            $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*P_256x*_c2_bm_bist.lef)
+flow_gds  = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+            $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_*P_256x*_c2_bm_bist.gds)
+
+$(FLOW_BUILD)/6_final.gds.sha256: $(FLOW_BUILD)/6_final.odb flow/stream.py flow-force
+	$(flow_checksum)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.gds.sha256
+	@echo "flow: 6_final.gds"
+	@$(PYTHON_EXE) flow/stream.py $(FLOW_BUILD)/6_final.def $@ sca $(flow_lefs) --gds $(flow_gds) \
+	  > $(FLOW_BUILD)/6_final.gds.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/6_final.gds.log; exit 1; }
 
 # Picture and timing reports of the placed block
 $(FLOW_BUILD)/sca_placed.sha256: $(FLOW_BUILD)/3_place.odb flow/images.tcl flow/open.tcl flow-force
@@ -76,14 +115,39 @@ $(FLOW_BUILD)/sca_placed.sha256: $(FLOW_BUILD)/3_place.odb flow/images.tcl flow/
 $(FLOW_BUILD)/sca_placed.png: $(FLOW_BUILD)/sca_placed.sha256
 	$(call flow_run,images,sca_placed)
 
+$(FLOW_BUILD)/sca_routed.sha256: $(FLOW_BUILD)/6_final.odb flow/images.tcl flow/open.tcl flow-force
+	$(flow_checksum)
+
+$(FLOW_BUILD)/sca_routed.png: $(FLOW_BUILD)/sca_routed.sha256
+	@echo "flow: sca_routed"
+	@env IMAGE_STAGE=6_final IMAGE_NAME=sca_routed $(flow_openroad) flow/images.tcl \
+	  > $(FLOW_BUILD)/sca_routed.log 2>&1 || { tail -n 40 $(FLOW_BUILD)/sca_routed.log; exit 1; }
+
+# Timing reports of a stage in each mode
 define flow_timing
-$(FLOW_BUILD)/$(1).$(2).sha256: $(FLOW_BUILD)/$(1).odb flow/timing.tcl $(flow_common) flow-force
+$(FLOW_BUILD)/$(1).$(2).sha256: $(FLOW_BUILD)/$(1).odb flow/timing.tcl flow/tree.tcl $(flow_common) flow-force
 	$$(flow_checksum)
 
 $(FLOW_BUILD)/$(1).$(2).timing.rpt: $(FLOW_BUILD)/$(1).$(2).sha256
 	@echo "flow: timing $(1) $(2)"
-	@env TIMING_STAGE=$(1) TIMING_MODE=$(2) $$(flow_openroad) flow/timing.tcl \
+	@env TIMING_STAGE=$(1) TIMING_MODE=$(2) TIMING_TREE= $$(flow_openroad) flow/timing.tcl \
 	  > $(FLOW_BUILD)/$(1).$(2).timing.log 2>&1 \
 	  || { tail -n 40 $(FLOW_BUILD)/$(1).$(2).timing.log; exit 1; }
 endef
 $(foreach stage,3_place 4_groute,$(foreach mode,$(FLOW_MODES),$(eval $(call flow_timing,$(stage),$(mode)))))
+
+# After the tree, a session for each corner
+define flow_tree_timing
+$(FLOW_BUILD)/$(1).$(2).sha256: $(FLOW_BUILD)/$(1).odb flow/timing.tcl flow/tree.tcl $(flow_common) flow-force
+	$$(flow_checksum)
+
+$(FLOW_BUILD)/$(1).$(2).timing.rpt: $(FLOW_BUILD)/$(1).$(2).sha256
+	@echo "flow: timing $(1) $(2)"
+	@for corner in slow fast; do \
+	  env TIMING_STAGE=$(1) TIMING_MODE=$(2) TIMING_TREE=1 TIMING_CORNER=$$$$corner \
+	    $$(flow_openroad) flow/timing.tcl > $(FLOW_BUILD)/$(1).$(2).$$$$corner.timing.log 2>&1 \
+	    || { tail -n 40 $(FLOW_BUILD)/$(1).$(2).$$$$corner.timing.log; exit 1; }; \
+	done
+	@cat $(FLOW_BUILD)/$(1).$(2).slow.timing.rpt $(FLOW_BUILD)/$(1).$(2).fast.timing.rpt > $$@
+endef
+$(foreach stage,4_cts 5_1_grt 6_final,$(foreach mode,$(FLOW_MODES),$(eval $(call flow_tree_timing,$(stage),$(mode)))))

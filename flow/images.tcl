@@ -1,10 +1,11 @@
-# Picture of the placed block
+# Picture of the placed or routed block
 
 source [file dirname [file normalize [info script]]]/open.tcl
-read_db $build_dir/3_place.odb
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_place"}]
+read_db $build_dir/$stage.odb
 
 # Display controls work only inside the (offscreen) GUI.
-proc draw_placement {} {
+proc draw_placement {image} {
   global build_dir
   gui::fit
   gui::set_display_controls "*" visible false
@@ -14,6 +15,7 @@ proc draw_placement {} {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 2000 $build_dir/sca_placed.png
+  save_image -width 2000 $build_dir/$image.png
 }
-gui::show draw_placement false
+set image [expr {[info exists ::env(IMAGE_NAME)] ? $::env(IMAGE_NAME) : "sca_placed"}]
+gui::show "draw_placement $image" false

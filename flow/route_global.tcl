@@ -1,0 +1,37 @@
+# Global route, repair on its parasitics, and antenna repair
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/open.tcl
+source $flow_dir/tree.tcl
+read_db $build_dir/4_cts.odb
+
+# Metal2 and Metal3 carry most pin access, so they keep the most room.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# Without -allow_congestion, any overflow stops the stage here. The router
+# runs before the timing is read: with the timer loaded, each of its
+# overflow iterations took 24 s in place of 3 s.
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $build_dir/5_1_grt.congestion.rpt
+read_tree_timing $::env(FLOW_MODE)
+estimate_parasitics -global_routing
+report_stage "global route"
+
+# Setup and hold on the routes' parasitics, then the changed nets again
+global_route -start_incremental
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin 0.02 -match_cell_footprint
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/5_1_grt.congestion.rpt
+
+# Antennas, with diodes beside the gates
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_antennas -report_file $build_dir/5_1_grt.antenna.rpt
+
+estimate_parasitics -global_routing -spef_file $build_dir/5_1_grt.spef
+report_stage "global route repaired"
+write_db $build_dir/5_1_grt.odb
