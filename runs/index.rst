@@ -59,3 +59,23 @@ without ABC buffers, unless the row says placed.
      - 
      - 55,818 (70,556 placed)
      - First floorplan and placement
+   * - Rebuffer chains removed at placement
+     - 3f151b4
+     - detailed placement
+     - +0.05 / +0.05
+     - 0.00
+     - -0.30
+     - 
+     - 
+     - 70,550 placed
+     - First floorplan and placement
+   * - Clock tree, one session per corner
+     - 3f151b4
+     - clock tree
+     - -0.33 / -0.33
+     - -3.43
+     - -0.26 slow, -0.09 fast
+     - 
+     - 
+     - 74,640 placed
+     - Clock tree and routing

@@ -12,7 +12,7 @@ a JTAG TDR segment and full scan.
 
 ![placed layout](doc/images/sca_placed.png)
 
-The picture is the placed block of commit 397b1e5, written by flow/images.tcl
+The picture is the placed block of commit 3f151b4, written by flow/images.tcl
 (`make place`) and reduced to 1000 pixels: the ten macros stand along the
 north edge in facing pairs, and the data path runs west to east below them.
 
@@ -23,18 +23,18 @@ been run on a routed layout, so no row is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 7.0 ns (142.86 MHz), setup and hold clean in every mode, slow corner with OCV, hold also at fast | Placement, ideal clocks: setup -0.29 ns in func, mbist and capture, +1.16 ns in shift; hold -0.30 ns before repair | `make place`, commit 397b1e5 (run record First floorplan and placement) |
-| Port budgets | in 2.8 ns, out 3.5 ns, AXI 7.0 ns, TDR 22 ns, scan 4.0 ns | sdc, constrained and exceptions pass in all four modes | `signoff run --early` on the placed database, commit 397b1e5 |
+| Clock | 7.0 ns (142.86 MHz), setup and hold clean in every mode, slow corner with OCV, hold also at fast | Placement, ideal clocks: setup +0.05 ns in func, mbist and capture, +1.16 ns in shift. After the clock tree: setup -0.33 ns (func), hold -0.26 ns slow and -0.09 ns fast | `make place` and `make cts`, commit 3f151b4 (run records First floorplan and placement, Clock tree and routing) |
+| Port budgets | in 2.8 ns, out 3.5 ns, AXI 7.0 ns, TDR 22 ns, scan 4.0 ns | sdc, constrained and exceptions pass in all four modes | `signoff run --early` on the placed database, CI on commit 397b1e5 |
 | Throughput | one sample in and out every cycle | 1000 samples per 1000 cycles | bench run test=workload, commit 474f225 |
 | Latency | L0 at most 64 cycles, plus 32(D + F) | L0 = 48 cycles, F = 2 frames at T = 2 | bench run test=latency, commit 474f225 |
-| Size | about 34,000 placed cells (estimate), T from 2 to 4 | T = 2; 55,818 cells after scan replacement, 70,556 placed | run records First synthesis and the taps per branch, and First floorplan and placement |
+| Size | about 34,000 placed cells (estimate), T from 2 to 4 | T = 2; 55,818 cells after scan replacement, 70,550 placed, 74,640 after the clock tree | run records First synthesis and the taps per branch, and First floorplan and placement |
 | Starting utilisation | 53% | 53.0% (core 2632.8 x 1315.4 um) | floorplan check, commit 397b1e5 |
 | Bench | passes on RTL | 11 of 11 runs pass | `signoff run --only lock,design,bench`, commit 474f225 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | `signoff run --only coverage`, commit 474f225 |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 | `signoff run --only mutants`, commit 474f225 (open, see below) |
 | IR drop | 2% per rail at 1.25 times either workload | not run | open |
-| Scan | no shift edge over 27% of scan flops, chains within 2% | chains not stitched yet | open |
-| Hold buffers | under 8% of cell area | no clock tree yet | open |
+| Scan | no shift edge over 27% of scan flops, chains within 2% | On a copy of the global placement: groups of 25.03, 24.99, 24.99 and 24.99%, chains of 276 to 277 flops (0.23%), shift simulation passes through all 32 chains. The stage is not in the flow yet | flow/stitch.tcl, scripts/check_scan.py, scripts/shift_sim.sh, commit df9ba9f |
+| Hold buffers | under 8% of cell area | 845 hold buffers, 0.7% of cell area, after the clock tree (hold not yet clean) | `make cts`, commit 3f151b4 |
 | MBIST on the final netlist, DRC, LVS | pass | not run | open |
 
 ## State
@@ -50,20 +50,25 @@ Closed:
   plan fixed in the design.
 - The taps per branch, set to 2 by the first synthesis, and the data path's
   area rework with bit-identical results.
-- Bench on the RTL, all runs; placement within 0.35 ns of the period in func
-  and capture; global route without overflow.
+- Bench on the RTL, all runs; coverage; placement timing met with ideal
+  clocks (+0.05 ns in func and capture); global route without overflow.
 
 Open:
 - Mutants: 25 of 30 caught against 26. The five survivors cannot change an
   output of the block; they are listed in signoff/pending with the reason.
 - Cell count: 70,556 placed cells, about twice the estimate, of which 5,351
   are tie cells on the reset pins of flops without reset.
-- Clock tree, hold repair, scan stitching, routing, GDS and the whole
-  sign-off run, with IR drop for both workloads, MBIST on the final netlist
-  and the shift simulation through every chain.
-- The pin channels are crowded before the clock tree (72 to 78% mean usage,
-  peaks at 100%), and the worst placed path runs through a chain of
-  rebuffer cells that repair left behind.
+- Timing after the clock tree: setup -0.33 ns on the IFFT sums and on
+  scan_en into the group gates, rst_n recovery in capture, and port hold on
+  out_q and the AXI inputs.
+- Scan stitching is written and checked on a copy but not yet in the flow;
+  routing, fill and GDS are scripted but no routed database exists yet.
+- The whole sign-off run, IR drop for both workloads, MBIST on the final
+  netlist and the shift simulation on the final netlist.
+- The pin channels are crowded (72 to 78% mean usage, peaks at 100% at the
+  global-route trial).
+- 5,351 tie cells, one per reset pin of a flop without reset; sharing them
+  is not tried yet.
 
 ## Building and testing
 
