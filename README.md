@@ -24,7 +24,7 @@ been run on a routed layout, so no row is signed off.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 7.0 ns (142.86 MHz), setup and hold clean in every mode, slow corner with OCV, hold also at fast | Placement, ideal clocks: setup +0.05 ns in func, mbist and capture, +1.16 ns in shift. After the clock tree: setup -0.33 ns (func), hold -0.26 ns slow and -0.09 ns fast | `make place` and `make cts`, commit 3f151b4 (run records First floorplan and placement, Clock tree and routing) |
-| Port budgets | in 2.8 ns, out 3.5 ns, AXI 7.0 ns, TDR 22 ns, scan 4.0 ns | sdc, constrained and exceptions pass in all four modes | `signoff run --early` on the placed database, CI on commit 397b1e5 |
+| Port budgets | in 2.8 ns, out 3.5 ns, AXI 7.0 ns, TDR 22 ns, scan 4.0 ns | sdc, constrained and exceptions pass in all four modes | `signoff run --early` on the placed database, CI on commit 3f151b4 |
 | Throughput | one sample in and out every cycle | 1000 samples per 1000 cycles | bench run test=workload, commit 474f225 |
 | Latency | L0 at most 64 cycles, plus 32(D + F) | L0 = 48 cycles, F = 2 frames at T = 2 | bench run test=latency, commit 474f225 |
 | Size | about 34,000 placed cells (estimate), T from 2 to 4 | T = 2; 55,818 cells after scan replacement, 70,550 placed, 74,640 after the clock tree | run records First synthesis and the taps per branch, and First floorplan and placement |
@@ -86,8 +86,8 @@ generator writes, runs `signoff run signoff/sca.toml --only
 lock,design,bench,coverage,mutants`, builds the flow through global and detailed
 placement, runs `signoff run --early` on the placed database in every mode, and
 holds the placed design to the floorplan targets. On a clean clone of commit
-397b1e5 it took 17 minutes with 8 threads and passed every step, with the
-same placement slack as the table. `build/` may be a link to a folder
+3f151b4 it took 21 minutes with 8 threads and passed every step, with the
+same placement slack as the table (+0.05 ns in func and capture). `build/` may be a link to a folder
 elsewhere; every stage reruns when the content of its inputs changes.
 
 Other targets: `make bench` (RTL bench only), `make vectors` (regenerate the
