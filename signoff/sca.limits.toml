@@ -86,3 +86,16 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 1000
+
+# Latency port register to port register, beyond the programmed deskew and the banks' frame delay
+# (bench line 'FIGURE latency_cycles N')
+[[goal]]
+figure = "bench_latency_cycles"
+max = 64
+
+# Outline fixed at RTL freeze: 53% starting utilisation of the scan netlist and its SRAMs,
+# 2:1 east-west, die 2663.52 x 1345.68 um (3,584,246 um2); the bounds allow rounding only
+[[goal]]
+figure = "die_area_um2"
+min = 3580000
+max = 3588000
