@@ -173,21 +173,17 @@ module sca_deskew (
 
   // Staged sample of the read position, for the ring write and for depth 0
   logic [5:0]  staged_index;
-  logic [23:0] write_data_q;
-  logic        write_odd_q;
+  logic [23:0] staged_sample;
+  logic [23:0] staged_data_q;
 
-  assign staged_index = {frame_index_q[0], read_pos_q};
+  assign staged_index  = {frame_index_q[0], read_pos_q};
+  assign staged_sample = written_q[staged_index] ? staged[staged_index] : 24'd0;
 
+  // Depth 0 register, kept apart from the macro copies below so that it
+  // stays beside the select stage
+  (* keep *)
   always_ff @(posedge clk) begin
-    write_data_q <= written_q[staged_index] ? staged[staged_index] : 24'd0;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_odd_q <= 1'b0;
-    end else begin
-      write_odd_q <= frame_index_q[0];
-    end
+    staged_data_q <= staged_sample;
   end
 
   // Macros and read capture
@@ -198,6 +194,28 @@ module sca_deskew (
     logic [47:0] dout;
     logic        capture_clk;
     logic [47:0] capture_q;
+
+    // Write data and mask copies, one set per macro, placed in its pin
+    // channel. One shared register drove all eight macros through a long
+    // buffered net and missed setup at the pins. Keep on the processes stops
+    // synthesis merging the equal copies, and keep on the variables gives
+    // the flops these names rather than the wrapper's port names.
+    (* keep *) logic [23:0] write_data_q;
+    (* keep *) logic        write_odd_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      write_data_q <= staged_sample;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_odd_q <= 1'b0;
+      end else begin
+        write_odd_q <= frame_index_q[0];
+      end
+    end
 
     sca_sram_1p u_sram (
       .clk       (clk),
@@ -293,7 +311,7 @@ module sca_deskew (
   end
 
   always_ff @(posedge clk) begin
-    direct_data_q <= write_data_q;
+    direct_data_q <= staged_data_q;
   end
 
   assign select_word = captured[select_pos_q[2:0]];
