@@ -11,3 +11,11 @@ to_ns = "power_to_ns"
 [[fault]]
 patch = "tests/faults/sram_1p_stuck_read_bit.patch"
 fails = "bench:run/test=mbist_axi"
+
+[[fault]]
+patch = "tests/faults/store_macro_5_stuck_read_bit.patch"
+fails = "bench:run/test=mbist_tdr"
+
+[[fault]]
+patch = "tests/faults/analysis_history_stuck_read_bit.patch"
+fails = "bench:run/test=mbist_tdr"

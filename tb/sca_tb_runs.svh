@@ -557,22 +557,29 @@ task automatic run_resets();
       #(31.0);
       tdr_rst_n = 1'b1;
 
-      // the release passes two tck flops; the third edge is the first cycle out of reset
+      // The release passes two tck flops, so the third edge is the first
+      // cycle out of reset. The start word is shifted in from that edge and
+      // read back, since a lost first shift drops only its bit 0.
       repeat (2)
         @(posedge tck);
       #(TDR_DRIVE_DELAY_NS);
-      tdr_access(tdr_start_word(ALL_MACROS), 1, 1, 1, word);
+      tdr_access(tdr_start_word(12'h3C7 & ALL_MACROS), 0, 1, 1, word);
       index = begin_disturbance(tdr_update_cycle, UNKNOWN);
+      if (word !== 24'h0)
+        fail($sformatf("shift register 0x%06h after tdr_rst_n, expected 0: the shift and update in reset were taken", word));
+      tdr_access(24'h0, 0, 0, 0, word);
+      if (word !== tdr_start_word(12'h3C7 & ALL_MACROS))
+        fail($sformatf("start word shifted in from the first cycle after tdr_rst_n read back as 0x%06h, expected 0x%06h",
+                       word, tdr_start_word(12'h3C7 & ALL_MACROS)));
+      tdr_read(word);
+      if (!word[TDR_PENDING] || word[TDR_DONE] || word[TDR_REFUSED] || word[TDR_CORE_RESET] || word[23:18] !== 6'h0)
+        fail($sformatf("TDR start shifted in from the first cycle after tdr_rst_n: capture 0x%06h, expected pending", word));
     end
     begin
       repeat (24)
         axi_expect(ID_ADDRESS, reset_value(ID_ADDRESS), "ID read across tdr_rst_n");
     end
   join
-  // The core-reset bit comes through a tck synchroniser that tdr_rst_n has
-  // just cleared, so its first capture is not judged.
-  if (word[TDR_PENDING] || word[TDR_REFUSED] || word[23:18] !== 6'h0)
-    fail($sformatf("first capture after tdr_rst_n: 0x%06h", word));
   wait_tdr_run(index, 400, word, status);
   if (word[11:0] !== 12'h0 || !word[TDR_DONE] || !word[TDR_PASS] || word[TDR_ABORTED])
     fail($sformatf("TDR-started run after tdr_rst_n: capture 0x%06h, expected done and pass", word));
@@ -621,6 +628,71 @@ task automatic run_resets();
   check_clean_end("resets");
 endtask
 
+// MBIST results
+
+function automatic string macro_list(input logic [11:0] bits);
+  string text;
+  text = "";
+  for (int m = 0; m < MACROS; m++) begin
+    if (!bits[m])
+      continue;
+    if (text != "")
+      text = {text, ", "};
+    if (m < 8)
+      text = {text, $sformatf("%0d (store, bin %0d)", m, m)};
+    else if (m < 8 + TAPS - 1)
+      text = {text, $sformatf("%0d (synthesis history %0d)", m, m - 8)};
+    else
+      text = {text, $sformatf("%0d (analysis history %0d)", m, m - 7 - TAPS)};
+  end
+  return (text == "") ? "none" : text;
+endfunction
+
+// Macros whose number has bit j set
+function automatic logic [11:0] number_mask(input int j);
+  logic [11:0] mask;
+  mask = '0;
+  for (int m = 0; m < MACROS; m++)
+    mask[m] = (m >> j) & 1;
+  return mask;
+endfunction
+
+// A TDR-started run on the macros of mask, outside traffic. The run lasts
+// the same for every mask, and only selected macros may report.
+task automatic tdr_masked_run(input logic [11:0] mask, output logic [11:0] fail_bits);
+  int index;
+  longint start_lo;
+  logic [31:0] status;
+  logic [31:0] axi_fail;
+  logic [23:0] word;
+  string what;
+
+  what = $sformatf("TDR-started run on macros 0x%03h", mask);
+  tdr_start(mask);
+  start_lo = tdr_update_cycle;
+  index = begin_disturbance(start_lo, UNKNOWN);
+  tdr_read(word);
+  if (!word[TDR_PENDING] || word[TDR_DONE])
+    fail($sformatf("%s: capture 0x%06h just after the start, expected pending", what, word));
+  wait_mbist(index, 1, 8000, status);
+  check_duration(what, start_lo, run_seen_at, run_end_lo, run_end_hi, MARCH_ACCESSES, 64);
+  check_duration({what, ", its sweep"}, run_end_lo, run_end_hi, disturbances[index].end_lo, disturbances[index].end_hi,
+                 SWEEP_CYCLES, 64);
+  tdr_wait_result(word, 40);
+  fail_bits = word[11:0];
+  axi_read(MBIST_FAIL_ADDRESS, axi_fail);
+  note($sformatf("%s: TDR result 0x%06h, failing macros %s", what, word, macro_list(fail_bits)));
+
+  if ((fail_bits & ~mask) !== 12'h0)
+    fail($sformatf("%s: macros %s reported but not selected", what, macro_list(fail_bits & ~mask)));
+  if (!word[TDR_DONE] || word[TDR_ABORTED] || word[TDR_PASS] !== (fail_bits == 12'h0) || word[23:16] !== 8'h0)
+    fail($sformatf("%s: TDR result 0x%06h, expected done, not aborted, and pass only with no fail bit", what, word));
+  if (axi_fail !== {20'h0, fail_bits})
+    fail($sformatf("%s: MBIST_FAIL 0x%08h, but the TDR result has fail bits 0x%03h", what, axi_fail, fail_bits));
+  if (!status[STATUS_DONE] || status[STATUS_PASS] !== (fail_bits == 12'h0) || status[STATUS_ABORTED])
+    fail($sformatf("%s: STATUS 0x%08h does not match its fail bits 0x%03h", what, status, fail_bits));
+endtask
+
 // MBIST through AXI
 
 task automatic run_mbist_axi();
@@ -630,6 +702,7 @@ task automatic run_mbist_axi();
   longint run_begin_hi;
   longint second_start;
   logic [31:0] correction;
+  logic [31:0] fail_bits;
 
   watchdog_ns = 300000.0;
   reset_block();
@@ -665,9 +738,10 @@ task automatic run_mbist_axi();
   check_duration("MBIST run", start_lo, run_seen_at, run_end_lo, run_end_hi, MARCH_ACCESSES, 64);
   check_duration("sweep after MBIST", run_end_lo, run_end_hi, disturbances[index].end_lo, disturbances[index].end_hi,
                  SWEEP_CYCLES, 64);
-  if (!status[STATUS_DONE] || !status[STATUS_PASS])
-    fail($sformatf("MBIST on all macros: STATUS 0x%08h, expected done and pass", status));
-  axi_expect(MBIST_FAIL_ADDRESS, 32'h0, "MBIST_FAIL after the run on all macros");
+  axi_read(MBIST_FAIL_ADDRESS, fail_bits);
+  if (!status[STATUS_DONE] || !status[STATUS_PASS] || fail_bits !== 32'h0)
+    fail($sformatf("MBIST on all macros: STATUS 0x%08h, failing macros %s, expected done and pass", status,
+                   macro_list(fail_bits[11:0])));
 
   // the ignored start must not run later either
   for (int k = 0; k < 40; k++) begin
@@ -683,9 +757,10 @@ task automatic run_mbist_axi();
   index = begin_disturbance(cycle, UNKNOWN);
   axi_write(MBIST_CONTROL_ADDRESS, MBIST_START | (12'h5A5 & ALL_MACROS));
   wait_mbist(index, 1, 8000, status);
-  if (!status[STATUS_DONE] || !status[STATUS_PASS])
-    fail($sformatf("MBIST on some macros: STATUS 0x%08h, expected done and pass", status));
-  axi_expect(MBIST_FAIL_ADDRESS, 32'h0, "MBIST_FAIL after the run on some macros");
+  axi_read(MBIST_FAIL_ADDRESS, fail_bits);
+  if (!status[STATUS_DONE] || !status[STATUS_PASS] || fail_bits !== 32'h0)
+    fail($sformatf("MBIST on some macros: STATUS 0x%08h, failing macros %s, expected done and pass", status,
+                   macro_list(fail_bits[11:0])));
   axi_expect(MBIST_CONTROL_ADDRESS, {20'h0, 12'h5A5 & ALL_MACROS}, "MBIST_CONTROL after the run on some macros");
   wait_full_frames(3, 40, "traffic after the second MBIST run");
   check_clean_end("mbist_axi");
@@ -698,19 +773,37 @@ task automatic run_mbist_tdr();
   logic [31:0] status;
   logic [23:0] word;
   longint axi_start;
+  logic [11:0] all_fail;
+  logic [11:0] fail_bits;
 
-  watchdog_ns = 400000.0;
+  watchdog_ns = 600000.0;
   reset_block();
-  set_windows(4'hF);
-  start_directed_traffic();
-  wait_full_frames(2, 30, "traffic before MBIST");
 
   tdr_read(word);
   if (word !== 24'h0)
     fail($sformatf("TDR capture 0x%06h after reset, expected 0", word));
 
-  // all macros
-  note($sformatf("MBIST through the TDR on all %0d macros", MACROS));
+  // all macros, then one run per bit of the macro number
+  // A fault-free macro passes whether it ran or not, so these runs show
+  // which macros a mask selects only when a macro is faulty. Each macro then
+  // reports in exactly the runs that select it, and the runs spell its number.
+  note($sformatf("MBIST through the TDR on all %0d macros, then on the macros with each bit of their number set", MACROS));
+  tdr_masked_run(ALL_MACROS, all_fail);
+  for (int j = 0; (1 << j) < MACROS; j++) begin
+    tdr_masked_run(number_mask(j), fail_bits);
+    if (fail_bits !== (all_fail & number_mask(j)))
+      fail($sformatf("TDR-started run on macros 0x%03h reported %s, but the run on all macros reported %s", number_mask(j),
+                     macro_list(fail_bits), macro_list(all_fail)));
+  end
+  if (all_fail !== 12'h0)
+    fail($sformatf("MBIST finds macros %s faulty, each in exactly the runs that selected it", macro_list(all_fail)));
+
+  set_windows(4'hF);
+  start_directed_traffic();
+  wait_full_frames(2, 30, "traffic before MBIST in traffic");
+
+  // all macros in traffic
+  note($sformatf("MBIST through the TDR on all %0d macros in traffic", MACROS));
   tdr_start(ALL_MACROS);
   index = begin_disturbance(tdr_update_cycle, UNKNOWN);
   tdr_read(word);
