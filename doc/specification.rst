@@ -155,6 +155,15 @@ window, because its transforms were left with part of a window.
 
 The store's frame is the synthesis bank's gather frame, and counts in ``F``.
 
+Each store macro has its own write data and mask registers (``write_data_q``
+and ``write_odd_q`` in ``g_bin[b]``), and the floorplan places them in that
+macro's pin channel beside its DIN and BM pins. In the first layout one
+register drove the bit masks of all eight macros over about 1,100 um
+through a chain of small buffers, and setup failed at the macro pins. With
+a copy per macro each net reaches one macro only. The copies load the same
+value in the same cycle, so the store behaves as before, and a keep
+attribute stops synthesis from merging them again.
+
 Phase aligner
 ~~~~~~~~~~~~~
 
@@ -556,6 +565,89 @@ nearest x = W/10, 3W/10, W/2, 7W/10 and 9W/10 of the core, at its
 mid-height (scripts/ir_sources.py writes them for the sign-off
 configuration).
 
+Power grid
+----------
+
+The static drop runs from the five taps on TopMetal1 to the farthest supply
+pin. We estimate it with a resistor mesh of the grid described under
+Floorplan (scripts/grid_drop.py). It uses the sheet and via resistances of
+the platform's tech LEF, which is the higher of the kit's two sets (Metal1
+0.135, Metal5 0.103 and TopMetal1 0.021 ohm per square, 20 ohm per cut of
+Via1 to Via4 and 4 ohm per cut of TopVia1), and the cuts that pdngen places:
+10 of each of Via1 to Via4 and 4 of TopVia1 in every rail stack, and 8 of
+TopVia1 where a Metal5 strap meets a TopMetal1 strap. The load is spread
+evenly over the core, SRAMs included. The rails, each lumped per Metal5
+pitch, draw it where there are rows, and the TopMetal1 straps draw it
+directly over the SRAM strips. Neither Metal5 nor rails cross the strips,
+and the macros' own Metal4 stripes are left out, which is pessimistic. The
+chip grid's drop above the taps is not included.
+
+The first routed block drew 128 mW on the functional workload at typical.
+At 1.25 times that (160 mW, 133 mA at 1.2 V) the mesh gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - VDD (mV)
+     - VSS (mV)
+     - Share
+   * - TopMetal1 north-south
+     - 8.97
+     - 9.97
+     - 57 to 59%
+   * - Metal5 east-west
+     - 3.55
+     - 3.58
+     - 21 to 22%
+   * - Metal1 rails east-west, between straps
+     - 1.92
+     - 1.92
+     - 11 to 12%
+   * - TopVia1 between Metal5 and TopMetal1
+     - 0.70
+     - 0.77
+     - 4 to 5%
+   * - Rail via stacks
+     - 0.69
+     - 0.72
+     - 4%
+   * - Metal1 rail from its stack to the cell
+     - 0.03
+     - 0.03
+     - 0.2%
+   * - Total at 160 mW
+     - 15.86 (1.32%)
+     - 17.00 (1.42%)
+     -
+   * - Drop per mW drawn
+     - 0.099
+     - 0.106
+     -
+   * - Workload power at the limit
+     - 194 mW
+     - 181 mW
+     -
+
+A path's share is its resistance times the current through it times the
+current that a load at the worst point alone would draw through it, so the
+shares add up to the total exactly. The worst point of both rails is at
+the north edge over the history SRAMs (x about 2040 to 2060 um), between
+the taps at 7W/10 and 9W/10, where no Metal5 crosses. If the strips carried
+current east-west like the rest of the core, the worst would be about
+9.2 mV at the north-west corner.
+
+The limit is 2% of 1.2 V (24 mV) per rail at 1.25 times a workload's
+power, which the functional workload meets with 7 mV to spare on VSS. The
+shift workload has not been measured. Its drop is 1.25 times its power in
+mW times 0.106 mV, and it meets the limit up to 181 mW.
+
+Most of the drop is on TopMetal1, so that is the layer to widen. Straps of
+8 um instead of 4 um bring the worst drop at 160 mW to 10.9 mV (VDD) and
+11.8 mV (VSS), about 30% less. Metal5 of 4.4 um gains only 14%, and Metal5
+at half the pitch 20%, at the cost of signal tracks that cross the strips.
+Neither change is needed unless the shift workload exceeds about 180 mW.
+
 Clock tree
 ----------
 
@@ -567,15 +659,84 @@ the leaves they would launch each enable about 3 ns after the gate's clock.
 Below the root gates the tree uses sg13g2_buf_8 alone, with at most eight
 loads per buffer, which the kit's fanout limit requires.
 
-Each SRAM's clock pin is taken off before the tree is built and then hung on
-the net of its own gated clock whose arrival leads the mean clock of its
-read capture flops by about 0.5 ns, so that the read data gains that lead.
-A larger lead costs the SRAM's inputs their setup time, and a clock later
-than the flops costs them their hold. The choice reads the arrival at the
-candidate net's driver, so the wire to the SRAM and its clock pin's load
-still move the lead; the run records give the leads measured. Port budgets count
-from the mean arrival at the registers, so the constraints are read again
-once the tree exists.
+Each SRAM's clock pin is taken off before the tree is built. Afterwards the
+SRAM gets a sg13g2_buf_8 of its own beside its clock pin, and the buffer's
+input goes on the net of the SRAM's gated clock that gives the pin the
+target lead below over the mean clock of its read capture flops. The flow
+picks the four nearest nets whose estimate lies within 0.3 ns of the best,
+connects each in turn and measures the arrival at the SRAM pin itself, so
+that the wire and the pin's load are in the figure. Port budgets count from
+the mean arrival at the registers, so the constraints are read again once
+the tree exists. The clock report of the tree and of the final block gives
+every SRAM's lead against the window.
+
+The lead ``L`` is the capture flops' clock arrival minus the SRAM clock
+pin's arrival. Three checks bound it. The read data must reach the capture
+flops within ``T + L``. The inputs (address, enables, DIN and BM, and their
+BIST ports) leave flops in the logic and must meet the SRAM's setup within
+``T - L``. They must also still be stable for the SRAM's hold time after its
+clock, and a lead moves that clock earlier. With the derate ``d`` (5%), the
+uncertainties ``us`` and ``uh``, the tree's insertion delay ``M``, the input
+logic and wire budget ``B`` and the shortest input path ``P``::
+
+    read setup    (1 - d) L >= (1 + d) tcq_sram + tsu_flop + us - T
+    input setup   (1 - d) L <= T - us - tsu_sram - (1 + d)(tcq_flop + B) - 2 d M
+    input hold    (1 + d) L >= th_sram + uh + 2 d M - (1 - d)(tcq_flop_min + P)
+
+The capture flops hang below the SRAM's own clock net, so only the lead
+itself is derated on the read path. The input flops are taken to share
+nothing but the root with the SRAM, so the whole insertion delay is derated
+on both sides (``M`` is 3.9 ns at slow and 1.8 ns at fast in the first
+tree). The figures come from the kit's Liberty tables (scripts/sram_window.py)
+at these conditions: clock slew 0.15 ns at slow and 0.10 ns at fast at
+every clock pin, SRAM input slew 0.30 ns (slow) and 0.15 ns (fast) for
+setup and 0.05 ns for hold, 0.010 pF on DOUT, and 0.020 pF (0.005 pF for the
+minimum) on the input flops. Every register is a sg13g2_sdfrbpq_1 after
+scan insertion. ``B`` is 2.0 ns at slow and ``P`` is zero, a flop right at
+the pin. A lead at fast is 0.46 times the lead at slow, the ratio of the
+sg13g2_buf_8 delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Corner
+     - Read setup
+     - Input hold
+     - Input setup
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - slow
+     - L >= -0.91 ns (clock to DOUT 5.34 ns)
+     - L >= 1.13 ns (A_DIN hold 1.08 ns)
+     - L <= 3.44 ns (A_MEN setup 0.57 ns)
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - slow
+     - L >= -0.92 ns (clock to DOUT 5.33 ns)
+     - L >= 1.08 ns (A_DIN hold 1.04 ns)
+     - L <= 3.44 ns (A_MEN setup 0.57 ns)
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - fast
+     - not binding
+     - L >= 0.46 ns, 1.00 ns as a slow lead (A_DIN hold 0.40 ns)
+     - not binding
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - fast
+     - not binding
+     - L >= 0.44 ns, 0.96 ns as a slow lead (A_ADDR hold 0.38 ns)
+     - not binding
+
+The window at the slow corner is therefore 1.13 to 3.44 ns for the
+single-port macros and 1.08 to 3.44 ns for the two-port ones.
+Note that the read data does not need the lead at all. Captured beside the
+pins, it meets setup with the SRAM clock up to 0.9 ns after the flops' clock.
+What sets the lower bound is the SRAM's hold time, which at slow is longer
+than a flop's clock to Q (0.36 ns). The target lead is 2.0 ns, a little
+below the middle of the window, which leaves 0.87 ns to the hold bound and
+1.44 ns to the input setup bound. We keep more room on the setup side
+because the input paths cross the strips from the logic, while a hold miss
+is mended with a buffer. A lead below 1.13 ns still works, but hold buffers
+on the SRAM inputs must make up the difference. At a lead of zero the
+shortest input path needs about 1.2 ns.
 
 Hold is repaired after the tree in one session for each corner, first at the
 fast corner in the functional mode and in shift, then at the slow corner in
