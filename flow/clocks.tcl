@@ -5,7 +5,11 @@ source $flow_dir/open.tcl
 source $flow_dir/tree.tcl
 set stage $::env(CLOCK_STAGE)
 set corner $::env(CLOCK_CORNER)
-open_tree_stage $build_dir/$stage.odb $::env(FLOW_MODE) "" $corner
+set spef ""
+if {[file exists $build_dir/$stage.spef]} {
+  set spef $build_dir/$stage
+}
+open_tree_stage $build_dir/$stage.odb $::env(FLOW_MODE) $spef $corner
 report_wns -max
 
 # Rising arrival at every register clock pin, by clock
@@ -33,5 +37,53 @@ dict for {clock times} $arrivals {
     [lindex $times 0] $mean [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}] \
     [expr {$high - $low}]]
 }
+
+# Lead of each SRAM clock over the mean clock of its read capture flops,
+# against the window of the specification (Clock tree)
+proc rise_arrival {pin} {
+  sta::find_timing_cmd 0
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set latest 0.0
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set latest [expr {max($latest, [[$paths next] arrival])}]
+  }
+  $paths finish
+  return [expr {$latest * 1e9}]
+}
+
+set window {1.13 3.44}
+puts $report ""
+puts $report [format "%-52s %9s %9s %9s %s" SRAM "clock ns" "flops ns" "lead ns" "window [lindex $window 0] to [lindex $window 1] ns"]
+set outside 0
+foreach inst [macro_insts] {
+  set clock_pin ""
+  set times {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin [[$iterm getMTerm] getName]
+    if {[string match *CLK $pin] && $clock_pin eq ""} { set clock_pin [inst_name $inst]/$pin }
+    if {![string match *DOUT* $pin]} continue
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[$load getInst] findITerm CLK] ne "NULL"} {
+        lappend times [rise_arrival [inst_name [$load getInst]]/CLK]
+      }
+    }
+  }
+  if {$clock_pin eq "" || ![llength $times]} {
+    utl::error FLW 601 "no clock pin or read capture flop for [inst_name $inst]"
+  }
+  set sram_time [rise_arrival $clock_pin]
+  set flop_time [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set lead [expr {$flop_time - $sram_time}]
+  set verdict inside
+  if {$lead < [lindex $window 0] || $lead > [lindex $window 1]} {
+    set verdict outside
+    incr outside
+  }
+  puts $report [format "%-52s %9.3f %9.3f %9.3f %s" [inst_name $inst] $sram_time $flop_time $lead $verdict]
+}
 close $report
 puts [exec cat $build_dir/$stage.clock.$corner.rpt]
+utl::info FLW 602 "SRAM clocks outside the lead window $outside"

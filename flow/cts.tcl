@@ -38,7 +38,7 @@ foreach clock [all_clocks] {
 # the builder finds no layout for its chosen inverter (CTS-0118).
 clock_tree_synthesis -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_8 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -dont_use_dummy_load -repair_clock_nets
+  -distance_between_buffers 100 -dont_use_dummy_load -repair_clock_nets -balance_levels
 set_propagated_clock [all_clocks]
 
 # Loads on a net, by input pins
@@ -80,6 +80,17 @@ foreach gate $root_gates {
     if {$clock eq "NULL" || [$clock getNet] eq $gate_net} continue
     set flop [$clock getInst]
     if {$flop in $moved} continue
+
+    # A register that an input port reaches stays on the leaves, where the
+    # builder balances it, since the port budgets count from the mean
+    # clock. The shift-phase counter, which scan_en resets, is one.
+    set port_inputs [lmap source [get_fanin -to [get_pins [inst_name $flop]/D] -startpoints_only -flat] {
+      expr {[$source is_top_level_port] ? $source : [continue]}
+    }]
+    if {[llength $port_inputs]} {
+      utl::info FLW 410 "[inst_name $flop] stays on the leaves, reached from [get_full_name [lindex $port_inputs 0]]"
+      continue
+    }
     if {[net_loads $gate_net] >= 8} {
       utl::warn FLW 403 "no room beside [inst_name $gate] for [inst_name $flop]"
       continue
@@ -128,6 +139,7 @@ proc buffered_nets {root} {
 
 # Latest arrival of a rising clock at a pin, in ns
 proc rise_arrival {pin} {
+  sta::find_timing_cmd 0
   set vertex [lindex [[get_pins $pin] vertices] 0]
   set latest 0.0
   set paths [$vertex path_iterator rise max]
@@ -138,17 +150,84 @@ proc rise_arrival {pin} {
   return [expr {$latest * 1e9}]
 }
 
-# Each SRAM goes on the net of its own gated clock whose arrival leads the
-# mean clock of its read capture flops by about 0.5 ns, so that the read data
-# gains that much. A larger lead costs the SRAM's inputs their setup, and a
-# late clock their hold. Among nets within 0.1 ns of the best, the nearest
-# with room under the fanout limit wins.
-estimate_parasitics -placement
-set lead 0.5
+# Leaf nets clocked well ahead of the mean get buffers in series in front
+# of their registers, since the builder balances gated branches against
+# free ones only coarsely, and the port budgets and the reset recovery
+# count from the mean. Nets that also feed clock gates are left alone.
+# One sg13g2_buf_8 on a short wire adds about 0.1 ns at slow.
+set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set leaf_index 0
+set root_nets [lmap gate $root_gates { [$gate findITerm CLK] getNet }]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set net_times {}
+  set all_times {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm getNet] in $root_nets} continue
+    set time [rise_arrival [get_full_name $pin]]
+    dict lappend net_times [$iterm getNet] $time
+    lappend all_times $time
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+  set early {}
+  set late 0
+  dict for {net times} $net_times {
+    set net_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$net_mean > $mean + 0.4} { incr late }
+    if {$net_mean >= $mean - 0.3 || [net_loads $net] != [llength $times]} continue
+    lappend early $net [expr {max(1, round(($mean - 0.15 - $net_mean) / 0.1))}]
+  }
+  utl::info FLW 408 [format "leaf round %d: mean %.3f ns, %d nets more than 0.3 ns early, %d more than 0.4 ns late" \
+    $round $mean [expr {[llength $early] / 2}] $late]
+  if {![llength $early]} break
+  foreach {net count} $early {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found dx dy
+    for {set step 0} {$step < $count} {incr step} {
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      set buffer [odb::dbInst_create $block $leaf_buffer leaf_delay_$leaf_index]
+      set next [odb::dbNet_create $block leaf_delay_net_$leaf_index]
+      incr leaf_index
+      $next setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $next
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $next
+      $buffer setLocation $dx $dy
+      $buffer setPlacementStatus PLACED
+      set net $next
+    }
+  }
+  detailed_placement
+}
+utl::info FLW 409 "leaf delay buffers $leaf_index"
+
+# Each SRAM gets a clock buffer of its own beside its clock pin, so that
+# the pin's arrival follows the buffer rather than a shared leaf net, and
+# the buffer's input goes on the tree net that gives the SRAM pin the lead
+# it needs over its read capture flops. The lead window is derived in the
+# specification (Clock tree). The arrival is measured at the SRAM pin with
+# the buffer connected, for the few nets whose estimate lies nearest.
+set lead 2.0
+set block [ord::get_db_block]
+set sram_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 foreach {iterm root} $sram_clocks {
   dict lappend sram_pins [$iterm getInst] $iterm
   dict set sram_roots [$iterm getInst] $root
 }
+
+proc sram_pin_arrival {pins} {
+  estimate_parasitics -placement
+  set pin [lindex $pins 0]
+  return [rise_arrival [inst_name [$pin getInst]]/[[$pin getMTerm] getName]]
+}
+
+set index 0
+estimate_parasitics -placement
 dict for {inst pins} $sram_pins {
   set leaves {}
   set times {}
@@ -166,28 +245,55 @@ dict for {inst pins} $sram_pins {
     utl::error FLW 400 "no read capture flop found for [inst_name $inst]"
   }
   set flops [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  lassign [[lindex $pins 0] getAvgXY] found px py
+  set target [expr {$flops - $lead}]
 
+  # The buffer stands beside the driver of the net that it joins, so that
+  # the tree net gains no long wire, and it drives the wire to the SRAM.
+  set name sram_clock_buffer_$index
+  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  set clock_net [odb::dbNet_create $block sram_clock_$index]
+  $clock_net setSigType CLOCK
+  incr index
+  [$buffer findITerm X] connect $clock_net
+  foreach iterm $pins { $iterm connect $clock_net }
+  $buffer setPlacementStatus PLACED
+  set input [$buffer findITerm A]
+
+  # Nets with room under the fanout limit, by their estimate: the driver's
+  # arrival plus about 0.2 ns for the buffer and 0.1 ns a millimetre
+  lassign [[lindex $pins 0] getAvgXY] found px py
   set candidates {}
   foreach net [buffered_nets [dict get $sram_roots $inst]] {
-    if {[net_loads $net] + [llength $pins] > 8} continue
+    if {[string match sram_clock_* [$net getName]] || [net_loads $net] + 1 > 8} continue
     set driver [net_driver $net]
     if {$driver eq "NULL"} continue
-    set arrival [rise_arrival [inst_name [$driver getInst]]/[[$driver getMTerm] getName]]
     lassign [$driver getAvgXY] found dx dy
-    lappend candidates [list [expr {abs($flops - $arrival - $lead)}] \
-      [expr {abs($dx - $px) + abs($dy - $py)}] $net]
+    set distance [ord::dbu_to_microns [expr {abs($dx - $px) + abs($dy - $py)}]]
+    set arrival [expr {[rise_arrival [inst_name [$driver getInst]]/[[$driver getMTerm] getName]] + 0.2 + 1e-4 * $distance}]
+    lappend candidates [list [expr {abs($arrival - $target)}] $net $dx $dy]
   }
   if {![llength $candidates]} {
     utl::error FLW 407 "no clock net with room for [inst_name $inst]"
   }
-  set best [lindex [lsort -real -index 0 $candidates] 0 0]
-  set near [lmap entry $candidates { expr {[lindex $entry 0] <= $best + 0.1 ? $entry : [continue]} }]
-  set target [lindex [lsort -integer -index 1 $near] 0 2]
-  foreach iterm $pins { $iterm connect $target }
-  utl::info FLW 402 "[inst_name $inst] clocked from [$target getName]"
+
+  set chosen {}
+  foreach entry [lrange [lsort -real -index 0 $candidates] 0 5] {
+    lassign $entry estimate net dx dy
+    $buffer setLocation $dx $dy
+    $input connect $net
+    set error [expr {abs([sram_pin_arrival $pins] - $target)}]
+    if {![llength $chosen] || $error < [lindex $chosen 0]} {
+      set chosen [list $error $net $dx $dy]
+    }
+    $input disconnect
+  }
+  lassign $chosen error net dx dy
+  $buffer setLocation $dx $dy
+  $input connect $net
+  utl::info FLW 402 [format "%s clocked from %s, %.3f ns off its lead" [inst_name $inst] [$net getName] $error]
   dict set sram_capture $inst [dict keys $leaves]
 }
+detailed_placement
 
 estimate_parasitics -placement
 report_wns -max

@@ -4,6 +4,14 @@ source [file dirname [file normalize [info script]]]/open.tcl
 source $flow_dir/repair.tcl
 open_stage $build_dir/3_stitch.odb $::env(FLOW_MODE)
 
+# The flops that the floorplan fixed beside the SRAM pins may now be
+# resized by the repairs, so they only stay where they are.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 

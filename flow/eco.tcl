@@ -5,12 +5,14 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/open.tcl
 source $flow_dir/tree.tcl
 # The slow corner in scan capture repairs slew, setup and hold. The fast
-# corner in the functional mode then repairs hold alone, in a session of its
-# own since the divided AXI clock mixes the corners' latencies.
+# corner in the functional mode then repairs slew and hold, in a session of
+# its own since the divided AXI clock mixes the corners' latencies. Slew
+# comes back at fast because the SRAMs' fast view limits their inputs to
+# 0.38 ns, which slow-corner repair does not see.
 set stage $::env(FLOW_STAGE)
 lassign [dict get {
   5_3_eco {slow capture 5_2_route {design setup hold}}
-  5_4_eco {fast func 5_3_eco {hold}}
+  5_4_eco {fast func 5_3_eco {design hold}}
 } $stage] corner mode input repairs
 read_db $build_dir/$input.odb
 

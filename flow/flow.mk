@@ -30,7 +30,7 @@ hold: $(FLOW_BUILD)/4_hold.odb \
       $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/4_hold.$(mode).timing.rpt)
 route: $(FLOW_BUILD)/5_2_route.odb \
        $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/5_1_grt.$(mode).timing.rpt)
-final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/sca_routed.png \
+final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/sca_routed.png $(FLOW_BUILD)/6_final.clock.rpt \
        $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/6_final.$(mode).timing.rpt)
 
 # The checksum file of a stage is rewritten only when its inputs' checksums
@@ -96,18 +96,21 @@ scan-check: $(FLOW_BUILD)/3_stitch.odb
 shift-sim: $(FLOW_BUILD)/6_final.odb
 	bash scripts/shift_sim.sh $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/sca.chains $(FLOW_BUILD)/shift
 
-# Insertion delay and skew of the tree at each corner
-$(FLOW_BUILD)/4_cts.clock.sha256: $(FLOW_BUILD)/4_cts.odb flow/clocks.tcl flow/tree.tcl $(flow_common) flow-force
-	$(call flow_checksum,mode $(FLOW_MODE))
+# Insertion delay, skew and SRAM clock leads of the tree at each corner
+define flow_clocks
+$(FLOW_BUILD)/$(1).clock.sha256: $(FLOW_BUILD)/$(1).odb flow/clocks.tcl flow/tree.tcl $(flow_common) flow-force
+	$$(call flow_checksum,mode $(FLOW_MODE))
 
-$(FLOW_BUILD)/4_cts.clock.rpt: $(FLOW_BUILD)/4_cts.clock.sha256
-	@echo "flow: clocks 4_cts"
+$(FLOW_BUILD)/$(1).clock.rpt: $(FLOW_BUILD)/$(1).clock.sha256
+	@echo "flow: clocks $(1)"
 	@for corner in slow fast; do \
-	  env CLOCK_STAGE=4_cts CLOCK_CORNER=$$corner $(flow_openroad) flow/clocks.tcl \
-	    > $(FLOW_BUILD)/4_cts.clock.$$corner.log 2>&1 \
-	    || { tail -n 40 $(FLOW_BUILD)/4_cts.clock.$$corner.log; exit 1; }; \
+	  env CLOCK_STAGE=$(1) CLOCK_CORNER=$$$$corner $$(flow_openroad) flow/clocks.tcl \
+	    > $(FLOW_BUILD)/$(1).clock.$$$$corner.log 2>&1 \
+	    || { tail -n 40 $(FLOW_BUILD)/$(1).clock.$$$$corner.log; exit 1; }; \
 	done
-	@cat $(FLOW_BUILD)/4_cts.clock.slow.rpt $(FLOW_BUILD)/4_cts.clock.fast.rpt > $@
+	@cat $(FLOW_BUILD)/$(1).clock.slow.rpt $(FLOW_BUILD)/$(1).clock.fast.rpt > $$@
+endef
+$(foreach stage,4_cts 6_final,$(eval $(call flow_clocks,$(stage))))
 
 # GDS from the final DEF, with the cells' own layouts
 flow_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \

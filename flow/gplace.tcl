@@ -47,6 +47,32 @@ $input disconnect
 $input connect $port_net
 utl::info FLW 202 "scan_en loads ahead of the root clock gates on their own buffer [llength $clock_loads]"
 
+# The functional clock gates sit part way down the tree, so in shift their
+# test enables see an earlier clock than the scan flops do. Through the tree
+# that feeds every scan flop, scan_en reached them 1.3 ns late. They get a
+# branch of their own from the port.
+set gate_loads {}
+foreach iterm [$net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"
+      && [[$iterm getMTerm] getName] eq "SCE"} {
+    lappend gate_loads [get_pins [inst_name $inst]/SCE]
+  }
+}
+if {![llength $gate_loads]} {
+  utl::error FLW 203 "no clock gate test enable on scan_en"
+}
+insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $gate_loads \
+  -buffer_name scan_en_gates_input -net_name scan_en_gates
+set gates_net [[sta::sta_to_db_pin [lindex $gate_loads 0]] getNet]
+foreach iterm [$gates_net getITerms] {
+  if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+}
+set input [$buffer findITerm A]
+$input disconnect
+$input connect $port_net
+utl::info FLW 204 "clock gate test enables on their own scan_en branch [llength $gate_loads]"
+
 # Read data goes from the DOUT pins straight into the capture flops, so
 # repair leaves those nets alone.
 foreach inst [macro_insts] {

@@ -70,29 +70,57 @@ foreach {west east} $strips {
   set x [expr {$x + $corridor}]
 }
 
-# No rows under the SRAMs, and a short halo around them
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+# No rows under the SRAMs. The SRAMs' own NWell comes to 0.2 um inside
+# their edge, so with a 2 um halo the NWell of a cell at a row's end stood
+# 1.7 um from it, under the 1.8 um of PWell that NW.b1 asks between wells of
+# different nets. The east-west halo is 3 um.
+cut_rows -halo_width_x 3.0 -halo_width_y 2.0
 
 proc microns_to_dbu {box} {
   lmap value $box { ord::microns_to_dbu $value }
 }
 
-# Read data is captured next to its DOUT pins: each capture flop stands in
-# the row beside its pin, at the end of the row against the SRAM, and stays
-# there. A soft blockage then keeps all other logic out of the channel, and
-# only buffers from repair and hold fixing may follow.
-proc capture_flops {inst} {
-  set flops {}
+# Read data is captured next to its DOUT pins, and write registers that
+# feed nothing but SRAM pins (the store macros' data and mask copies) stand
+# next to their DIN and BM pins. Each such flop
+# goes in the row beside the mean height of its pins, at the end of the row
+# against the SRAM, and stays there. A soft blockage then keeps all other
+# logic out of the channel, and only buffers from repair and hold fixing
+# may follow.
+proc feeds_macros_only {flop} {
+  set net [[$flop findITerm Q] getNet]
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set cell [$load getInst]
+    if {[[$cell getMaster] isBlock]} continue
+    if {![string match sg13g2_inv_* [[$cell getMaster] getName]]} { return 0 }
+    foreach next [[[$cell findITerm Y] getNet] getITerms] {
+      if {[$next isInputSignal] && ![[[$next getInst] getMaster] isBlock]} { return 0 }
+    }
+  }
+  return 1
+}
+
+proc channel_flops {inst} {
+  set heights {}
   foreach iterm [$inst getITerms] {
-    if {![string match *_DOUT* [[$iterm getMTerm] getName]]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    foreach load [$net getITerms] {
-      set cell [$load getInst]
-      if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_*dfrbp* [[$cell getMaster] getName]]} {
-        lappend flops [list [lindex [$iterm getAvgXY] 2] $cell]
+    set pin [[$iterm getMTerm] getName]
+    set y [lindex [$iterm getAvgXY] 2]
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {![string match sg13g2_*dfrbp* [[$cell getMaster] getName]]} continue
+      set other_pin [[$other getMTerm] getName]
+      if {([string match *_DOUT* $pin] && $other_pin eq "D") ||
+          ([regexp {^[AB]_(DIN|BM)\[} $pin] && [$other isOutputSignal] && [feeds_macros_only $cell])} {
+        dict lappend heights $cell $y
       }
     }
+  }
+  set flops {}
+  dict for {cell ys} $heights {
+    lappend flops [list [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}] $cell]
   }
   return [lsort -integer -index 0 $flops]
 }
@@ -111,32 +139,43 @@ set row_dbu [ord::microns_to_dbu $row_height]
 set core_bottom_dbu [ord::microns_to_dbu $core_bottom]
 foreach pair $pairs {
   foreach inst [list [dict get $pair west] [dict get $pair east]] side {west east} {
-    set taken {}
+    set used {}
     set placed 0
-    foreach entry [capture_flops $inst] {
+    foreach entry [channel_flops $inst] {
       lassign $entry pin_y flop
       set width [[$flop getMaster] getWidth]
-      set y [expr {$core_bottom_dbu + $row_dbu * (($pin_y - $core_bottom_dbu) / $row_dbu)}]
-      while {$y in $taken} {
-        incr y $row_dbu
+
+      # The row beside the pins, or the nearest one with room on this
+      # macro's half of the channel. Flops in one row stand two sites apart
+      # for the placement padding.
+      set base [expr {$core_bottom_dbu + $row_dbu * (($pin_y - $core_bottom_dbu) / $row_dbu)}]
+      set row NULL
+      foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+        set y [expr {$base + $step * $row_dbu}]
+        set candidate [row_at [ord::microns_to_dbu [expr {[dict get $pair channel] + $channel / 2}]] $y]
+        if {$candidate eq "NULL"} continue
+        set offset [expr {[dict exists $used $y] ? [dict get $used $y] : 0}]
+        if {2 * ($offset + $width) <= [[$candidate getBBox] dx]} {
+          set row $candidate
+          break
+        }
       }
-      set row [row_at [ord::microns_to_dbu [expr {[dict get $pair channel] + $channel / 2}]] $y]
       if {$row eq "NULL"} {
         utl::error FLW 204 "no row beside [inst_name $inst] for [inst_name $flop]"
       }
       set row_box [$row getBBox]
       if {$side eq "west"} {
-        set x [$row_box xMin]
+        set x [expr {[$row_box xMin] + $offset}]
       } else {
-        set x [expr {[$row_box xMax] - $width}]
+        set x [expr {[$row_box xMax] - $offset - $width}]
       }
-      lappend taken $y
+      dict set used $y [expr {$offset + $width + [ord::microns_to_dbu [expr {2 * $site_width}]]}]
       $flop setOrient [$row getOrient]
       $flop setLocation $x $y
       $flop setPlacementStatus FIRM
       incr placed
     }
-    utl::info FLW 202 "[inst_name $inst]: $placed capture flops beside its pins"
+    utl::info FLW 202 "[inst_name $inst]: $placed capture and write flops beside its pins"
   }
   set box [list [dict get $pair channel] [dict get $pair bottom] [expr {[dict get $pair channel] + $channel}] $core_top]
   set blockage [odb::dbBlockage_create $block {*}[microns_to_dbu $box]]

@@ -142,7 +142,17 @@ set enables [get_pins -quiet {u_clkrst/u_group_gate_*/u_cell/GATE u_clkrst/u_axi
 foreach start [get_fanin -to $enables -startpoints_only -flat -trace_arcs all] {
   if {[$start is_top_level_port]} continue
   set pin [get_full_name $start]
-  if {[dict exists $arrival $pin]} { dict set root_registers $pin 1 }
+  if {![dict exists $arrival $pin]} continue
+
+  # A register that a port reaches stays on the leaves, as the flow keeps it.
+  set data [get_pins -quiet [file dirname $pin]/D]
+  set from_port 0
+  if {[llength $data]} {
+    foreach source [get_fanin -to $data -startpoints_only -flat] {
+      if {[$source is_top_level_port]} { set from_port 1 }
+    }
+  }
+  if {!$from_port} { dict set root_registers $pin 1 }
 }
 puts "registers clocked beside the root gates: [join [lmap pin [dict keys $root_registers] { file dirname $pin }] {, }]"
 
