@@ -33,32 +33,48 @@ if {[llength $chained]} {
   utl::info FLW 303 "buffers in rebuffer chains after repair [llength [rebuffer_chains 3]]"
 }
 
-# The pin channels between facing SRAMs hold the read capture flops, their
-# clock gates and the buffers that repair puts on their nets, and the
-# corridors between pairs hold nothing. Logic that the placer or the repair
-# left there moves to the row below the strip, and legalising takes it from
-# there.
-set block [ord::get_db_block]
-set moved 0
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} continue
-  set area [$blockage getBBox]
-  set corridor [expr {[$area getDX] < [ord::microns_to_dbu 50]}]
-  foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax] ||
-        [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} continue
-    set master [[$inst getMaster] getName]
-    set allowed [expr {[regexp {^sg13g2_(s?dfrbpq?_\d|buf_\d+|dlygate\w+|inv_\d+|tie(hi|lo)|antennanp)$} $master]
-      || [regexp {u_capture_gate/u_cell(_group\d)?$} [inst_name $inst]]}]
-    if {$allowed && !$corridor} continue
-    $inst setLocation [$box xMin] [expr {[$area yMin] - [[$inst getMaster] getHeight]}]
-    incr moved
+# The pin channels between facing SRAMs hold the read capture flops, the
+# write registers beside their pins, the capture clock gates and the
+# buffers that repair puts on their nets, and the corridors between pairs
+# hold nothing. Logic that the placer or the repair left there moves below
+# the strip and is legalised from there. Legalising can take a cell back
+# up into a channel where the rows below are full, so each further round
+# sets it down farther south.
+proc misplaced_cells {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set area [$blockage getBBox]
+    set corridor [expr {[$area getDX] < [ord::microns_to_dbu 50]}]
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax] ||
+          [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} continue
+      set master [[$inst getMaster] getName]
+      set allowed [expr {[regexp {^sg13g2_(s?dfrbpq?_\d|buf_\d+|dlygate\w+|inv_\d+|tie(hi|lo)|antennanp)$} $master]
+        || [regexp {u_capture_gate/u_cell(_group\d)?$} [inst_name $inst]]}]
+      if {$allowed && !$corridor} continue
+      lappend found $inst [$area yMin]
+    }
   }
+  return $found
 }
-utl::info FLW 304 "cells moved out of the pin channels and corridors $moved"
-detailed_placement
+
+for {set round 1} {$round <= 4} {incr round} {
+  set misplaced [misplaced_cells]
+  utl::info FLW 304 "round $round: cells in the pin channels and corridors [expr {[llength $misplaced] / 2}]"
+  if {![llength $misplaced]} break
+  foreach {inst bottom} $misplaced {
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [[$inst getBBox] xMin] [expr {$bottom - $round * 3 * $height}]
+  }
+  detailed_placement
+}
+if {[llength [misplaced_cells]]} {
+  utl::error FLW 305 "logic left in the pin channels or corridors after four rounds"
+}
 optimize_mirroring
 check_placement -verbose
 
