@@ -2,8 +2,87 @@ Kopernik-SCA integration notes
 ==============================
 
 These notes are for the chip team that places four copies of ``sca``, one
-per destination port group. The ports and registers are in Kopernik-SCA
-interface.
+per destination port group. ``sca`` is a flat hard block that is routed on
+Metal1 to TopMetal1 and leaves TopMetal2 to the chip. The ports and
+registers are in Kopernik-SCA interface.
+
+Footprint and pins
+------------------
+
+The block is a 2:1 rectangle with its long axis east-west. The routed block
+measures 2663.52 x 1345.68 um, as given by the SIZE of ``sca.lef``. Samples
+flow from west to east, and the control ports are on the south edge. The
+north edge has no pins, because the SRAM strips stand along it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+   * - West
+     - Metal3
+     - in_valid, in_frame, in_slot[4:0], in_i[11:0], in_q[11:0],
+       scan_in[31:0]
+   * - East
+     - Metal3
+     - out_valid, out_frame, out_slot[4:0], out_i[11:0], out_q[11:0],
+       scan_out[31:0]
+   * - South
+     - Metal2
+     - core_clk, rst_n, test_mode, scan_en, axi_aclk, the AXI4-Lite ports,
+       tck, tdr_rst_n, tdr_sel, tdr_capture, tdr_shift, tdr_update,
+       tdr_tdi, tdr_tdo
+   * - North
+     - 
+     - none
+
+Every signal pin is a shape 0.2 um wide and 0.72 um deep that touches the
+block edge, and no pin lies within 20 um of a corner. The exact positions are in
+``sca.lef``. The block was timed with an sg13g2_buf_4 driving every input
+and 20 fF on every output.
+
+Keep-outs
+---------
+
+The abstract obstructs Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1
+over the whole outline, so the chip must route nothing on those layers over
+the block. Signals reach the pins from outside the outline on the pin's own
+layer. TopMetal2 is not obstructed and is left for the chip's power grid
+and for chip signals that cross the block.
+
+Power
+-----
+
+The supply pins VDD and VSS are the block's TopMetal1 straps, which run
+north-south over the whole block. The chip's TopMetal2 grid must feed each
+rail through five taps spread along the long axis. Each tap lands on the
+rail's TopMetal1 strap nearest to x = W(1, 3, 5, 7, 9)/10 at the core's
+mid-height, where W is the width of the core. These are the feed points at
+which the sign-off IR analysis applies the supply, so a tap placed
+elsewhere is not covered by the block's IR results. In block coordinates
+(um, origin at the south-west corner of the outline) the taps are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - x of the five taps
+     - y
+   * - VDD
+     - 302.86, 802.86, 1352.86, 1852.86, 2402.86
+     - 672.84
+   * - VSS
+     - 277.86, 827.86, 1327.86, 1872.34, 2377.86
+     - 672.84
+
+The coordinates follow the power grid, so they are taken again from the
+final database whenever the grid changes.
+
+The block's static drop budget is 2% per rail at 1.25 times the power of
+either workload (all 32 slots carrying full-scale carriers, and scan shift
+at 50% scan-data toggle). The drop in the chip grid down to the taps comes
+on top of it, so the chip keeps its own share of the supply budget.
 
 Clocks
 ------
@@ -15,6 +94,20 @@ by dividing core_clk by two behind a clock gate, and forwards it on
 from a clock balanced to it. The AXI budgets of 7.0 ns each way count from
 axi_aclk at the port. axi_aclk stays low while rst_n is asserted, so the
 master sees no clock edge until the block's reset has been released.
+
+At chip level axi_aclk is a generated clock on the pin of the block,
+divided by two from core_clk at the block's core_clk pin, for example:
+
+.. code-block:: tcl
+
+   create_generated_clock -name sca0_aclk -source [get_pins u_sca0/core_clk] \
+     -divide_by 2 [get_pins u_sca0/axi_aclk]
+
+Only the rising edge of axi_aclk is used. The gate passes every second
+core_clk pulse, so axi_aclk is in fact high for half a core_clk period
+(``-edges {1 2 5}`` describes that waveform, and times the AXI ports the same
+way). In the test modes the gate is held open, so axi_aclk then carries
+every core_clk edge.
 
 tck comes from the chip's TAP at 20 MHz and is asynchronous to core_clk. The
 block's TDR segment shifts on its rising edge. In scan modes the TDR flops run
@@ -47,57 +140,124 @@ filter histories fill with the new carrier. To reload a prototype, write the
 shadow coefficients and set the bank's bit in PROTO_COMMIT. The new set
 applies from the next frame start.
 
-Test
+TDR segment
+-----------
+
+The chip's TAP drives tdr_sel, tdr_capture, tdr_shift, tdr_update and
+tdr_tdi from tck, and samples tdr_tdo on tck. The block samples the strobes
+on the rising edge of tck while tdr_sel is high, and tdr_tdo is bit 0 of its
+24-bit shift register. Inputs and outputs are timed at 22 ns each way
+against tck (44% of the period). A capture, a number of shifts and an update
+make one access, and the fields are given in Kopernik-SCA interface. A TDR
+start is refused while the core is in reset, and the interface gives how the
+refusal is reported.
+
+Scan
 ----
 
 The block has 32 scan chains from scan_in on the west edge to scan_out on
-the east edge, in four groups of eight. In shift, group g clocks on the edges
-where the shift-phase counter equals g, and the counter is cleared while
-scan_en is low, so after scan_en rises group 0 shifts first, then groups 1,
-2 and 3. One shift of every chain therefore takes four core_clk edges. Hold
-test_mode high in capture and shift. Scan compression stays at chip top.
+the east edge, in four groups of eight: chains 0 to 7 form group 0, chains
+8 to 15 group 1, chains 16 to 23 group 2 and chains 24 to 31 group 3. Scan
+compression stays at chip top.
+
+Hold test_mode high in capture and shift. In shift, group g clocks on the
+core_clk edges where the block's shift-phase counter equals g. The counter
+is cleared while scan_en is low, so after scan_en rises group 0 takes the
+first edge, then groups 1, 2 and 3. One shift of every chain therefore takes
+four core_clk edges, and each edge clocks about a quarter of the scan
+flops. For example, loading chains of 277 flops takes 4 x 277 = 1108 edges
+at 10.0 ns. The tester must lower scan_en for capture and raise it again
+for the next load, which restarts the counter at group 0.
+
+The scan ports, scan_en, test_mode and rst_n have a budget of 4.0 ns
+against core_clk. In shift every port is timed at 4.0 ns, and scan_en is
+timed to every scan enable and clock-gate test enable in the block within
+the 10.0 ns shift period. In capture scan_en is held low.
+
+``sca.chains`` describes the chains. Each chain starts with a header line
+naming the chain, its group, its scan input and output and its length (for
+example ``chain 8 group 1 in scan_in[8] out scan_out[8] length 276``),
+followed by its flops, one instance name per line, in shift order from
+scan_in. The pattern generator reads the chain order from this file and the
+cells from the final netlist.
 
 MBIST is started through AXI or through the TDR segment. The chip's JTAG
 path reaches it through the TDR, with the result read back by a capture.
-
-Power
------
-
-The block's supply pins are on TopMetal1. The chip's TopMetal2 grid feeds
-each rail at five taps spread along the long axis, at x = W(1, 3, 5, 7,
-9)/10 and y = H/2, where W and H are the block's width and height. The
-block's static drop budget is 2% per rail at 1.25 times the power of either
-workload, of which the chip keeps its own share.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the final block into the flow's build
-folder (``build/flow/views``) and reads them back:
+folder (``build/flow/views``) and reads each back with the tool that uses
+it. A view that does not read back, or that breaks one of the checks below,
+fails the target.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+     - Read back by
    * - ``sca.gds``
      - Layout, streamed from the final database with the kit's cell layouts
+     - KLayout, which must find the cell sca with the outline of the
+       abstract
    * - ``sca.lef``
-     - Abstract, with every routing layer up to TopMetal1 obstructed over
-       the block and the supply pins on TopMetal1
+     - Abstract with the outline, the signal pins on their edges and layers,
+       VDD and VSS on TopMetal1, and obstructions over the whole outline on
+       Metal1 to TopMetal1
+     - OpenROAD, which checks the outline, every pin's edge and layer, the
+       supply pins and the obstructions
    * - ``sca_slow.lib``, ``sca_fast.lib``
-     - Timing models of the functional mode, one corner each, from the
-       extracted parasitics
+     - Timing models of the functional mode at slow (1.08 V, 125 C) and
+       fast (1.32 V, -40 C), from the extracted parasitics
+     - OpenSTA, which checks the ports against the abstract and the AXI arcs
    * - ``sca.sdc``
      - Constraints of the functional mode after the clock tree
+     - OpenSTA, with the netlist and the parasitics
+   * - ``sca_mbist.sdc``, ``sca_capture.sdc``, ``sca_shift.sdc``
+     - Constraints of MBIST, scan capture and scan shift after the clock
+       tree
+     - OpenSTA, each into a mode of its own with the netlist
    * - ``sca.v``, ``sca.spef``
      - Final netlist without fill, and its extracted parasitics
+     - OpenSTA (read_verilog and read_spef)
    * - ``sca.chains``
-     - Chain description: each chain's flops in shift order from scan_in
+     - Chain description, as described under Scan
+     - 
 
-The timing models time the AXI ports against core_clk, because axi_clk is
-made on a clock gate inside the block, which a model cannot name. At chip
-level the AXI paths through the model therefore need a multicycle of two
-core_clk periods, or the chip can time them against the netlist, the SPEF
-and ``sca.sdc``, which keep the real clocks. The models carry no OCV and
-have no pg_pin entries for VDD and VSS.
+Every object that a constraints file names must be found in the netlist,
+since OpenSTA would otherwise only warn.
+
+Each timing model is written in a session that holds its own corner alone,
+so that the fast model carries the fast clock-to-output delays and shows the
+hold margins of the fast corner. Both models are of the functional mode. The
+models carry no OCV derating, and they have no pg_pin entries for VDD and
+VSS.
+
+Use the models to place and time the four copies in the functional mode. As
+in the block's own constraints, the AXI ports are timed against axi_aclk at
+its pin: their setup and hold arcs and their clock-to-output arcs start at
+axi_aclk, and the arc from core_clk to axi_aclk carries the forwarding
+delay (3.07 ns at slow and 1.34 ns at fast with 20 fF on axi_aclk, for the
+current layout). A timing arc from an output pin is unusual in Liberty, and
+OpenSTA warns on every one of them (STA-1212) while it reads the model, but
+it times them. With axi_aclk defined as shown under Clocks, and the chip's
+AXI delays applied against that clock, the AXI paths need no exception. A
+timing tool that drops arcs from an output pin cannot use the models for
+the AXI ports, and should time the block from ``sca.v``, ``sca.spef`` and
+``sca.sdc`` instead.
+
+Note that each model arc has one delay, the late one. Hold at an output
+through a model is therefore optimistic by the spread between early and
+late paths in the block, up to about 0.55 ns on the AXI outputs of the
+current layout. Check hold at the block's outputs with the netlist and the
+parasitics, as described below for the test modes.
+
+For the test modes and MBIST there are no models. Time them at chip level
+with ``sca.v``, ``sca.spef`` and the block's constraints of the mode
+(``sca_mbist.sdc``, ``sca_capture.sdc`` or ``sca_shift.sdc``), which keep
+the scan group gates and the test clock mux. In capture and shift axi_aclk
+is core_clk passed through the open gate, so the chip's AXI master is then
+clocked at the core_clk rate. Timing the copies flat in this way also keeps
+axi_clk as the block defines it.

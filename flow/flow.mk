@@ -173,11 +173,12 @@ $(foreach stage,4_cts 4_hold 5_1_grt 6_final,$(foreach mode,$(FLOW_MODES),$(eval
 
 # Hand-off views of the final block, read back once written
 flow_views = $(FLOW_BUILD)/views
-views_run  = env VIEWS_DIR=$(abspath $(flow_views)) $(flow_openroad) flow/views.tcl
+views_run  = env VIEWS_DIR=$(abspath $(flow_views)) VIEWS_MODES="mbist capture shift" $(flow_openroad) flow/views.tcl
 
 .PHONY: views
 
-views: $(addprefix $(flow_views)/sca,.lef .sdc _slow.lib _fast.lib .v .spef .gds .chains)
+views: $(addprefix $(flow_views)/sca,.lef .sdc _slow.lib _fast.lib .v .spef .gds .chains) \
+       $(foreach mode,mbist capture shift,$(flow_views)/sca_$(mode).sdc)
 	@echo "flow: views check"
 	@env VIEWS_VIEW=check $(views_run) > $(flow_views)/check.log 2>&1 \
 	  || { tail -n 20 $(flow_views)/check.log; exit 1; }
@@ -189,6 +190,11 @@ $(flow_views)/sca.lef $(flow_views)/sca.sdc &: $(flow_views)/sca.sha256
 	@echo "flow: views abstract"
 	@env VIEWS_VIEW=abstract $(views_run) > $(flow_views)/abstract.log 2>&1 \
 	  || { tail -n 40 $(flow_views)/abstract.log; exit 1; }
+
+$(flow_views)/sca_%.sdc: $(flow_views)/sca.sha256
+	@echo "flow: views $* constraints"
+	@env VIEWS_VIEW=constraints VIEWS_MODE=$* $(views_run) > $(flow_views)/$*.sdc.log 2>&1 \
+	  || { tail -n 40 $(flow_views)/$*.sdc.log; exit 1; }
 
 $(flow_views)/sca_%.lib: $(flow_views)/sca.sha256
 	@echo "flow: views $*"
