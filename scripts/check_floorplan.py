@@ -100,16 +100,24 @@ def main(path):
     insts = list(block.getInsts())
     macros = sorted((inst for inst in insts if inst.getMaster().isBlock()), key=lambda inst: box_of(inst)[0])
 
-    # Starting utilisation
+    # Starting utilisation, on the grid stage's database where placement
+    # starts if it lies beside, since setup repair resizes cells afterwards
+    start_path = os.path.join(os.path.dirname(path), "2_5_pdn.odb")
+    start_insts = insts
+    if os.path.isfile(start_path):
+        start_db = odb.dbDatabase.create()
+        odb.read_db(start_db, start_path)
+        start_insts = list(start_db.getChip().getBlock().getInsts())
     area = 0
-    for inst in insts:
+    for inst in start_insts:
         master = inst.getMaster()
         if master.isBlock() or starting_cell(inst):
             area += master.getWidth() * master.getHeight()
     core_area = (core_box[2] - core_box[0]) * (core_box[3] - core_box[1])
     utilisation = 100.0 * area / core_area
     check("starting utilisation", abs(utilisation - UTILISATION) <= UTILISATION_TOLERANCE,
-          f"{utilisation:.1f}% against {UTILISATION:.0f} +/- {UTILISATION_TOLERANCE:.0f}%")
+          f"{utilisation:.1f}% against {UTILISATION:.0f} +/- {UTILISATION_TOLERANCE:.0f}%"
+          f" ({os.path.basename(start_path) if start_insts is not insts else os.path.basename(path)})")
 
     width, height = core_box[2] - core_box[0], core_box[3] - core_box[1]
     check("outline 2:1, long axis east-west", abs(width / height - 2.0) < 0.02,
