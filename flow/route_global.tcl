@@ -10,6 +10,18 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
+# Over the SRAMs Metal5 is the only horizontal layer, and the grid's via
+# stacks down to their Metal4 supply stripes already take some of its
+# tracks. With the reduction above as well, signals that cross the
+# analysis history macro overflowed Metal5 there (272 of 291 overflows).
+# No cell sits over a macro, so no pin access needs that reserve.
+foreach inst [macro_insts] {
+  set box [$inst getBBox]
+  set_global_routing_region_adjustment \
+    [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }] \
+    -layer Metal5 -adjustment 0.0
+}
+
 # Without -allow_congestion, any overflow stops the stage here. The router
 # runs before the timing is read: with the timer loaded, each of its
 # overflow iterations took 24 s in place of 3 s.
