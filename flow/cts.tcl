@@ -2,6 +2,7 @@
 
 source [file dirname [file normalize [info script]]]/open.tcl
 source $flow_dir/repair.tcl
+source $flow_dir/reset_tree.tcl
 open_stage $build_dir/3_place.odb $::env(FLOW_MODE)
 
 # SRAM clock pins leave the tree builder, which would give them a shallow
@@ -206,6 +207,14 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 utl::info FLW 409 "leaf delay buffers $leaf_index"
 
+# The reset pins below the test-mode bypass get a tree of their own in
+# place of repair's fanout tree, which was twelve levels deep and missed
+# recovery by 0.88 ns in capture (five levels met it on the same database).
+build_reset_tree [reset_tree_root]
+detailed_placement
+set reset_nets [reset_tree_nets [reset_tree_root]]
+foreach net $reset_nets { $net setDoNotTouch 1 }
+
 # Each SRAM gets a clock buffer of its own beside its clock pin, so that
 # the pin's arrival follows the buffer rather than a shared leaf net, and
 # the buffer's input goes on the tree net that gives the SRAM pin the lead
@@ -339,7 +348,13 @@ if {[llength $chained]} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0.05 -match_cell_footprint
-  utl::info FLW 406 "buffers in rebuffer chains after repair [llength [rebuffer_chains 3]]"
+  # A second repair strings new chains of its own, and these go for good:
+  # on the build of f907f92 one of 26 sg13g2_buf_1 cost a path 2.8 ns.
+  set chained [rebuffer_chains 3]
+  utl::info FLW 406 "buffers in rebuffer chains after repair [llength $chained]"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
 }
 detailed_placement
 optimize_mirroring
@@ -353,4 +368,5 @@ report_tns -max
 report_worst_slack -min
 utl::info FLW 401 "placed cells [llength [[ord::get_db_block] getInsts]]"
 
+foreach net $reset_nets { $net setDoNotTouch 0 }
 write_db $build_dir/4_cts.odb

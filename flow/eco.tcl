@@ -4,6 +4,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/open.tcl
 source $flow_dir/tree.tcl
+source $flow_dir/repair.tcl
 # The slow corner in scan capture repairs slew, setup and hold. The fast
 # corner in the functional mode then repairs slew and hold, in a session of
 # its own since the divided AXI clock mixes the corners' latencies. Slew
@@ -47,6 +48,11 @@ if {"design" in $repairs} {
 }
 if {"setup" in $repairs} {
   repair_timing -setup -setup_margin 0.02 -skip_buffer_removal -skip_pin_swap
+  set chained [rebuffer_chains 3]
+  utl::info FLW 502 "buffers in rebuffer chains after repair [llength $chained]"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
 }
 repair_timing -hold -hold_margin 0.05
 

@@ -4,6 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/open.tcl
 source $flow_dir/tree.tcl
 source $flow_dir/repair.tcl
+source $flow_dir/reset_tree.tcl
 
 # The fast corner goes first, in the functional mode and then in shift,
 # where the groups clock one edge apart. The slow corner follows on that
@@ -26,6 +27,7 @@ set reset_nets [list [[$block findBTerm rst_n] getNet]]
 foreach iterm [[lindex $reset_nets 0] getITerms] {
   if {[$iterm isInputSignal]} { lappend reset_nets [[[$iterm getInst] findITerm X] getNet] }
 }
+lappend reset_nets {*}[reset_tree_nets [reset_tree_root]]
 foreach net $reset_nets { $net setDoNotTouch 1 }
 report_stage "$mode mode, $corner corner, before hold repair"
 
@@ -41,6 +43,11 @@ if {$corner eq "slow"} {
     remove_buffers {*}$chained
     estimate_parasitics -placement
     repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -match_cell_footprint
+    set chained [rebuffer_chains 3]
+    utl::info FLW 422 "buffers in rebuffer chains after repair [llength $chained]"
+    if {[llength $chained]} {
+      remove_buffers {*}$chained
+    }
   }
 }
 detailed_placement
