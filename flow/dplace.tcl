@@ -12,6 +12,25 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Tie cells go beside the pin that they hold. The placer had set many of
+# them down on the far side of an SRAM from their flop or SRAM pin, and the
+# nets across the end macros overflowed Metal5 there.
+set ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [$load getAvgXY] found x y
+      $inst setLocation $x $y
+      incr ties
+      break
+    }
+  }
+}
+utl::info FLW 306 "tie cells set beside their loads $ties"
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
