@@ -147,3 +147,101 @@ run that covers it. Bench runs are named by their plusargs.
        multipliers and transforms were then restructured for area with
        bit-identical results.
      - Synthesis cell counts in the run records; all bench runs.
+
+Closure review
+--------------
+
+The first routed block and the build that followed it were read against
+the sign-off run, and each finding below was shown with a report line.
+Severity is what the finding cost at sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The SRAM clocks were not a designed branch: store macro 3's clock
+       led its flops by 1.4 ns (setup -2.43 ns at its inputs) and macro
+       4's lagged by 0.6 ns (hold -0.77 ns). The selection by arrival
+       that followed read arrivals that had not been updated, so it chose
+       by distance alone.
+     - high
+     - The lead window (1.13 to 3.44 ns at slow) is derived in the
+       specification from the SRAM and flop Liberty tables. Each SRAM clock
+       pin gets a buffer of its own beside the driver of the tree net that
+       gives it the 2.0 ns target, measured at the pin with the buffer in
+       place, and the clock report lists every lead against the window.
+     - scripts/sram_window.py; the clock reports of the tree and the
+       final block (run record "Closure build").
+   * - F2
+     - One register drove the bit masks of all eight store macros through
+       a sg13g2_buf_1 chain into 0.47 pF across about 1,100 um.
+     - high
+     - Write data and mask registers are copied per store macro in the
+       RTL and placed beside that macro's DIN and BM pins.
+     - All bench runs; sign-off slack (run record "Closure build").
+   * - F3
+     - Read data crossed the strips unbuffered, with 188 slew and 31
+       capacitance pins over at slow, since repair before routing saw
+       placement's lengths.
+     - high
+     - repair_design runs on global-route parasitics, and the post-route
+       ECO repairs slew at slow and, for the SRAMs' 0.38 ns input limit,
+       at fast. The pipeline stage that the latency bound would allow is
+       held back until the routed figures need it.
+     - Sign-off electrical (run record "Closure build").
+   * - F4
+     - scan_en reached the functional clock gates' test enables 1.30 ns
+       late in shift, through the tree that feeds every SE pin.
+     - medium
+     - The test enables of the clock gates get a branch of their own from
+       the port.
+     - Sign-off slack in shift.
+   * - F5
+     - rst_n's test-mode tree missed recovery by 0.20 ns in capture at a
+       flop clocked 1.0 ns ahead of the mean.
+     - medium
+     - Leaf clock nets more than 0.3 ns ahead of the mean get delay
+       buffers, so the recovery budget, which counts from the mean, holds
+       at every flop. Hold buffers stay off the reset nets.
+     - Sign-off slack in capture.
+   * - F6
+     - The shift-phase counter was clocked at the root and led the mean by
+       1.74 ns in shift, and 74 port registers in capture led by up to
+       0.70 ns.
+     - medium
+     - A register that an input port reaches stays on the leaves, where
+       the tree builder balances it, so the counter needs no change of the
+       shift protocol. The leaf balancing of F5 takes in the early port
+       registers.
+     - Sign-off clocks, port skew in every mode.
+   * - F7
+     - The grid's east-west spreading rests on Metal5 and the rails, with
+       no derivation of the drop.
+     - medium
+     - The specification derives the drop from the taps (15.9 mV VDD, 17.0
+       mV VSS at 1.25 x 128 mW against 24 mV, most of it on TopMetal1), so
+       no strap changes.
+     - scripts/grid_drop.py; sign-off ir for both workloads.
+   * - F8
+     - Mutants 25 of 30 against 26; no run checked which macros a masked
+       TDR run covered, and none planted a fault in one macro.
+     - medium
+     - test=mbist_tdr runs masked TDR MBIST and checks that only selected
+       macros report. Two [[fault]] patches plant a read fault in store
+       macro 5 and in the analysis history macro, and MBIST reports
+       exactly that macro. The five survivors change no port while the
+       macros are fault-free (signoff/pending).
+     - Sign-off faults (3 of 3); mutants remain open.
+   * - F9
+     - The timing models timed the AXI ports against core_clk.
+     - medium
+     - The model session moves every AXI arc to axi_aclk with the port's
+       forwarding delay; output hold from the model is optimistic and the
+       integration notes send it to the netlist and SPEF.
+     - make views and its read-back.

@@ -109,3 +109,23 @@ without ABC buffers, unless the row says placed.
      - 1 after 40 iterations, not finished
      - 76,977 placed
      - First routed block and whole sign-off (Fixes that followed)
+   * - Closure build, write copies, SRAM clock buffers, leaf balancing
+     - d92c921 RTL, f907f92 flow (build flow5)
+     - global route, stopped with 291 overflows after 100 iterations
+     - -0.37 func at the tree, -0.88 capture after hold (placement parasitics)
+     - -0.79 func at the tree
+     - +0.05 fast in shift, +0.06 slow in capture
+     - 291
+     - 
+     - 79,378 placed
+     - Closure build
+   * - Ties beside their loads
+     - e8fecae (build flow9, placement only)
+     - detailed placement and a trial global route
+     - -0.11 (ideal clocks)
+     - -0.16
+     - 
+     - 1 (15 iterations)
+     - 
+     - 73,336 placed
+     - Closure build (Global routing)
