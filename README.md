@@ -18,20 +18,23 @@ north edge in facing pairs, and the data path runs west to east below them.
 
 ## State
 
-The design is not signed off. RTL freeze is declared at commit ec8705c, the
-last commit that changed rtl/; no RTL has changed since. The outline that
-the floorplan script holds from then on is a core of 2633.28 x 1315.44 um
-(5486 sites by 348 rows) in a die of 2663.52 x 1345.68 um, which is what 53%
-starting utilisation gave for the scan netlist and its ten macros, twice as
-wide as tall (Kopernik-SCA specification, Floorplan). The block has ten
-macros, not the twelve of the plan, because the taps per branch came out at
-T = 2.
+The design is not signed off. RTL freeze was declared at commit ec8705c.
+The RTL changed once since, at commit d92c921, for review finding F2: each
+store macro got its own write data and mask registers, with the same cycle
+behaviour (Kopernik-SCA design review, Closure review). The outline that
+the floorplan script holds is a core of 2633.28 x 1315.44 um (5486 sites
+by 348 rows) in a die of 2663.52 x 1345.68 um, which is what 53% starting
+utilisation gave for the scan netlist and its ten macros, twice as wide as
+tall (Kopernik-SCA specification, Floorplan); the new netlist starts at
+53.7%. The block has ten macros, not the twelve of the plan, because the
+taps per branch came out at T = 2.
 
-The first routed block has been through the whole sign-off run in all four
-modes; its misses are listed in signoff/pending and in the run record "First
-routed block and whole sign-off". Later commits change the flow for the
-grid, the SRAM clocks and the timing that run showed; they have no routed
-block or sign-off run yet (see After the first routed block below).
+The first routed block (flow of commit 43a5532) has been through the whole
+sign-off run in all four modes; its misses are listed in signoff/pending
+and in the run record "First routed block and whole sign-off", and the
+table below gives its figures. The closure build that followed has reached
+the clock tree and hold stages with the fixes of review findings F1 to F9
+and has no routed block yet (see Closure build below).
 
 ## Targets and results
 
@@ -61,18 +64,32 @@ row names another run.
 | Routing | no router violation, no antenna | 0 router violations, no open or short; 95 nets over the antenna ratio | sign-off routing and antenna, first routed block |
 | Clock tree | own bounds: core_clk p1-p99 at most 1.0 ns at slow | 1.106 ns (0.842 ns at placement parasitics); insertion 3.83 ns mean at slow, 1.67 ns at fast | scripts/check_clock_tree.tcl, first routed block |
 
-## After the first routed block
+## Closure build
 
-The flow of commit 9e220a0 joins the SRAM supplies to the core grid, places
-each SRAM clock by its arrival, and adds a post-route timing ECO in two
-sessions. Its build went through the clock tree and hold stages (capture at
-the slow corner: setup -0.41 ns, hold +0.06 ns; hold at fast +0.05 ns, with
-placement parasitics) and global routing without overflow, and was stopped
-in detailed routing at one violation after 40 iterations, without a routed
-database. Its placement had also left a logic gate in a pin channel, which
-the floorplan check caught on a clean clone; detailed placement now moves
-such cells out, so the next build starts again from placement. Neither the
-fixes above nor the IR drop have a sign-off run yet.
+The flow now gives each SRAM clock a buffer of its own on the tree net that
+sets its lead, derived in the specification as 1.13 to 3.44 ns with a
+2.0 ns target; delays the leaf clock nets that run more than 0.3 ns ahead
+of the mean; keeps the shift-phase counter on the leaves; gives the clock
+gates' test enables their own scan_en branch; builds the reset tree below
+the test-mode bypass by clustering; places the write registers and the tie
+cells beside their SRAM pins and loads; stops the rows 3 um from the SRAMs
+for NW.b1; and repairs slew at both corners after routing. Build flow5
+(RTL d92c921, flow f907f92, 7 threads) gave, at placement parasitics:
+
+| Figure | First routed block flow | Closure build flow5 |
+|---|---|---|
+| core_clk p1-p99 spread after the tree, slow | 0.869 ns | 0.777 ns |
+| SRAM leads after the tree | -0.54 to 1.22 ns (9e220a0) | 1.15 to 2.24 ns, all ten inside the window |
+| Setup in func after the tree | -0.19 ns (flow mode) | -0.37 ns, 8 endpoints |
+| Capture after hold, slow | -0.41 ns (9e220a0) | -0.88 ns, rst_n recovery; +0.06 ns with the clustered reset tree on the same database |
+| Global route | no overflow | 291 overflows over the end macros, stopped |
+
+The overflow came from tie cells set down on the far side of the end
+macros from their pins; with the ties beside their loads a global route of
+the same netlist's placement shows 1 overflow where the old placement
+showed 713, and 22% less demand (build flow9). Build flow10 continues from
+that placement. None of these changes has a routed block or sign-off run
+yet. The run record "Closure build" gives the reports.
 
 ## Closed and open
 
@@ -87,27 +104,29 @@ Closed:
   one session per corner; routed with no router violation; GDS streamed
   from the final database; hand-off views (`make views`).
 - Equivalence, RTL match, structure, crossings, placement, routing, sdc,
-  constraints and exceptions pass in sign-off.
+  constraints and exceptions pass in sign-off on the first routed block.
+- Faults: the bench catches all three planted faults, among them a read
+  fault in one store macro and one in the analysis history macro, which
+  MBIST reports as exactly that macro (sign-off faults 3 of 3 at 203c213).
+- Review findings F1 to F9 each have a fix in the flow, RTL, bench or views;
+  their covering runs are listed in the design review.
 
-Open (each is in signoff/pending with its figure):
-- SRAM supplies floating in the first routed block's grid, which fails grid,
-  macros and LVS and leaves the IR drop of both workloads unmeasured (the
-  functional one in signoff/sca.toml, the shift one in the variant
-  signoff/sca-shift.toml). Fixed in pdn.tcl at 57618e4, not yet signed off.
-- Setup and hold of the first routed block, and the electrical limits on nets
-  across the macro strips: the SRAM clock placement and the post-route ECO
-  of 57618e4 and 9e220a0 address them, not yet signed off.
-- scan_en reaches the clock gates' test enables 1.30 ns late in shift, and
-  rst_n's test-mode tree misses recovery by 0.20 ns in capture.
-- Port skew of the shift-phase counter, which is clocked beside the root
-  gates on purpose, and clock slew at three IFFT flops.
-- Antenna ratio on 95 nets after detailed routing; the ECO stage now adds
-  diode rounds.
-- DRC: 568 NW.b1 markers where the rows end 1 um from the SRAMs' channel
-  edges.
-- Mutants: 25 of 30 against 26; the five survivors change no port.
-- Clock tree spread 1.106 ns against the project's own bound of 1.0 ns.
-- Tie cells: 5,351, one per reset pin of a flop without reset.
+Open (each is in signoff/pending with its figure and cause):
+- No routed block of the closure flow yet, so every fix above still waits
+  for its sign-off figures: grid, macros and LVS (SRAM supplies floating in
+  the first routed block; fixed in pdn.tcl at 57618e4), IR drop of both
+  workloads (derived as 15.9 mV VDD and 17.0 mV VSS at 1.25 x 128 mW against
+  24 mV, scripts/grid_drop.py), slack, electrical limits, port skew and
+  clock slew, antennas, and DRC (568 NW.b1 on the first routed block).
+- Mutants: 25 of 30 against 26. The five survivors change no port while the
+  macros are fault-free; the new masked TDR runs and the planted faults of
+  one macro at a time did not move the figure.
+- Clock tree spread 1.106 ns on the first routed block against the
+  project's own bound of 1.0 ns (0.777 ns after the closure build's tree).
+- Tie cells: 5,512 in the closure netlist, one per constant pin.
+- The timing models' output hold is optimistic (write_timing_model keeps
+  one delay an arc); the integration notes send output hold to the
+  netlist and SPEF.
 
 ## Building and testing
 
@@ -126,8 +145,8 @@ lock,design,bench,coverage,mutants`, runs the four-state simulation on the
 RTL, builds the flow through scan stitching and detailed placement, checks
 the chain description against the stitched netlist, runs `signoff run
 --early` on the placed database in every mode, and holds the placed design
-to the floorplan targets. A clean clone of commit 216920c passed all eight
-steps in 25 minutes with 8 threads. `build/` may be a link to a folder elsewhere;
+to the floorplan targets. A clean clone of commit b4ef68c passed all eight
+steps in 28 minutes with 8 threads. `build/` may be a link to a folder elsewhere;
 every stage reruns when the content of its inputs changes.
 
 `make -k signoff` rebuilds the block from a clean checkout to GDS, runs the
