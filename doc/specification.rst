@@ -503,6 +503,16 @@ flops against the limit of 27%, and the groups interleave across the die to
 spread shift current. Functional clock gates are sg13g2_slgcp_1 with the test
 enable on scan_en.
 
+The test enables of the 411 functional clock gates have a scan_en branch of
+their own from the port, apart from the tree that feeds every scan flop's
+SCE pin. The gates sit part way down the tree, ahead of their flops,
+and in shift scan_en arrives 4.0 ns after the mean clock. A gate whose clock
+runs ``a`` ahead of the mean therefore leaves its test enable
+10 - 4.0 - a - 0.2 ns less the gate's setup, for example 3.6 ns for a gate
+2.2 ns ahead, where an SE pin at the mean has 5.8 ns. Through the shared
+tree, which is built for 9,000 pins, scan_en reached the gates 1.30 ns late
+on the first routed block.
+
 Sizing
 ------
 
@@ -744,5 +754,32 @@ scan capture, where setup is repaired again with the hold buffers kept. With
 both corners in one session, the divided AXI clock mixes their latencies and
 shows hold misses that neither corner has. After detailed routing the
 parasitics are extracted, and slew, setup and hold are repaired once more,
-at the slow corner in capture and then for hold at the fast corner, with the
-changed nets routed again.
+at the slow corner in capture and then slew and hold at the fast corner,
+with the changed nets routed again.
+
+The port budgets, the reset recovery in capture and sign-off's port skew
+(every register on a port path within 500 ps of the mean, with macros) all
+count from the mean clock arrival at the registers. The tree builder
+balances the gated branches against the free ones only coarsely, so after
+the tree every leaf net whose registers run more than 0.3 ns ahead of the
+mean gets sg13g2_buf_8 delay buffers in series, about 0.1 ns each at slow,
+until it is within 0.15 ns of the mean. Late nets are left as they are. The
+registers that drive the root gates' enables are clocked beside those gates,
+except those that an input port reaches, such as the shift-phase counter,
+which stay on the leaves where the builder balances them.
+
+Reset tree
+~~~~~~~~~~
+
+In capture rst_n reaches every reset pin through the test-mode bypass, and
+its recovery budget is what remains of the period after the port's 4.0 ns
+input delay. At slow that leaves about 2.3 ns from the port to a reset pin
+clocked at the mean, less 0.2 ns of uncertainty and 0.23 ns of recovery
+time, so the bypass multiplexer and the tree below it get about 1.9 ns. A
+fanout tree from repair had twelve levels for the 4,315 pins and took
+2.2 ns. The flow builds the tree by halving the pins along the longer side
+of their bounding box until each cluster holds at most eight, with a
+sg13g2_buf_8 at each cluster's centre, and then groups the buffers the same
+way level by level with sg13g2_buf_16, up to one buffer beside the
+multiplexer. That gives five levels, 1.9 ns at placement parasitics, and
++0.06 ns of slack on the database where repair's tree missed by 0.88 ns.
