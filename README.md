@@ -145,8 +145,8 @@ lock,design,bench,coverage,mutants`, runs the four-state simulation on the
 RTL, builds the flow through scan stitching and detailed placement, checks
 the chain description against the stitched netlist, runs `signoff run
 --early` on the placed database in every mode, and holds the placed design
-to the floorplan targets. A clean clone of commit b4ef68c passed all eight
-steps in 28 minutes with 8 threads. `build/` may be a link to a folder elsewhere;
+to the floorplan targets. A clean clone of commit e8fecae passed all eight
+steps in 23 minutes with 8 threads. `build/` may be a link to a folder elsewhere;
 every stage reruns when the content of its inputs changes.
 
 `make -k signoff` rebuilds the block from a clean checkout to GDS, runs the
