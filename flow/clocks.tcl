@@ -25,6 +25,15 @@ foreach pin [all_registers -clock_pins] {
   $paths finish
 }
 
+# Slew at the register clock pins. Sign-off holds it to 150 ps at typical,
+# which the slow corner bounds from above.
+set slews {}
+foreach pin [all_registers -clock_pins] {
+  lappend slews [list [expr {[get_property $pin slew_max] * 1e3}] [get_full_name $pin]]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set over [llength [lmap entry $slews { expr {[lindex $entry 0] > 150.0 ? $entry : [continue]} }]]
+
 set report [open $build_dir/$stage.clock.$corner.rpt w]
 puts $report [format "%-10s %9s %9s %9s %9s %9s %9s" clock registers "min ns" "mean ns" "max ns" "skew ns" "p1-p99 ns"]
 dict for {clock times} $arrivals {
@@ -84,6 +93,8 @@ foreach inst [macro_insts] {
   }
   puts $report [format "%-52s %9.3f %9.3f %9.3f %s" [inst_name $inst] $sram_time $flop_time $lead $verdict]
 }
+puts $report ""
+puts $report [format "clock pin slew: worst %.1f ps at %s, %d pins over 150 ps" {*}[lindex $slews 0] $over]
 close $report
 puts [exec cat $build_dir/$stage.clock.$corner.rpt]
 utl::info FLW 602 "SRAM clocks outside the lead window $outside"

@@ -257,20 +257,28 @@ dict for {inst pins} $sram_pins {
   set target [expr {$flops - $lead}]
 
   # The buffer stands beside the driver of the net that it joins, so that
-  # the tree net gains no long wire, and it drives the wire to the SRAM.
-  set name sram_clock_buffer_$index
-  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  # the tree net gains no long wire, and it drives the wire to a second
+  # buffer beside the SRAM's clock pin. With the first buffer alone the
+  # pins saw up to 480 ps of slew at slow, against 150 ps at typical.
+  lassign [[lindex $pins 0] getAvgXY] found px py
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
+  set pin_buffer [odb::dbInst_create $block $sram_buffer sram_clock_pin_buffer_$index]
+  set feed_net [odb::dbNet_create $block sram_clock_feed_$index]
   set clock_net [odb::dbNet_create $block sram_clock_$index]
+  $feed_net setSigType CLOCK
   $clock_net setSigType CLOCK
   incr index
-  [$buffer findITerm X] connect $clock_net
+  [$buffer findITerm X] connect $feed_net
+  [$pin_buffer findITerm A] connect $feed_net
+  [$pin_buffer findITerm X] connect $clock_net
   foreach iterm $pins { $iterm connect $clock_net }
+  $pin_buffer setLocation $px $py
+  $pin_buffer setPlacementStatus PLACED
   $buffer setPlacementStatus PLACED
   set input [$buffer findITerm A]
 
   # Nets with room under the fanout limit, by their estimate: the driver's
-  # arrival plus about 0.2 ns for the buffer and 0.1 ns a millimetre
-  lassign [[lindex $pins 0] getAvgXY] found px py
+  # arrival plus about 0.35 ns for the two buffers and 0.1 ns a millimetre
   set candidates {}
   foreach net [buffered_nets [dict get $sram_roots $inst]] {
     if {[string match sram_clock_* [$net getName]] || [net_loads $net] + 1 > 8} continue
@@ -278,7 +286,7 @@ dict for {inst pins} $sram_pins {
     if {$driver eq "NULL"} continue
     lassign [$driver getAvgXY] found dx dy
     set distance [ord::dbu_to_microns [expr {abs($dx - $px) + abs($dy - $py)}]]
-    set arrival [expr {[rise_arrival [inst_name [$driver getInst]]/[[$driver getMTerm] getName]] + 0.2 + 1e-4 * $distance}]
+    set arrival [expr {[rise_arrival [inst_name [$driver getInst]]/[[$driver getMTerm] getName]] + 0.35 + 1e-4 * $distance}]
     lappend candidates [list [expr {abs($arrival - $target)}] $net $dx $dy]
   }
   if {![llength $candidates]} {
