@@ -163,5 +163,35 @@ Overflow                        713              1
 Run time                        5 min 7 s        51 s
 ==============================  ===============  ===============
 
-The rest of the flow (build flow10) starts again from flow9's placement,
-with the reset tree and the chain removal of commit 96b6767.
+Build flow10
+------------
+
+Build flow10 starts again from flow9's placement, with the flow of commit
+96b6767 (reset tree, chain removal), 8 threads. At placement parasitics:
+
+==========================================  ===============  ===============
+Figure                                      flow5            flow10
+==========================================  ===============  ===============
+Tree stage, own mode, after repair          -0.59 / -194.6   -0.64 / -6.55
+func after hold, WNS / TNS                  -0.37 / -0.79    -0.33 / -4.97
+                                            (at the tree)
+capture after hold, WNS / TNS               -0.88 / -43.53   -0.45 / -6.17
+worst reset recovery in capture             -0.88            +0.09
+hold after repair, fast func / fast shift   +0.04 / +0.05    +0.04 / +0.05
+/ slow capture                              / +0.06          / +0.05
+global route overflow                       291, stopped     0, 1 min 4 s
+global route wirelength                     8.19 m           6.46 m
+==========================================  ===============  ===============
+
+The reset tree came out at 878 buffers in five levels, the SRAM leads after
+the tree at 1.18 to 2.19 ns, all inside the window. What is left at
+placement parasitics is logic: the IFFT's turn sums and differences in func
+(-0.33 ns at u_synth/u_ifft/turn_sum_q[18]) and, in capture, the enable of
+the analysis filter's active-register clock gate (-0.45 ns at
+u_analysis/u_filter/u_active_gate/u_cell/GATE).
+
+The SRAM clock pins on flow5's tree saw up to 480 ps of slew at slow, since
+one buffer at the tree net's driver fed them over about a millimetre; 24
+clock pins were over 150 ps at slow, ten of them SRAM pins. Commit c34a9c6
+adds a second buffer beside each SRAM clock pin (build flow11, the tree
+stage alone on flow9's placement).

@@ -129,3 +129,13 @@ without ABC buffers, unless the row says placed.
      - 
      - 73,336 placed
      - Closure build (Global routing)
+   * - Closure build from the new placement
+     - d92c921 RTL, 96b6767 flow (build flow10)
+     - global route, no overflow; detailed routing started
+     - -0.33 func / -0.45 capture (placement parasitics, after hold)
+     - -4.97
+     - +0.04 fast func, +0.05 fast shift, +0.05 slow capture
+     - 0
+     - 
+     - 79,299 placed
+     - Closure build (Build flow10)

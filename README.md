@@ -73,23 +73,25 @@ of the mean; keeps the shift-phase counter on the leaves; gives the clock
 gates' test enables their own scan_en branch; builds the reset tree below
 the test-mode bypass by clustering; places the write registers and the tie
 cells beside their SRAM pins and loads; stops the rows 3 um from the SRAMs
-for NW.b1; and repairs slew at both corners after routing. Build flow5
-(RTL d92c921, flow f907f92, 7 threads) gave, at placement parasitics:
+for NW.b1; and repairs slew at both corners after routing. At placement
+parasitics the builds gave:
 
-| Figure | First routed block flow | Closure build flow5 |
+| Figure | First routed block flow | Closure build |
 |---|---|---|
-| core_clk p1-p99 spread after the tree, slow | 0.869 ns | 0.777 ns |
-| SRAM leads after the tree | -0.54 to 1.22 ns (9e220a0) | 1.15 to 2.24 ns, all ten inside the window |
-| Setup in func after the tree | -0.19 ns (flow mode) | -0.37 ns, 8 endpoints |
-| Capture after hold, slow | -0.41 ns (9e220a0) | -0.88 ns, rst_n recovery; +0.06 ns with the clustered reset tree on the same database |
-| Global route | no overflow | 291 overflows over the end macros, stopped |
+| core_clk p1-p99 spread after the tree, slow | 0.869 ns | 0.777 ns (flow5) |
+| SRAM leads after the tree | -0.54 to 1.22 ns (9e220a0) | 1.18 to 2.19 ns, all ten inside the window (flow10) |
+| Setup in func after hold | -0.10 ns (43a5532) | -0.33 ns, IFFT turn sums (flow10) |
+| Capture after hold, slow | -0.41 ns (9e220a0) | -0.45 ns at a clock gate enable; rst_n recovery +0.09 ns (flow10) |
+| Hold after repair, fast / slow | +0.05 / +0.06 ns (9e220a0) | +0.04 / +0.05 ns (flow10) |
+| Global route | no overflow | 291 overflows, stopped (flow5); no overflow in 1 minute, 21% less wire (flow10) |
 
-The overflow came from tie cells set down on the far side of the end
-macros from their pins; with the ties beside their loads a global route of
-the same netlist's placement shows 1 overflow where the old placement
-showed 713, and 22% less demand (build flow9). Build flow10 continues from
-that placement. None of these changes has a routed block or sign-off run
-yet. The run record "Closure build" gives the reports.
+Build flow5 (RTL d92c921, flow f907f92) stopped in global routing with
+overflow over the end macros, which came from tie cells set down on the far
+side of those macros from their pins. With the ties beside their loads,
+the clustered reset tree and the chain removal, build flow10 (flow of
+96b6767, 8 threads) reached global routing without overflow. None of
+these changes has a routed block or sign-off run yet. The run record
+"Closure build" gives the reports.
 
 ## Closed and open
 
