@@ -195,3 +195,17 @@ one buffer at the tree net's driver fed them over about a millimetre; 24
 clock pins were over 150 ps at slow, ten of them SRAM pins. Commit c34a9c6
 adds a second buffer beside each SRAM clock pin (build flow11, the tree
 stage alone on flow9's placement).
+
+Not run or not checked
+----------------------
+
+No database of the closure flow has been routed in detail, so none of the
+sign-off checks that need the layout (grid, macros, LVS, IR of both
+workloads, DRC, antenna, electrical, slack and clocks on extracted
+parasitics) has run on it, and the NW.b1 fix is unchecked by the deck. The
+hold-stage figures above come from placement parasitics. Build flow10 was
+in detailed routing when this record was written. The mutants figure is
+that of the function run on the RTL of d92c921 (25 of 30), and the
+clean-clone CI of e8fecae passed all eight steps. Of the leaf balancing,
+only the spread after the tree has been measured; port skew waits for
+sign-off.
