@@ -523,6 +523,66 @@ so ``T = 2``. The block then has 10 macros: the eight store macros and one
 history macro per bank. The counts and the runs that gave them are in the run
 records.
 
+The measured size at ``T = 2`` replaces the estimate. Synthesis of the RTL
+of the closure build gives 57,090 cells after scan replacement (abc's
+buffers left out), and the block has 79,299 placed cells once the clock
+tree, the reset tree and hold repair are in. By kind, on the hold stage's
+database of build flow10 (scripts/area_by_kind.py):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um2)
+     - Share
+   * - SRAM macros
+     - 10
+     - 759,332
+     - 36.1%
+   * - Flops, all scan flops but nine
+     - 9,068
+     - 575,774
+     - 27.4%
+   * - Logic
+     - 47,663
+     - 473,237
+     - 22.5%
+   * - Clock tree buffers
+     - 4,226
+     - 99,680
+     - 4.7%
+   * - Repair and port buffers
+     - 10,220
+     - 92,558
+     - 4.4%
+   * - Tie cells
+     - 5,514
+     - 40,018
+     - 1.9%
+   * - Reset tree buffers
+     - 878
+     - 24,650
+     - 1.2%
+   * - Clock gates
+     - 738
+     - 22,763
+     - 1.1%
+   * - Hold buffers
+     - 982
+     - 16,036
+     - 0.8%
+   * - Total
+     - 79,299
+     - 2,104,050
+     - 100%
+
+The flops are the largest share after the macros, because every register
+carries a reset pin and a scan multiplexer (a sg13g2_sdfrbpq_1 is 63.5 um2)
+and the data path keeps its samples, products and transform words in
+registers. Each flop without a reset holds its reset pin with a tie cell of
+its own.
+
 Floorplan
 ---------
 
