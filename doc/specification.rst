@@ -578,7 +578,7 @@ database of build flow10 (scripts/area_by_kind.py):
      - 100%
 
 The flops are the largest share after the macros, because every register
-carries a reset pin and a scan multiplexer (a sg13g2_sdfrbpq_1 is 63.5 um2)
+carries a reset pin and a scan multiplexer (a sg13g2_sdfrbpq_1 is 16.8 x 3.78 um, 63.5 um2)
 and the data path keeps its samples, products and transform words in
 registers. Each flop without a reset holds its reset pin with a tie cell of
 its own.
