@@ -193,8 +193,25 @@ u_analysis/u_filter/u_active_gate/u_cell/GATE).
 The SRAM clock pins on flow5's tree saw up to 480 ps of slew at slow, since
 one buffer at the tree net's driver fed them over about a millimetre; 24
 clock pins were over 150 ps at slow, ten of them SRAM pins. Commit c34a9c6
-adds a second buffer beside each SRAM clock pin (build flow11, the tree
-stage alone on flow9's placement).
+adds a second buffer beside each SRAM clock pin. Build flow11 ran the tree
+stage alone with it on flow9's placement (6 threads):
+
+==========================================  ===============  ===============
+After the tree, slow                        flow5            flow11
+==========================================  ===============  ===============
+core_clk p1-p99 spread                      0.777 ns         0.778 ns
+worst clock-pin slew                        479 ps (SRAM)    390 ps (flop)
+clock pins over 150 ps                      24               14
+SRAM leads                                  1.15 to 2.24 ns  1.05 to 2.04 ns
+SRAMs below the 1.13 ns bound               0                3 (store 1, 6, 7)
+==========================================  ===============  ===============
+
+The second buffer adds about 0.13 ns to each SRAM clock, and the store
+macros, which can tap their gated clock no earlier than at its gate, drop
+to 1.05 to 1.40 ns. Below 1.13 ns their inputs need hold buffers, which the
+hold stages add. The worst clock pin is now a flop of the analysis filter's
+coefficient registers behind a gated branch (390 ps at slow, 343 ps at
+fast), which the tree builder left on a long wire.
 
 Not run or not checked
 ----------------------
