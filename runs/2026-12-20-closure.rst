@@ -213,6 +213,17 @@ hold stages add. The worst clock pin is now a flop of the analysis filter's
 coefficient registers behind a gated branch (390 ps at slow, 343 ps at
 fast), which the tree builder left on a long wire.
 
+Detailed routing of flow10 started at once from the global route. Its
+violation count fell faster than the first routed block's, iteration by
+iteration (8 threads both)::
+
+   flow10             23937  4690  3969   268    83    51    45    42    42     4     2     2     0
+   first routed block 26714  6275  5209   977   737   646   532   437   ...
+
+flow10 reached 0 violations after 13 iterations in 57 min 48 s (the first
+routed block needed 22 iterations and 49 min), and its post-route ECO was
+running when this record was written.
+
 Not run or not checked
 ----------------------
 
@@ -221,7 +232,8 @@ sign-off checks that need the layout (grid, macros, LVS, IR of both
 workloads, DRC, antenna, electrical, slack and clocks on extracted
 parasitics) has run on it, and the NW.b1 fix is unchecked by the deck. The
 hold-stage figures above come from placement parasitics. Build flow10 was
-in detailed routing when this record was written. The mutants figure is
+in its post-route ECO when this record was written, so it has no final
+database, GDS or sign-off figure yet. The mutants figure is
 that of the function run on the RTL of d92c921 (25 of 30), and the
 clean-clone CI of e8fecae passed all eight steps. Of the leaf balancing,
 only the spread after the tree has been measured; port skew waits for

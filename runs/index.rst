@@ -131,11 +131,11 @@ without ABC buffers, unless the row says placed.
      - Closure build (Global routing)
    * - Closure build from the new placement
      - d92c921 RTL, 96b6767 flow (build flow10)
-     - global route, no overflow; detailed routing started
+     - detailed route, 0 violations after 13 iterations; ECO running
      - -0.33 func / -0.45 capture (placement parasitics, after hold)
      - -4.97
      - +0.04 fast func, +0.05 fast shift, +0.05 slow capture
      - 0
-     - 
+     - 0 router
      - 79,299 placed
      - Closure build (Build flow10)

@@ -89,8 +89,10 @@ Build flow5 (RTL d92c921, flow f907f92) stopped in global routing with
 overflow over the end macros, which came from tie cells set down on the far
 side of those macros from their pins. With the ties beside their loads,
 the clustered reset tree and the chain removal, build flow10 (flow of
-96b6767, 8 threads) reached global routing without overflow. None of
-these changes has a routed block or sign-off run yet. The run record
+96b6767, 8 threads) reached global routing without overflow and detailed
+routing with 0 violations after 13 iterations (58 minutes); its post-route
+ECO, GDS and sign-off run are the next steps. None of these changes has a
+sign-off run yet. The run record
 "Closure build" gives the reports.
 
 ## Closed and open
