@@ -3,6 +3,7 @@
 source [file dirname [file normalize [info script]]]/open.tcl
 source $flow_dir/repair.tcl
 source $flow_dir/reset_tree.tcl
+source $flow_dir/clock_slew.tcl
 open_stage $build_dir/3_place.odb $::env(FLOW_MODE)
 
 # SRAM clock pins leave the tree builder, which would give them a shallow
@@ -117,6 +118,21 @@ while {$removed} {
     if {$net ne "NULL"} { odb::dbNet_destroy $net }
     incr removed
   }
+}
+
+# Far clock pins on long tree wires get buffers of their own (see
+# clock_slew.tcl), ahead of the leaf balancing, which then counts their
+# delay. 130 ps at slow with placement parasitics leaves room under the
+# 150 ps at typical for the routed wire.
+lassign [clock_slew_summary 130] worst worst_pin over
+utl::info FLW 412 [format "clock pins over 130 ps at slow before repair: %d, worst %.0f ps at %s" $over $worst $worst_pin]
+for {set round 1} {$round <= 3} {incr round} {
+  set added [repair_clock_slew 130 80 clock_slew]
+  detailed_placement
+  lassign [clock_slew_summary 130] worst worst_pin over
+  utl::info FLW 412 [format "clock slew round %d: %d buffers, %d pins over 130 ps, worst %.0f ps at %s" \
+    $round $added $over $worst $worst_pin]
+  if {!$added || !$over} break
 }
 
 # Tree nets from one root down through buffers only: these carry the same
@@ -311,6 +327,9 @@ dict for {inst pins} $sram_pins {
   dict set sram_capture $inst [dict keys $leaves]
 }
 detailed_placement
+
+lassign [clock_slew_summary 150] worst worst_pin over
+utl::info FLW 413 [format "clock pins over 150 ps at slow with the SRAM clocks: %d, worst %.0f ps at %s" $over $worst $worst_pin]
 
 estimate_parasitics -placement
 report_wns -max

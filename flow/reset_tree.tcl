@@ -72,10 +72,36 @@ proc build_reset_tree {root} {
     odb::dbNet_destroy $output
   }
 
+  # Logic inputs that read the reset (clock-gate enables held open during
+  # reset, a synchroniser's input) stay off the tree, whose five levels
+  # made the enable of the analysis filter's gate miss by 0.45 ns in
+  # capture (build flow10). A buffer beside the multiplexer drives them on
+  # a net that timing repair may buffer further.
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] found root_x root_y }
+  }
   set points {}
+  set logic {}
   foreach iterm $sinks {
+    if {[[$iterm getMTerm] getName] ni {RESET_B SET_B}} {
+      lappend logic $iterm
+      continue
+    }
     lassign [$iterm getAvgXY] found x y
     lappend points [list $x $y $iterm]
+  }
+  if {[llength $logic]} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] reset_logic_buffer]
+    set net [odb::dbNet_create $block reset_logic_net]
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm X] connect $net
+    foreach iterm $logic {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation $root_x $root_y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 443 "reset logic inputs off the tree: [llength $logic]"
   }
   set level 0
   set count 0
@@ -105,9 +131,6 @@ proc build_reset_tree {root} {
   }
   # The top buffer stands at the multiplexer, which is too weak to drive a
   # wire across the block itself.
-  foreach iterm [$root getITerms] {
-    if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] found root_x root_y }
-  }
   foreach point $points {
     set iterm [lindex $point 2]
     [$iterm getInst] setLocation $root_x $root_y
@@ -118,10 +141,12 @@ proc build_reset_tree {root} {
   return $count
 }
 
-# Nets of the tree, the multiplexer's output first
+# Nets of the tree, the multiplexer's output first; the logic inputs' net
+# and whatever repair adds below it are left to repair.
 proc reset_tree_nets {root} {
   set nets [list $root]
   foreach inst [lindex [tree_buffers_below $root] 0] {
+    if {![string match reset_tree_* [$inst getName]]} continue
     lappend nets [[$inst findITerm X] getNet]
   }
   return $nets
