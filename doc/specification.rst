@@ -817,6 +817,14 @@ parasitics are extracted, and slew, setup and hold are repaired once more,
 at the slow corner in capture and then slew and hold at the fast corner,
 with the changed nets routed again.
 
+The fast-corner sessions cannot see setup at slow, so a hold buffer they
+put ahead of a shared net for its scan data input delays the functional
+loads as well. In the slow session, every hold buffer whose setup slack at
+slow is negative, and which has scan data inputs below it through buffers
+only, leaves the shared net, and a copy of it goes in front of each of
+those scan data inputs. Hold on the functional loads is repaired again
+after routing.
+
 The port budgets, the reset recovery in capture and sign-off's port skew
 (every register on a port path within 500 ps of the mean, with macros) all
 count from the mean clock arrival at the registers. The tree builder
@@ -827,6 +835,19 @@ until it is within 0.15 ns of the mean. Late nets are left as they are. The
 registers that drive the root gates' enables are clocked beside those gates,
 except those that an input port reaches, such as the shift-phase counter,
 which stay on the leaves where the builder balances them.
+
+Sign-off holds the slew at every clock pin to 150 ps at the typical corner.
+The builder leaves some upper-level nets of sparse gated branches, and the
+root net that carries the enable registers, on wires of 400 to 700 um, whose
+far pins saw up to 461 ps at slow (build flow11). Before the leaf balancing,
+every clock net with a register, gate or SRAM clock pin over 130 ps at slow
+(placement parasitics) gets a sg13g2_buf_8 for each group of far loads: the
+load farthest from the driver over the limit, and the net's other loads
+within 80 um of it, at most eight. The buffer stands at the group's centre,
+or halfway to it where the group lies more than 160 um from the driver, and
+a later round treats the rest of the wire. A tree buffer's input counts at
+260 ps, since its output slew follows its input's. The margin from 130 ps at
+slow to 150 ps at typical is for the routed wire.
 
 Reset tree
 ~~~~~~~~~~
@@ -843,3 +864,11 @@ sg13g2_buf_8 at each cluster's centre, and then groups the buffers the same
 way level by level with sg13g2_buf_16, up to one buffer beside the
 multiplexer. That gives five levels, 1.9 ns at placement parasitics, and
 +0.06 ns of slack on the database where repair's tree missed by 0.88 ns.
+
+Only register reset pins hang on this tree. The few logic inputs that read
+the reset below the bypass (clock-gate enables held open during reset, a
+synchroniser's input) would otherwise sit five levels down, and one of
+them, the enable of a polyphase filter's clock gate, also meets a gate
+clock about 1.3 ns ahead of the mean: it missed by 0.45 ns in capture.
+They get a buffer of their own beside the multiplexer, on a net that
+timing repair may buffer further.
