@@ -15,12 +15,14 @@ lassign [dict get {
   5_3_eco {slow capture 5_2_route {design setup hold}}
   5_4_eco {fast func 5_3_eco {design hold}}
 } $stage] corner mode input repairs
-read_db $build_dir/$input.odb
 
-# Parasitics of the routed wires, extracted before the fill comes out
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$stage.before.spef
+# Parasitics of the routed wires, extracted before the fill comes out, in
+# a session of their own: on build flow12 extraction in this session left
+# wires that the detailed router below refused (DRT-1010).
+set ::env(EXTRACT_DB) $build_dir/$input.odb
+set ::env(EXTRACT_SPEF) $build_dir/$stage.before.spef
+exec openroad -no_init -threads $::env(FLOW_THREADS) -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
+read_db $build_dir/$input.odb
 read_tree_timing $mode $build_dir/$stage.before $corner
 report_stage "$mode mode, $corner corner, routed"
 

@@ -84,8 +84,8 @@ $(eval $(call flow_stage,4_hold_shift,hold,$(FLOW_BUILD)/4_hold_fast.odb flow/tr
 $(eval $(call flow_stage,4_hold,hold,$(FLOW_BUILD)/4_hold_shift.odb flow/tree.tcl))
 $(eval $(call flow_stage,5_1_grt,route_global,$(FLOW_BUILD)/4_hold.odb flow/tree.tcl))
 $(eval $(call flow_stage,5_2_route,route_detail,$(FLOW_BUILD)/5_1_grt.odb))
-$(eval $(call flow_stage,5_3_eco,eco,$(FLOW_BUILD)/5_2_route.odb flow/tree.tcl))
-$(eval $(call flow_stage,5_4_eco,eco,$(FLOW_BUILD)/5_3_eco.odb flow/tree.tcl))
+$(eval $(call flow_stage,5_3_eco,eco,$(FLOW_BUILD)/5_2_route.odb flow/tree.tcl flow/extract.tcl))
+$(eval $(call flow_stage,5_4_eco,eco,$(FLOW_BUILD)/5_3_eco.odb flow/tree.tcl flow/extract.tcl))
 $(eval $(call flow_stage,6_final,finish,$(FLOW_BUILD)/5_4_eco.odb))
 
 # Chain description against the stitched netlist, and a flush of every
