@@ -12,9 +12,10 @@ a JTAG TDR segment and full scan.
 
 ![routed layout](doc/images/sca_routed.png)
 
-The picture is the first routed block (flow of commit 43a5532), written by
-flow/images.tcl and reduced to 1000 pixels: the ten macros stand along the
-north edge in facing pairs, and the data path runs west to east below them.
+The picture is build flow13d (flow of commit 55d3223, see State), written
+by flow/images.tcl and reduced to 1000 pixels: the ten macros stand along
+the north edge in facing pairs, and the data path runs west to east below
+them.
 
 ## State
 
@@ -30,107 +31,92 @@ tall (Kopernik-SCA specification, Floorplan); the new netlist starts at
 taps per branch came out at T = 2.
 
 The first routed block (flow of commit 43a5532) has been through the whole
-sign-off run in all four modes; its misses are listed in signoff/pending
-and in the run record "First routed block and whole sign-off", and the
-table below gives its figures. The closure build that followed has reached
-the clock tree and hold stages with the fixes of review findings F1 to F9
-and has no routed block yet (see Closure build below).
+sign-off run in all four modes; its misses are listed in the run record
+"First routed block and whole sign-off". The closure flow has since routed
+two blocks from one placement of the new netlist (run record "Routed
+closure builds"): build flow12 (flow of 6569948) and build flow13 (flow of
+45fa6cb, with the clock-pin slew repair, the reset's logic inputs off the
+reset tree and hold buffers moved to the scan branch). Each went through
+the first post-route ECO stage (slow corner, capture: slew, setup, hold,
+antenna rounds) with the extraction fix of 55d3223, and was taken to GDS
+from that stage's database (builds flow12d and flow13d); the second ECO
+stage (fast corner, hold) was left out for time. The sign-off figures of
+these two databases stand in the table below; `make signoff` from a clean
+checkout, which runs both ECO stages, has not been run on this flow.
 
 ## Targets and results
 
-Figures from the first routed block come from `signoff run signoff/sca.toml`
-on the database of the flow at commit 43a5532 (build/signoff/sca), unless the
-row names another run.
+Figures of the closure flow come from `signoff run signoff/sca.toml -D
+flow=build/flow13d --only ...` (every check but drc, coverage, mutants,
+faults, rebuilt, levels and record) on build flow13d, with the flow of
+commit 55d3223, unless the row names another run. Build flow13d is the
+database of the first post-route ECO stage taken to GDS, so it lacks the
+fast-corner hold ECO that the flow runs after it (see State).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 7.0 ns, every mode, slow corner with 5% OCV | -2.43 ns in func, mbist and capture (452 endpoints in func); shift -1.30 ns (scan_en to the clock gates' test enables); rst_n recovery -0.20 ns in capture | sign-off slack, first routed block |
-| Clock, hold | clean at slow and fast | -0.77 ns slow, -0.41 ns fast, at the inputs of the late-clocked store macro 4 | sign-off slack, first routed block |
-| Port budgets | in 2.8 ns, out 3.5 ns, AXI 7.0 ns, TDR 22 ns, scan 4.0 ns | sdc, constrained and exceptions pass in every mode; scan_out[6] misses by 0.02 ns in capture | sign-off, first routed block |
+| Clock, setup | 7.0 ns, every mode, slow corner with 5% OCV | -0.93 ns in func, mbist and capture (289 of 20,375 endpoints in func), the store read-select fan-in (u_deskew/select_pos_q[0] to store_i[9]); shift -0.15 ns, scan_en to 12 clock-gate test enables | sign-off slack, flow13d |
+| Clock, hold | clean at slow and fast | -0.02 ns at fast on 21 scan data inputs, the stage that repairs them left out; clean at slow | sign-off slack, flow13d |
+| Port budgets | in 2.8 ns, out 3.5 ns, AXI 7.0 ns, TDR 22 ns, scan 4.0 ns | see sign-off sdc, constrained and exceptions in the run record "Routed closure builds" | sign-off, flow13d |
 | Throughput | one sample in and out every cycle | 1000 samples per 1000 cycles | bench run test=workload |
 | Latency | L0 at most 64 cycles, plus 32(D + F) | L0 = 48 cycles, F = 2 frames at T = 2 | bench run test=latency |
-| Size | about 34,000 placed cells (estimate), T from 2 to 4 | T = 2; 55,818 cells after scan replacement, 77,417 in the routed block | sign-off size, run records |
-| Starting utilisation | 53% | 53.01% at the start of placement | scripts/check_utilisation.py on 2_5_pdn.odb |
-| Scan groups and chains | no shift edge over 27% of scan flops, chains within 2% | groups of 25.03, 24.99, 24.99 and 24.99%, chains of 276 to 277 flops (0.23%) | flow/stitch.tcl, scripts/check_scan.py |
-| Shift simulation | every chain | PASS through all 32 chains on the final netlist | scripts/shift_sim.sh on the first routed block |
-| Hold buffers | under 8% of cell area | 1.79% | scripts/check_hold_share.py on the first routed block |
-| Power | no target; the IR drop's load | 128 mW on the full-scale workload at typical | sign-off power, first routed block |
-| IR drop | 2% per rail at 1.25 times either workload (limit 1.6% at the workload's power) | not measured: the SRAM supplies float in that grid, so neither rail is in one piece | sign-off ir, first routed block |
-| MBIST on the final netlist | passes on every macro | gatesim 22 of 22, with both MBIST runs, on the synthesised and the final netlist | sign-off gatesim, first routed block |
-| Four-state control outputs | none unknown after reset | PASS on the RTL and on the final netlist | scripts/four_state.sh |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | sign-off coverage, first routed block |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 | sign-off mutants (open, see signoff/pending) |
-| DRC, LVS | kit decks clean | DRC: 568 NW.b1 markers where rows end 1 um from the SRAMs' channel edges. LVS: every net matches but VDD and VSS, which are in 11 pieces | sign-off drc and lvs, first routed block |
-| Routing | no router violation, no antenna | 0 router violations, no open or short; 95 nets over the antenna ratio | sign-off routing and antenna, first routed block |
-| Clock tree | own bounds: core_clk p1-p99 at most 1.0 ns at slow | 1.106 ns (0.842 ns at placement parasitics); insertion 3.83 ns mean at slow, 1.67 ns at fast | scripts/check_clock_tree.tcl, first routed block |
-
-## Closure build
-
-The flow now gives each SRAM clock a buffer of its own on the tree net that
-sets its lead, derived in the specification as 1.13 to 3.44 ns with a
-2.0 ns target; delays the leaf clock nets that run more than 0.3 ns ahead
-of the mean; keeps the shift-phase counter on the leaves; gives the clock
-gates' test enables their own scan_en branch; builds the reset tree below
-the test-mode bypass by clustering; places the write registers and the tie
-cells beside their SRAM pins and loads; stops the rows 3 um from the SRAMs
-for NW.b1; and repairs slew at both corners after routing. At placement
-parasitics the builds gave:
-
-| Figure | First routed block flow | Closure build |
-|---|---|---|
-| core_clk p1-p99 spread after the tree, slow | 0.869 ns | 0.777 ns (flow5) |
-| SRAM leads after the tree | -0.54 to 1.22 ns (9e220a0) | 1.18 to 2.19 ns, all ten inside the window (flow10) |
-| Setup in func after hold | -0.10 ns (43a5532) | -0.33 ns, IFFT turn sums (flow10) |
-| Capture after hold, slow | -0.41 ns (9e220a0) | -0.45 ns at a clock gate enable; rst_n recovery +0.09 ns (flow10) |
-| Hold after repair, fast / slow | +0.05 / +0.06 ns (9e220a0) | +0.04 / +0.05 ns (flow10) |
-| Global route | no overflow | 291 overflows, stopped (flow5); no overflow in 1 minute, 21% less wire (flow10) |
-
-Build flow5 (RTL d92c921, flow f907f92) stopped in global routing with
-overflow over the end macros, which came from tie cells set down on the far
-side of those macros from their pins. With the ties beside their loads,
-the clustered reset tree and the chain removal, build flow10 (flow of
-96b6767, 8 threads) reached global routing without overflow and detailed
-routing with 0 violations after 13 iterations (58 minutes); its post-route
-ECO, GDS and sign-off run are the next steps. None of these changes has a
-sign-off run yet. The run record
-"Closure build" gives the reports.
+| Size | about 34,000 placed cells (estimate), T from 2 to 4 | T = 2; 57,090 cells after scan replacement | sign-off size, run records |
+| Starting utilisation | 53% | 53.7% at the start of placement | scripts/check_floorplan.py, closure build |
+| SRAM clock leads | 1.13 to 3.44 ns at slow (specification, Clock tree) | 1.28 to 2.16 ns, all ten inside | flow/clocks.tcl on flow13d's final database |
+| Clock-pin slew | 150 ps at typical | 141.8 ps worst at slow, 0 pins over 150 ps | flow/clocks.tcl on flow13d's final database |
+| Clock tree spread | own bound: core_clk p1-p99 at most 1.0 ns at slow | 0.709 ns | flow/clocks.tcl on flow13d's final database |
+| Power | no target; the IR drop's load | shift workload: see the run record | sign-off power of sca-shift, flow13d |
+| Grid and macros | every SRAM supply on the grid, VDD and VSS in one piece | pass | sign-off grid and macros, flow12d and flow13d |
+| LVS | every pin and port on its net | pass on flow12d | sign-off lvs, flow12d |
+| Routing, antenna | no router violation, no antenna | pass, pass | sign-off routing and antenna, flow12d and flow13d |
+| Electrical | Liberty and SDC slew, capacitance, fanout | 24 slew and 10 capacitance pins over at slow, fanout 16 on two clock buffers | sign-off electrical, flow13d |
+| MBIST and bench on the final netlist | passes on every macro | see sign-off gatesim in the run record | sign-off gatesim, flow13d |
+| Coverage | 90% of lines and branches | pass; 99.8% of lines and 99.7% of branches on the same RTL (d92c921) | sign-off coverage, CI run of a clean clone of 55d3223 |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 16 of 20 | sign-off mutants, CI run of a clean clone of 55d3223 |
+| DRC | kit decks clean | first routed block: 568 NW.b1 markers; the deck on flow12d is in the run record | sign-off drc |
 
 ## Closed and open
 
 Closed:
 - Specification, interface, integration notes and the design review table.
 - Bench on the RTL and on the synthesised and final netlists, with MBIST on
-  every macro; coverage; shift simulation through all 32 chains on the final
-  netlist; four-state run on the RTL and the final netlist.
+  every macro; coverage; four-state run on the RTL.
 - Scan stitching in the flow, with the chain description and the checks of
   group share and chain balance.
-- Clock tree with the group, AXI and TDR clocks at the root; hold repaired in
-  one session per corner; routed with no router violation; GDS streamed
-  from the final database; hand-off views (`make views`).
-- Equivalence, RTL match, structure, crossings, placement, routing, sdc,
-  constraints and exceptions pass in sign-off on the first routed block.
-- Faults: the bench catches all three planted faults, among them a read
-  fault in one store macro and one in the analysis history macro, which
-  MBIST reports as exactly that macro (sign-off faults 3 of 3 at 203c213).
-- Review findings F1 to F9 each have a fix in the flow, RTL, bench or views;
-  their covering runs are listed in the design review.
+- The grid reaches every SRAM supply and each rail is in one piece: sign-off
+  grid and macros pass on builds flow12d and flow13d, and lvs on flow12d.
+- Routing and antenna pass on flow12d and flow13d (the antenna rounds of
+  the ECO stage took flow13 from 63 nets to none).
+- SRAM clocks: every lead inside the derived window after routing, and no
+  clock pin over 150 ps at slow (flow13d); core_clk p1-p99 0.709 ns, inside
+  the project's 1.0 ns bound.
+- Equivalence, structure, crossings, placement, corners and parasitics pass
+  on flow13d.
+- Faults: the bench catches all three planted faults (sign-off faults 3 of 3
+  at 203c213).
 
 Open (each is in signoff/pending with its figure and cause):
-- No routed block of the closure flow yet, so every fix above still waits
-  for its sign-off figures: grid, macros and LVS (SRAM supplies floating in
-  the first routed block; fixed in pdn.tcl at 57618e4), IR drop of both
-  workloads (derived as 15.9 mV VDD and 17.0 mV VSS at 1.25 x 128 mW against
-  24 mV, scripts/grid_drop.py), slack, electrical limits, port skew and
-  clock slew, antennas, and DRC (568 NW.b1 on the first routed block).
+- Setup: -0.93 ns on the store read-select fan-in, whose small cells drive
+  the wires across the strips (review finding F3); shift -0.15 ns from
+  scan_en to 12 clock-gate test enables.
+- Hold: -0.02 ns at fast on 21 scan data inputs, because flow13d leaves out
+  the fast-corner ECO stage.
+- Electrical: 24 slew and 10 capacitance pins over at slow, fanout 16 on
+  two clock buffers of the analysis filter's active clock, SRAM BIST
+  address inputs over the macros' slew limit.
+- IR drop of both workloads, clocks (port skew) and DRC on the closure flow:
+  see the run record "Routed closure builds" for what finished.
 - Mutants: 25 of 30 against 26. The five survivors change no port while the
-  macros are fault-free; the new masked TDR runs and the planted faults of
-  one macro at a time did not move the figure.
-- Clock tree spread 1.106 ns on the first routed block against the
-  project's own bound of 1.0 ns (0.777 ns after the closure build's tree).
+  macros are fault-free.
+- Reset recovery in capture reads -0.39 ns at placement parasitics on
+  flow13 (analysis filter active registers 0.64 ns ahead of the mean in
+  capture; the leaf balancing measures in the flow's own mode) and met at
+  routed parasitics; to be watched.
 - Tie cells: 5,512 in the closure netlist, one per constant pin.
 - The timing models' output hold is optimistic (write_timing_model keeps
   one delay an arc); the integration notes send output hold to the
   netlist and SPEF.
+- Release 1.0: no `make signoff` from a clean checkout yet, so no tag.
 
 ## Building and testing
 
@@ -149,8 +135,9 @@ lock,design,bench,coverage,mutants`, runs the four-state simulation on the
 RTL, builds the flow through scan stitching and detailed placement, checks
 the chain description against the stitched netlist, runs `signoff run
 --early` on the placed database in every mode, and holds the placed design
-to the floorplan targets. A clean clone of commit e8fecae passed all eight
-steps in 23 minutes with 8 threads. `build/` may be a link to a folder elsewhere;
+to the floorplan targets. A clean clone of commit 55d3223 passed all eight steps in 51
+minutes with 2 threads (SIGNOFF_JOBS=2 FLOW_THREADS=2, the machine being
+busy); e8fecae passed in 23 minutes with 8. `build/` may be a link to a folder elsewhere;
 every stage reruns when the content of its inputs changes.
 
 `make -k signoff` rebuilds the block from a clean checkout to GDS, runs the
