@@ -139,3 +139,23 @@ without ABC buffers, unless the row says placed.
      - 0 router
      - 79,299 placed
      - Closure build (Build flow10)
+   * - Tree with SRAM pin buffers, routed, first ECO stage
+     - d92c921 RTL, 6569948 flow to detailed route, 55d3223 ECO (build flow12, flow12d)
+     - first post-route ECO stage, taken to GDS
+     - -0.29 func / -0.45 capture (placement parasitics, after hold); -0.86 capture routed before ECO
+     - 
+     - -0.10 slow before ECO
+     - 0
+     - 0 router
+     - 
+     - Routed closure builds
+   * - Clock-pin slew repair, reset logic off the tree, hold buffers to the scan branch
+     - d92c921 RTL, 45fa6cb flow to detailed route, 55d3223 ECO (build flow13, flow13d)
+     - first post-route ECO stage, taken to GDS; sign-off without drc
+     - +0.02 func / -0.39 capture (placement parasitics, after hold); sign-off -0.93 / -0.93
+     - -51.63 (sign-off func)
+     - -0.02 fast (sign-off)
+     - 0
+     - 0 router
+     - 
+     - Routed closure builds
