@@ -245,3 +245,21 @@ Severity is what the finding cost at sign-off.
        forwarding delay; output hold from the model is optimistic and the
        integration notes send it to the netlist and SPEF.
      - make views and its read-back.
+
+Routed figures of the closure flow, from build flow13d (run record "Routed
+closure builds"; that database lacks the fast-corner hold ECO stage):
+
+* F1: all ten SRAM leads inside the window after routing (1.28 to
+  2.16 ns), and no clock pin over 150 ps at slow.
+* F2 and F3: setup -0.93 ns remains on the store read-select fan-in, where
+  small cells drive the wires across the strips; 24 slew and 10
+  capacitance pins over at slow. Open.
+* F4: shift setup -0.15 ns from scan_en to 12 clock-gate test enables,
+  against -1.30 ns on the first routed block. Open.
+* F5: rst_n recovery in capture met at routed parasitics; the enable of
+  the analysis filter's clock gate, fed from the reset, gets a buffer of
+  its own beside the test-mode multiplexer.
+* F6: port skew 0.507 ns in func (1 register) and 0.672 ns in shift (29),
+  against 0.70 and 1.74 ns on the first routed block. Open.
+* F7: the IR drop of both workloads is in the run record.
+* F8: unchanged, 25 of 30.

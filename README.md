@@ -64,6 +64,7 @@ fast-corner hold ECO that the flow runs after it (see State).
 | Starting utilisation | 53% | 53.7% at the start of placement | scripts/check_floorplan.py, closure build |
 | SRAM clock leads | 1.13 to 3.44 ns at slow (specification, Clock tree) | 1.28 to 2.16 ns, all ten inside | flow/clocks.tcl on flow13d's final database |
 | Clock-pin slew | 150 ps at typical | 141.8 ps worst at slow, 0 pins over 150 ps | flow/clocks.tcl on flow13d's final database |
+| Clock-pin slew and port skew (sign-off clocks) | 150 ps at typical; port registers within 500 ps of the mean | slew passes in every mode; port skew 0.507 ns in func and mbist (1 of 114 registers), 0.672 ns in shift (29 of 9,065) | sign-off clocks, flow13d |
 | Clock tree spread | own bound: core_clk p1-p99 at most 1.0 ns at slow | 0.709 ns | flow/clocks.tcl on flow13d's final database |
 | Power | no target; the IR drop's load | shift workload: see the run record | sign-off power of sca-shift, flow13d |
 | Grid and macros | every SRAM supply on the grid, VDD and VSS in one piece | pass | sign-off grid and macros, flow12d and flow13d |
@@ -104,8 +105,13 @@ Open (each is in signoff/pending with its figure and cause):
 - Electrical: 24 slew and 10 capacitance pins over at slow, fanout 16 on
   two clock buffers of the analysis filter's active clock, SRAM BIST
   address inputs over the macros' slew limit.
-- IR drop of both workloads, clocks (port skew) and DRC on the closure flow:
-  see the run record "Routed closure builds" for what finished.
+- Port skew: 7 ps over in func and mbist, 0.17 ns over in shift (the
+  analysis filter's coefficient registers behind their gated branch).
+- IR drop of both workloads and DRC on the closure flow: see the run
+  record "Routed closure builds" for what finished.
+- gatesim: the final netlist of flow13d fails the shift run from the third
+  random start (status bit 0x20 after the return to functional mode); the
+  cause is not found yet.
 - Mutants: 25 of 30 against 26. The five survivors change no port while the
   macros are fault-free.
 - Reset recovery in capture reads -0.39 ns at placement parasitics on
