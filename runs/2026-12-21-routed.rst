@@ -166,3 +166,24 @@ The flow's own clock report of flow13d's final database
 0.709 ns (the project's bound is 1.0 ns), SRAM leads 1.28 to 2.16 ns, all
 inside the window, and a worst clock-pin slew of 141.8 ps at slow with no
 pin over 150 ps.
+
+Results of the reruns and the checks that finished last: the ir checks
+with the regenerated feed points pass for both workloads, 1.11% (13.3 mV)
+on the functional workload at 133.7 mW and 0.34% (4.1 mV) on the shift
+workload at 49.9 mW, each the worst rail at five TopMetal1 feed points.
+LVS passes on flow13d as on flow12d; rtl, sdc, constrained, exceptions
+and goals pass. Clocks: clock-pin slew passes in every mode (98.3 ps at
+typical); port skew misses by 7 ps in func and mbist (one FFT register
+0.507 ns ahead of the mean) and by 0.17 ns in shift (29 analysis filter
+coefficient registers up to 0.672 ns after the mean, behind their gated
+branch, which the clock slew repair buffered).
+
+Not run or not checked
+----------------------
+
+DRC ran on flow12d only (same placement, rows and grid; flow13d differs in
+clock and hold buffers and their routing). Coverage, mutants and faults
+ran on the RTL in CI, not in these sign-off runs. The fast-corner ECO
+stage, the final-netlist shift simulation, the four-state run on the final
+netlist, the hand-off views and scripts/check_clock_tree.tcl were not run
+on these databases. The IR drop maps were not rendered.

@@ -57,21 +57,22 @@ fast-corner hold ECO that the flow runs after it (see State).
 |---|---|---|---|
 | Clock, setup | 7.0 ns, every mode, slow corner with 5% OCV | -0.93 ns in func, mbist and capture (289 of 20,375 endpoints in func), the store read-select fan-in (u_deskew/select_pos_q[0] to store_i[9]); shift -0.15 ns, scan_en to 12 clock-gate test enables | sign-off slack, flow13d |
 | Clock, hold | clean at slow and fast | -0.02 ns at fast on 21 scan data inputs, the stage that repairs them left out; clean at slow | sign-off slack, flow13d |
-| Port budgets | in 2.8 ns, out 3.5 ns, AXI 7.0 ns, TDR 22 ns, scan 4.0 ns | see sign-off sdc, constrained and exceptions in the run record "Routed closure builds" | sign-off, flow13d |
+| Port budgets | in 2.8 ns, out 3.5 ns, AXI 7.0 ns, TDR 22 ns, scan 4.0 ns | sdc, constrained and exceptions pass in every mode | sign-off, flow13d |
 | Throughput | one sample in and out every cycle | 1000 samples per 1000 cycles | bench run test=workload |
 | Latency | L0 at most 64 cycles, plus 32(D + F) | L0 = 48 cycles, F = 2 frames at T = 2 | bench run test=latency |
 | Size | about 34,000 placed cells (estimate), T from 2 to 4 | T = 2; 57,090 cells after scan replacement | sign-off size, run records |
 | Starting utilisation | 53% | 53.7% at the start of placement | scripts/check_floorplan.py, closure build |
 | SRAM clock leads | 1.13 to 3.44 ns at slow (specification, Clock tree) | 1.28 to 2.16 ns, all ten inside | flow/clocks.tcl on flow13d's final database |
-| Clock-pin slew | 150 ps at typical | 141.8 ps worst at slow, 0 pins over 150 ps | flow/clocks.tcl on flow13d's final database |
+| Clock-pin slew | 150 ps at typical | 98.3 ps at typical (sign-off); 141.8 ps worst at slow, 0 pins over 150 ps (flow/clocks.tcl) | sign-off clocks and flow/clocks.tcl, flow13d |
 | Clock-pin slew and port skew (sign-off clocks) | 150 ps at typical; port registers within 500 ps of the mean | slew passes in every mode; port skew 0.507 ns in func and mbist (1 of 114 registers), 0.672 ns in shift (29 of 9,065) | sign-off clocks, flow13d |
 | Clock tree spread | own bound: core_clk p1-p99 at most 1.0 ns at slow | 0.709 ns | flow/clocks.tcl on flow13d's final database |
-| Power | no target; the IR drop's load | shift workload: see the run record | sign-off power of sca-shift, flow13d |
+| Power | no target; the IR drop's load | 133.7 mW on the functional workload, 49.9 mW on the shift workload, at typical | sign-off power, flow13d (sca and sca-shift) |
+| IR drop | 2% per rail at 1.25 times either workload (limit 1.6% at the workload's power) | 1.11% (13.3 mV) functional, 0.34% (4.1 mV) shift, worst rail, five TopMetal1 feed points per rail | sign-off ir of sca and sca-shift, flow13d, after the feed points were regenerated |
 | Grid and macros | every SRAM supply on the grid, VDD and VSS in one piece | pass | sign-off grid and macros, flow12d and flow13d |
-| LVS | every pin and port on its net | pass on flow12d | sign-off lvs, flow12d |
+| LVS | every pin and port on its net | pass | sign-off lvs, flow12d and flow13d |
 | Routing, antenna | no router violation, no antenna | pass, pass | sign-off routing and antenna, flow12d and flow13d |
 | Electrical | Liberty and SDC slew, capacitance, fanout | 24 slew and 10 capacitance pins over at slow, fanout 16 on two clock buffers | sign-off electrical, flow13d |
-| MBIST and bench on the final netlist | passes on every macro | see sign-off gatesim in the run record | sign-off gatesim, flow13d |
+| MBIST and bench on the final netlist | passes on every macro | 21 of 22: MBIST passes; the shift run from the third random start fails on the final netlist (cause not found) | sign-off gatesim, flow13d |
 | Coverage | 90% of lines and branches | pass; 99.8% of lines and 99.7% of branches on the same RTL (d92c921) | sign-off coverage, CI run of a clean clone of 55d3223 |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 16 of 20 | sign-off mutants, CI run of a clean clone of 55d3223 |
 | DRC | kit decks clean | first routed block: 568 NW.b1 markers; the deck on flow12d is in the run record | sign-off drc |
@@ -85,7 +86,9 @@ Closed:
 - Scan stitching in the flow, with the chain description and the checks of
   group share and chain balance.
 - The grid reaches every SRAM supply and each rail is in one piece: sign-off
-  grid and macros pass on builds flow12d and flow13d, and lvs on flow12d.
+  grid, macros and lvs pass on builds flow12d and flow13d.
+- IR drop of both workloads within the limit on flow13d: 1.11% functional,
+  0.34% shift.
 - Routing and antenna pass on flow12d and flow13d (the antenna rounds of
   the ECO stage took flow13 from 63 nets to none).
 - SRAM clocks: every lead inside the derived window after routing, and no
@@ -107,8 +110,8 @@ Open (each is in signoff/pending with its figure and cause):
   address inputs over the macros' slew limit.
 - Port skew: 7 ps over in func and mbist, 0.17 ns over in shift (the
   analysis filter's coefficient registers behind their gated branch).
-- IR drop of both workloads and DRC on the closure flow: see the run
-  record "Routed closure builds" for what finished.
+- DRC on the closure flow: see the run record "Routed closure builds".
+- The IR drop maps are not yet committed as pictures beside the figures.
 - gatesim: the final netlist of flow13d fails the shift run from the third
   random start (status bit 0x20 after the return to functional mode); the
   cause is not found yet.
