@@ -182,7 +182,11 @@ Not run or not checked
 ----------------------
 
 DRC ran on flow12d only (same placement, rows and grid; flow13d differs in
-clock and hold buffers and their routing). Coverage, mutants and faults
+clock and hold buffers and their routing), and had not ended when this
+record was written: of the deck's nine parts, eight had written their
+report databases, each with no item, wells (which holds NW.b1) among them;
+the part extra0 was still running. That is no verdict, and the class stays
+open. Coverage, mutants and faults
 ran on the RTL in CI, not in these sign-off runs. The fast-corner ECO
 stage, the final-netlist shift simulation, the four-state run on the final
 netlist, the hand-off views and scripts/check_clock_tree.tcl were not run

@@ -75,7 +75,7 @@ fast-corner hold ECO that the flow runs after it (see State).
 | MBIST and bench on the final netlist | passes on every macro | 21 of 22: MBIST passes; the shift run from the third random start fails on the final netlist (cause not found) | sign-off gatesim, flow13d |
 | Coverage | 90% of lines and branches | pass; 99.8% of lines and 99.7% of branches on the same RTL (d92c921) | sign-off coverage, CI run of a clean clone of 55d3223 |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 16 of 20 | sign-off mutants, CI run of a clean clone of 55d3223 |
-| DRC | kit decks clean | first routed block: 568 NW.b1 markers; the deck on flow12d is in the run record | sign-off drc |
+| DRC | kit decks clean | no verdict yet: on flow12d eight of the deck's nine parts had finished with no marker (NW.b1 among them) when the run record was written; first routed block 568 NW.b1 | sign-off drc, flow12d (unfinished) |
 
 ## Closed and open
 
