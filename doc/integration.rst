@@ -169,6 +169,13 @@ flops. For example, loading chains of 277 flops takes 4 x 277 = 1108 edges
 at 10.0 ns. The tester must lower scan_en for capture and raise it again
 for the next load, which restarts the counter at group 0.
 
+Leave test mode through both resets: hold rst_n and tdr_rst_n low while
+test_mode falls, and release tdr_rst_n before rst_n. Shift leaves pattern
+data in every scan flop, the TDR's MBIST request among them. A request that
+is still up when the core leaves reset is acknowledged as aborted, so with
+tdr_rst_n left high the first STATUS read after the return can show the
+aborted bit.
+
 The scan ports, scan_en, test_mode and rst_n have a budget of 4.0 ns
 against core_clk. In shift every port is timed at 4.0 ns, and scan_en is
 timed to every scan enable and clock-gate test enable in the block within
@@ -222,6 +229,11 @@ fails the target.
    * - ``sca.v``, ``sca.spef``
      - Final netlist without fill, and its extracted parasitics
      - OpenSTA (read_verilog and read_spef)
+   * - ``sca_slow.spef``, ``sca_fast.spef``
+     - The same parasitics with the kit's maximum and minimum wire
+       capacitance, 12% over and under the nominal extraction, for the slow
+       and fast corners
+     - 
    * - ``sca.chains``
      - Chain description, as described under Scan
      - 
@@ -239,8 +251,8 @@ Use the models to place and time the four copies in the functional mode. As
 in the block's own constraints, the AXI ports are timed against axi_aclk at
 its pin: their setup and hold arcs and their clock-to-output arcs start at
 axi_aclk, and the arc from core_clk to axi_aclk carries the forwarding
-delay (3.07 ns at slow and 1.34 ns at fast with 20 fF on axi_aclk, for the
-current layout). A timing arc from an output pin is unusual in Liberty, and
+delay (2.88 ns at slow and 1.26 ns at fast with 20 fF on axi_aclk, on
+build flow14). A timing arc from an output pin is unusual in Liberty, and
 OpenSTA warns on every one of them (STA-1212) while it reads the model, but
 it times them. With axi_aclk defined as shown under Clocks, and the chip's
 AXI delays applied against that clock, the AXI paths need no exception. A

@@ -962,8 +962,12 @@ task automatic run_shift();
   #(DRIVE_DELAY_NS);
   check_test_clock = 0;
 
-  // back to functional mode through a reset
+  // Back to functional mode through both resets. Shift leaves pattern data
+  // in every flop, the TDR's MBIST request among them; a request left up
+  // at the core's reset release is acknowledged as aborted (specification,
+  // Clocks and resets), so the TDR domain is reset with the core.
   rst_n = 1'b0;
+  tdr_rst_n = 1'b0;
   index = begin_disturbance(cycle, cycle);
   repeat (4)
     @(posedge core_clk);
@@ -973,6 +977,7 @@ task automatic run_shift();
   repeat (4)
     @(posedge core_clk);
   core_period_ns = period_ns;
+  tdr_rst_n = 1'b1;
   repeat (4)
     @(posedge core_clk);
   #(core_period_ns * 0.3);
