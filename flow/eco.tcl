@@ -11,9 +11,18 @@ source $flow_dir/repair.tcl
 # comes back at fast because the SRAMs' fast view limits their inputs to
 # 0.38 ns, which slow-corner repair does not see.
 set stage $::env(FLOW_STAGE)
+# The first stage runs in the flow's own mode, capture with scan_en free,
+# so that the scan_en branch to the clock gates' test enables is repaired
+# with the capture paths; in capture mode alone it missed shift by 0.15 ns
+# on build flow13d. Cells that a stage adds are timed on estimated wires,
+# which read short against the extraction that follows: on build flow14
+# the first stage ended at -0.05 ns and read -0.40 ns once extracted, on
+# fanout buffers it had added. The third stage therefore repairs setup
+# again on the extracted result of the first two.
 lassign [dict get {
-  5_3_eco {slow capture 5_2_route {design setup hold}}
+  5_3_eco {slow flow 5_2_route {clock fanout design setup hold}}
   5_4_eco {fast func 5_3_eco {design hold}}
+  5_5_eco {slow flow 5_4_eco {design setup hold}}
 } $stage] corner mode input repairs
 
 # Parasitics of the routed wires, extracted before the fill comes out, in
@@ -43,8 +52,238 @@ foreach net [$block getNets] { dict set pins_before [$net getName] [net_pins $ne
 
 global_route -start_incremental
 
+# Antennas that the route stage left (61 nets on build flow13) get their
+# diodes now, so that they are routed with the repairs below in one pass of
+# the detailed router rather than in a round of their own after it.
+if {[check_antennas]} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+}
+
+# A clock buffer over the kit's fanout limit of 8 gets a twin beside it
+# that takes the half of its loads on the far side of their median: the
+# tree builder left two buffers of the analysis filter's active clock with
+# 16 loads each on build flow13d. repair_design leaves clock nets alone.
+proc split_clock_fanout {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] <= 8 || $driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set input_net [[$inst findITerm A] getNet]
+    lassign [$inst getLocation] x y
+    set dx [expr {[lindex [$driver getAvgXY] 1]}]
+    set dy [expr {[lindex [$driver getAvgXY] 2]}]
+    # Loads by direction from the driver, so each half lies to one side
+    set sorted [lsort -real -index 1 [lmap iterm $loads {
+      lassign [lrange [$iterm getAvgXY] 1 2] lx ly
+      list $iterm [expr {atan2($ly - $dy, $lx - $dx)}]
+    }]]
+    set half [expr {[llength $sorted] / 2}]
+    set twin [odb::dbInst_create $block $master clock_split_$count]
+    set twin_net [odb::dbNet_create $block clock_split_net_$count]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $input_net
+    [$twin findITerm X] connect $twin_net
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    foreach pair [lrange $sorted $half end] {
+      set iterm [lindex $pair 0]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    utl::info FLW 503 "clock buffer [inst_name $inst] split: [llength $loads] loads, [expr {[llength $sorted] - $half}] to [$twin getName]"
+    incr count
+  }
+  global_connect
+  return $count
+}
+
+# Delay buffers of the tree (delaybuf_* from the builder, leaf_delay_* from
+# the leaf balancing) were chosen on placement parasitics. On the extracted
+# wires some branches come out late against the registers' mean (the scan
+# group 1 register branch by 0.24 ns on build flow13), which costs setup on
+# paths out of them and the port skew in shift. Such a branch gives back
+# buffers of its delay chain, from the bottom, while its registers' mean
+# stays above the mean of all registers by more than half a buffer's delay.
+# Branches that reach an SRAM clock pin keep their chains, since the SRAM
+# leads are set in the clock tree stage. On build flow13's routed database
+# this removed 38 buffers and took setup in the flow mode from -0.91 to
+# -0.70 ns before any other repair (scratch run on the stage's input).
+proc clock_rise_arrival {pin} {
+  sta::find_timing_cmd 0
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set latest 0.0
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} { set latest [expr {max($latest, [[$paths next] arrival])}] }
+  $paths finish
+  return [expr {$latest * 1e9}]
+}
+
+proc clock_downstream_registers {net arrivals} {
+  set nets [list $net]
+  set found {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $arrivals $inst]} { lappend found $inst; continue }
+      if {[[$inst getMaster] isBlock]} { return {} }
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_*lgcp* $master]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+
+proc delay_buffer {inst} {
+  if {![string match delaybuf_* [$inst getName]] && ![string match leaf_delay_* [$inst getName]]} { return 0 }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] ne "CLOCK"} { return 0 }
+  set loads 0
+  foreach iterm [$input getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+  return [expr {$loads == 1}]
+}
+
+proc rebalance_clock_chains {} {
+  set block [ord::get_db_block]
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    dict set arrivals [$iterm getInst] [clock_rise_arrival [get_full_name $pin]]
+  }
+  set times [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+
+  # Chains of delay buffers, each from its top: a delay buffer whose input
+  # is not driven by another one
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![delay_buffer $inst]} continue
+    set driver NULL
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver ne "NULL" && [delay_buffer $driver]} continue
+    set chain [list $inst]
+    while 1 {
+      set next NULL
+      set out [[lindex $chain end] findITerm X]
+      set loads [lmap iterm [[$out getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      if {[llength $loads] == 1 && [delay_buffer [[lindex $loads 0] getInst]]} {
+        lappend chain [[lindex $loads 0] getInst]
+      } else {
+        break
+      }
+    }
+    set top [clock_rise_arrival [inst_name [lindex $chain 0]]/A]
+    lappend chains [list $top $chain]
+  }
+
+  # Upper chains first, since their registers include those of lower ones
+  set removed 0
+  foreach entry [lsort -real -index 0 $chains] {
+    set chain [lindex $entry 1]
+    set registers [clock_downstream_registers [[[lindex $chain end] findITerm X] getNet] $arrivals]
+    if {![llength $registers]} continue
+    set branch [expr {[tcl::mathop::+ {*}[lmap inst $registers { dict get $arrivals $inst }]] / [llength $registers]}]
+    while {[llength $chain]} {
+      set buffer [lindex $chain end]
+      set name [inst_name $buffer]
+      set delay [expr {[clock_rise_arrival $name/X] - [clock_rise_arrival $name/A]}]
+      if {$branch - $mean < 0.5 * $delay} break
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      set chain [lrange $chain 0 end-1]
+      foreach inst $registers { dict set arrivals $inst [expr {[dict get $arrivals $inst] - $delay}] }
+      set branch [expr {$branch - $delay}]
+      set mean [expr {$mean - $delay * [llength $registers] / [dict size $arrivals]}]
+      incr removed
+      utl::info FLW 504 [format "clock delay buffer %s removed: %d registers, now %+.3f ns from the mean" \
+        $name [llength $registers] [expr {$branch - $mean}]]
+    }
+  }
+
+  # The other way round: leaf nets whose registers all come more than
+  # 0.35 ns before the mean get sg13g2_buf_8 in series in front of them,
+  # about 0.1 ns each, as the clock tree stage's leaf balancing does on
+  # placement parasitics. On build flow13d an analysis FFT register led the
+  # port registers' mean by 0.507 ns in func.
+  set leaves [dict create]
+  dict for {inst time} $arrivals {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    dict lappend leaves [$clock getNet] $time
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set added 0
+  dict for {net times} $leaves {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != [llength $times]} continue
+    set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$leaf_mean >= $mean - 0.35} continue
+    set count [expr {max(1, round(($mean - 0.2 - $leaf_mean) / 0.1))}]
+    set driver NULL
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found x y
+    for {set step 0} {$step < $count} {incr step} {
+      set buffer [odb::dbInst_create $block $master eco_leaf_delay_$added]
+      set next [odb::dbNet_create $block eco_leaf_delay_net_$added]
+      $next setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $next
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $next
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $next
+      incr added
+    }
+    utl::info FLW 506 [format "leaf of %d registers %.3f ns before the mean: %d delay buffers" \
+      [llength $times] [expr {$mean - $leaf_mean}] $count]
+  }
+  utl::info FLW 507 "clock leaf delay buffers added $added"
+  global_connect
+  return $removed
+}
+
+# The flow's own slew bound on data nets, under the kit's 2.5 ns at slow
+# (route_global.tcl gives the cause). At the extracted wires it is set a
+# little tighter, since the route stage's bound was met on global-route
+# estimates.
+set_max_transition 0.9 [current_design]
+
 # Slew and capacitance on the extracted wires, then setup and hold. Cells
 # may change size here, since the placer moves only those that changed.
+if {"clock" in $repairs} {
+  utl::info FLW 505 "clock delay buffers removed [rebalance_clock_chains]"
+}
+if {"fanout" in $repairs} {
+  split_clock_fanout
+}
 if {"design" in $repairs} {
   repair_design
 }

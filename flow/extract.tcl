@@ -8,3 +8,6 @@ read_db $::env(EXTRACT_DB)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)
+
+source $flow_dir/spef_corners.tcl
+write_corner_spefs $::env(EXTRACT_SPEF)

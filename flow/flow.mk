@@ -84,9 +84,10 @@ $(eval $(call flow_stage,4_hold_shift,hold,$(FLOW_BUILD)/4_hold_fast.odb flow/tr
 $(eval $(call flow_stage,4_hold,hold,$(FLOW_BUILD)/4_hold_shift.odb flow/tree.tcl))
 $(eval $(call flow_stage,5_1_grt,route_global,$(FLOW_BUILD)/4_hold.odb flow/tree.tcl))
 $(eval $(call flow_stage,5_2_route,route_detail,$(FLOW_BUILD)/5_1_grt.odb))
-$(eval $(call flow_stage,5_3_eco,eco,$(FLOW_BUILD)/5_2_route.odb flow/tree.tcl flow/extract.tcl))
-$(eval $(call flow_stage,5_4_eco,eco,$(FLOW_BUILD)/5_3_eco.odb flow/tree.tcl flow/extract.tcl))
-$(eval $(call flow_stage,6_final,finish,$(FLOW_BUILD)/5_4_eco.odb))
+$(eval $(call flow_stage,5_3_eco,eco,$(FLOW_BUILD)/5_2_route.odb flow/tree.tcl flow/extract.tcl flow/spef_corners.tcl))
+$(eval $(call flow_stage,5_4_eco,eco,$(FLOW_BUILD)/5_3_eco.odb flow/tree.tcl flow/extract.tcl flow/spef_corners.tcl))
+$(eval $(call flow_stage,5_5_eco,eco,$(FLOW_BUILD)/5_4_eco.odb flow/tree.tcl flow/extract.tcl flow/spef_corners.tcl))
+$(eval $(call flow_stage,6_final,finish,$(FLOW_BUILD)/5_5_eco.odb flow/spef_corners.tcl))
 
 # Chain description against the stitched netlist, and a flush of every
 # chain on the final netlist
@@ -177,7 +178,7 @@ views_run  = env VIEWS_DIR=$(abspath $(flow_views)) VIEWS_MODES="mbist capture s
 
 .PHONY: views
 
-views: $(addprefix $(flow_views)/sca,.lef .sdc _slow.lib _fast.lib .v .spef .gds .chains) \
+views: $(addprefix $(flow_views)/sca,.lef .sdc _slow.lib _fast.lib .v .spef _slow.spef _fast.spef .gds .chains) \
        $(foreach mode,mbist capture shift,$(flow_views)/sca_$(mode).sdc)
 	@echo "flow: views check"
 	@env VIEWS_VIEW=check $(views_run) > $(flow_views)/check.log 2>&1 \
@@ -208,6 +209,10 @@ $(flow_views)/sca.v: $(FLOW_BUILD)/6_final.odb
 $(flow_views)/sca.spef: $(FLOW_BUILD)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(FLOW_BUILD)/6_final.spef $@
+
+$(flow_views)/sca_%.spef: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/6_final_$*.spef $@
 
 $(flow_views)/sca.gds: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(@D)

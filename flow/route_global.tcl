@@ -36,6 +36,13 @@ report_stage "global route"
 # (extracted, on the routed database), since repair here with incremental
 # routing ran 10 minutes without progress.
 global_route -start_incremental
+# The flow's own slew bound, under the kit's 2.5 ns at slow. Without it,
+# cells that come in one size only (sg13g2_o21ai_1, sg13g2_nand3_1) drove
+# the store read-select fan-in across the strips at 1.2 to 1.7 ns of slew
+# and 1.3 to 2.1 ns of delay a stage, which repair_timing could neither
+# upsize nor rebuffer (RSZ-0075) once routed. A buffer at such a driver
+# takes most of that delay.
+set_max_transition 1.0 [current_design]
 repair_design -match_cell_footprint
 detailed_placement
 check_placement -verbose
