@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/sca.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all vectors vectors-check model-test bench function early floorplan-check ci signoff signoff-run signoff-shift own-checks four-state four-state-netlist figures clean
+.PHONY: all vectors vectors-check model-test bench function early floorplan-check ci signoff signoff-run signoff-shift own-checks four-state four-state-netlist figures ir-maps clean
 
 all: ci
 
@@ -58,13 +58,23 @@ ci:
 # The whole level from a clean checkout: GDS, the sign-off run of each
 # workload variant, and the project's own checks. Run it as make -k signoff
 # so that one failing check does not hide the others.
-signoff: signoff-run signoff-shift own-checks views
+signoff: signoff-run signoff-shift own-checks views ir-maps
 
 signoff-run: final
 	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out build/signoff/sca
 
 signoff-shift: final
 	signoff run signoff/sca-shift.toml -D flow=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/sca-shift
+
+# Drop maps of both workloads from the sign-off IR results, one picture a
+# rail, with the feed points of the configuration
+DIE_UM = 2663.52 1345.68
+ir-maps: signoff-run signoff-shift
+	@mkdir -p build/ir-maps
+	@for run in sca sca-shift; do for rail in VDD VSS; do \
+	  python3 scripts/ir_map.py build/signoff/$$run/ir/$$rail.voltage.csv $$rail 1.2 \
+	    build/ir-maps/$$run.$$rail.png --die $(DIE_UM) --config signoff/sca.common.toml || exit 1; \
+	done; done
 
 own-checks: model-test floorplan-check scan-check shift-sim four-state four-state-netlist figures
 
