@@ -246,20 +246,25 @@ Severity is what the finding cost at sign-off.
        integration notes send it to the netlist and SPEF.
      - make views and its read-back.
 
-Routed figures of the closure flow, from build flow13d (run record "Routed
-closure builds"; that database lacks the fast-corner hold ECO stage):
+Routed figures of the closure flow, from build flow14 (run record "Slew
+bound, clock rebalancing and the flow-mode ECO"), against build flow13d:
 
-* F1: all ten SRAM leads inside the window after routing (1.28 to
-  2.16 ns), and no clock pin over 150 ps at slow.
-* F2 and F3: setup -0.93 ns remains on the store read-select fan-in, where
-  small cells drive the wires across the strips; 24 slew and 10
-  capacitance pins over at slow. Open.
-* F4: shift setup -0.15 ns from scan_en to 12 clock-gate test enables,
-  against -1.30 ns on the first routed block. Open.
-* F5: rst_n recovery in capture met at routed parasitics; the enable of
-  the analysis filter's clock gate, fed from the reset, gets a buffer of
-  its own beside the test-mode multiplexer.
-* F6: port skew 0.507 ns in func (1 register) and 0.672 ns in shift (29),
-  against 0.70 and 1.74 ns on the first routed block. Open.
-* F7: the IR drop of both workloads is in the run record.
-* F8: unchanged, 25 of 30.
+* F1: all ten SRAM leads inside the window after routing (1.31 to
+  1.98 ns), and no clock pin over 150 ps at slow (139.5 ps worst).
+* F2 and F3: the store read-select fan-in, -0.93 ns on flow13d, meets
+  timing; the ECO's slew bound buffers the single-size cells that drove the
+  strip crossings. Capacitance and fanout pass. Setup -0.81 ns remains on
+  the store write-data registers, through fanout buffers that the first
+  ECO stage timed on estimated wires, and 20 SRAM input pins are over their
+  slew limit. Open.
+* F4: shift setup -0.05 ns from scan_en to 9 clock-gate test enables
+  (flow13d -0.15 ns, first routed block -1.30 ns). Open.
+* F5: rst_n recovery in capture misses by 0.47 ns at the analysis
+  filter's active registers, whose branches the ECO's clock rebalancing
+  moved earlier. Open.
+* F6: port skew passes in func, mbist and capture; 0.534 ns in shift on
+  10 coefficient registers (flow13d 0.672 ns on 29). Open.
+* F7: the IR drop of both workloads, 1.11% and 0.34%, with drop maps, in
+  the run record.
+* F8: unchanged, 25 of 30; a second comparison of every port found the
+  five survivors unobservable.

@@ -159,3 +159,33 @@ without ABC buffers, unless the row says placed.
      - 0 router
      - 
      - Routed closure builds
+   * - DRC of flow13d
+     - 55d3223 flow, 42b51cf configuration
+     - sign-off drc
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Slew bound, clock rebalancing and the flow-mode ECO
+   * - Slew bound, clock rebalancing, flow-mode ECO
+     - d92c921 RTL, 45fa6cb flow to the hold stage, 5774568 from global route (build flow14)
+     - both ECO stages, final, sign-off without drc, own checks, views
+     - -0.81 / -0.81 (sign-off); -0.41 flow report
+     - -45.05 (sign-off func)
+     - +0.044 (sign-off)
+     - 0
+     - 0 router
+     - 79,454 placed
+     - Slew bound, clock rebalancing and the flow-mode ECO
+   * - Third ECO stage
+     - flow14's second ECO stage, cc96bea third stage (build flow15)
+     - third ECO stage, final, sign-off slack, clocks, electrical, routing, antenna
+     - -0.28 / -0.28 (sign-off); -0.05 flow report
+     - -9.07 (sign-off func)
+     - +0.001 (sign-off)
+     - 0
+     - 0 router
+     - 
+     - Slew bound, clock rebalancing and the flow-mode ECO

@@ -12,10 +12,10 @@ a JTAG TDR segment and full scan.
 
 ![routed layout](doc/images/sca_routed.png)
 
-The picture is build flow13d (flow of commit 55d3223, see State), written
-by flow/images.tcl and reduced to 1000 pixels: the ten macros stand along
-the north edge in facing pairs, and the data path runs west to east below
-them.
+The picture is build flow13d (flow of commit 55d3223), written by
+flow/images.tcl and reduced to 1000 pixels: the ten macros stand along the
+north edge in facing pairs, and the data path runs west to east below
+them. Build flow14 has the same placement.
 
 ## State
 
@@ -23,104 +23,102 @@ The design is not signed off. RTL freeze was declared at commit ec8705c.
 The RTL changed once since, at commit d92c921, for review finding F2: each
 store macro got its own write data and mask registers, with the same cycle
 behaviour (Kopernik-SCA design review, Closure review). The outline that
-the floorplan script holds is a core of 2633.28 x 1315.44 um (5486 sites
-by 348 rows) in a die of 2663.52 x 1345.68 um, which is what 53% starting
-utilisation gave for the scan netlist and its ten macros, twice as wide as
-tall (Kopernik-SCA specification, Floorplan); the new netlist starts at
-53.7%. The block has ten macros, not the twelve of the plan, because the
-taps per branch came out at T = 2.
+the floorplan script holds is a core of 2632.8 x 1315.44 um in a die of
+2663.52 x 1345.68 um, which is what 53% starting utilisation gave for the
+scan netlist and its ten macros, twice as wide as tall (Kopernik-SCA
+specification, Floorplan); the netlist starts at 53.7%. The block has ten
+macros, not the twelve of the plan, because the taps per branch came out
+at T = 2.
 
-The first routed block (flow of commit 43a5532) has been through the whole
-sign-off run in all four modes; its misses are listed in the run record
-"First routed block and whole sign-off". The closure flow has since routed
-two blocks from one placement of the new netlist (run record "Routed
-closure builds"): build flow12 (flow of 6569948) and build flow13 (flow of
-45fa6cb, with the clock-pin slew repair, the reset's logic inputs off the
-reset tree and hold buffers moved to the scan branch). Each went through
-the first post-route ECO stage (slow corner, capture: slew, setup, hold,
-antenna rounds) with the extraction fix of 55d3223, and was taken to GDS
-from that stage's database (builds flow12d and flow13d); the second ECO
-stage (fast corner, hold) was left out for time. The sign-off figures of
-these two databases stand in the table below; `make signoff` from a clean
-checkout, which runs both ECO stages, has not been run on this flow.
+The current figures come from builds flow14 and flow15 (run record "Slew
+bound, clock rebalancing and the flow-mode ECO"). Build flow14 takes build
+flow13's clock tree and hold stages (RTL of d92c921, flow of 45fa6cb) and runs global route, detailed
+route, both ECO stages and the finish with the flow of commit 5774568: a
+slew bound for long nets, clock rebalancing on the extracted wires, the
+first ECO stage in the flow's own mode, and the route stage's antennas
+repaired in the ECO's first routing pass. Build flow15 takes flow14 through
+the third ECO stage of commit cc96bea, which repairs setup again on the
+extraction of the first two; sign-off ran on it for slack, clocks,
+electrical, routing and antenna only. The flow's extraction with the slow
+and fast corners' wire capacitance (90a3a9a and its finish counterpart)
+came after both builds. `make signoff` from a clean checkout has not been
+run, so there is no release.
 
 ## Targets and results
 
-Figures of the closure flow come from `signoff run signoff/sca.toml -D
-flow=build/flow13d --only ...` (every check but drc, coverage, mutants,
-faults, rebuilt, levels and record) on build flow13d, with the flow of
-commit 55d3223, unless the row names another run. Build flow13d is the
-database of the first post-route ECO stage taken to GDS, so it lacks the
-fast-corner hold ECO that the flow runs after it (see State).
+Figures come from `signoff run signoff/sca.toml -D flow=build/flow14 -j 6
+--only ...` (every check but drc, coverage, mutants, faults, rebuilt,
+levels and record), `signoff run signoff/sca-shift.toml -D flow=build/flow14
+--only power,ir`, and the project's own checks on build flow14, unless the
+row names another run. Rows that name flow15 come from `signoff run
+signoff/sca.toml -D flow=build/flow15 -j 6 --only
+lock,design,slack,clocks,electrical,routing,antenna`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 7.0 ns, every mode, slow corner with 5% OCV | -0.93 ns in func, mbist and capture (289 of 20,375 endpoints in func), the store read-select fan-in (u_deskew/select_pos_q[0] to store_i[9]); shift -0.15 ns, scan_en to 12 clock-gate test enables | sign-off slack, flow13d |
-| Clock, hold | clean at slow and fast | -0.02 ns at fast on 21 scan data inputs, the stage that repairs them left out; clean at slow | sign-off slack, flow13d |
-| Port budgets | in 2.8 ns, out 3.5 ns, AXI 7.0 ns, TDR 22 ns, scan 4.0 ns | sdc, constrained and exceptions pass in every mode | sign-off, flow13d |
+| Clock, setup | 7.0 ns, every mode, slow corner with 5% OCV | -0.28 ns in func, mbist and capture (114 of 20,375 endpoints in func), the phase-correction multiplier (u_phase/product_imaginary[23]); shift -0.06 ns (scan_en to 12 clock-gate test enables); capture recovery met. flow14: -0.81 ns, recovery -0.47 ns | sign-off slack, flow15 (flow14) |
+| Clock, hold | clean at slow and fast | clean: +0.001 ns at fast, +0.14 ns at slow (flow14: +0.044 and +0.13) | sign-off slack, flow15 and flow14 |
+| Port budgets | in 2.8 ns, out 3.5 ns, AXI 7.0 ns, TDR 22 ns, scan 4.0 ns | sdc, constrained and exceptions pass in every mode | sign-off, flow14 |
 | Throughput | one sample in and out every cycle | 1000 samples per 1000 cycles | bench run test=workload |
 | Latency | L0 at most 64 cycles, plus 32(D + F) | L0 = 48 cycles, F = 2 frames at T = 2 | bench run test=latency |
-| Size | about 34,000 placed cells (estimate), T from 2 to 4 | T = 2; 57,090 cells after scan replacement | sign-off size, run records |
-| Starting utilisation | 53% | 53.7% at the start of placement | scripts/check_floorplan.py, closure build |
-| SRAM clock leads | 1.13 to 3.44 ns at slow (specification, Clock tree) | 1.28 to 2.16 ns, all ten inside | flow/clocks.tcl on flow13d's final database |
-| Clock-pin slew | 150 ps at typical | 98.3 ps at typical (sign-off); 141.8 ps worst at slow, 0 pins over 150 ps (flow/clocks.tcl) | sign-off clocks and flow/clocks.tcl, flow13d |
-| Clock-pin slew and port skew (sign-off clocks) | 150 ps at typical; port registers within 500 ps of the mean | slew passes in every mode; port skew 0.507 ns in func and mbist (1 of 114 registers), 0.672 ns in shift (29 of 9,065) | sign-off clocks, flow13d |
-| Clock tree spread | own bound: core_clk p1-p99 at most 1.0 ns at slow | 0.709 ns | flow/clocks.tcl on flow13d's final database |
-| Power | no target; the IR drop's load | 133.7 mW on the functional workload, 49.9 mW on the shift workload, at typical | sign-off power, flow13d (sca and sca-shift) |
-| IR drop | 2% per rail at 1.25 times either workload (limit 1.6% at the workload's power) | 1.11% (13.3 mV) functional, 0.34% (4.1 mV) shift, worst rail, five TopMetal1 feed points per rail | sign-off ir of sca and sca-shift, flow13d, after the feed points were regenerated |
-| Grid and macros | every SRAM supply on the grid, VDD and VSS in one piece | pass | sign-off grid and macros, flow12d and flow13d |
-| LVS | every pin and port on its net | pass | sign-off lvs, flow12d and flow13d |
-| Routing, antenna | no router violation, no antenna | pass, pass | sign-off routing and antenna, flow12d and flow13d |
-| Electrical | Liberty and SDC slew, capacitance, fanout | 24 slew and 10 capacitance pins over at slow, fanout 16 on two clock buffers | sign-off electrical, flow13d |
-| MBIST and bench on the final netlist | passes on every macro | 21 of 22: MBIST passes; the shift run from the third random start fails on the final netlist (cause not found) | sign-off gatesim, flow13d |
+| Size | about 34,000 placed cells (estimate), T from 2 to 4 | T = 2; 57,078 logic cells, 79,454 placed cells | sign-off size, flow14 |
+| Starting utilisation | 53% | 53.7% at the start of placement | scripts/check_utilisation.py and check_floorplan.py, flow14 |
+| SRAM clock leads | 1.13 to 3.44 ns at slow (specification, Clock tree) | 1.31 to 1.98 ns, all ten inside | scripts/check_clock_tree.tcl on flow14's final database |
+| Clock-pin slew | 150 ps at typical | 95.95 ps (sign-off); 139.5 ps worst at slow | sign-off clocks and flow/clocks.tcl, flow14 |
+| Port skew | port registers within 500 ps of the mean | passes in func, mbist and capture; 0.528 ns in shift (10 of 9,065 registers) | sign-off clocks, flow15 (flow14: 0.534 ns) |
+| Clock tree spread | own bound: core_clk p1-p99 at most 1.0 ns at slow | 0.562 ns | scripts/check_clock_tree.tcl, flow14 |
+| Power | no target; the IR drop's load | 133.4 mW on the functional workload at typical | sign-off power, flow14 |
+| IR drop | 2% per rail at 1.25 times either workload (limit 1.6% at the workload's power) | 1.11% (13.31 mV) functional at 133.4 mW, 0.34% (4.12 mV) shift at 50.0 mW, worst rail, five TopMetal1 feed points per rail; drop maps in doc/images/ir_flow14_*.png | sign-off ir of sca and sca-shift, flow14 |
+| Grid, macros, LVS | every SRAM supply on the grid, VDD and VSS in one piece, every pin on its net | pass | sign-off grid, macros and lvs, flow14 |
+| Routing, antenna | no router violation, no antenna | pass, pass | sign-off routing and antenna, flow14 |
+| DRC | kit decks clean | pass on flow13d (862 rules, no marker, NW.b1 included), the same placement, rows and grid; on flow14 three of nine deck parts had finished, each with no marker, when the session ended the run | sign-off drc, flow13d |
+| Electrical | Liberty and SDC slew, capacitance, fanout | capacitance and fanout pass; 13 SRAM input pins over their slew limit at slow, none at typical (flow14: 20 and 3) | sign-off electrical, flow15 |
+| Bench on the final netlist | every run passes, MBIST on every macro | 22 of 22 on the synthesised and final netlists | sign-off gatesim, flow14 |
+| Shift and four-state on the final netlist | every chain flushes; no control output unknown after reset | pass, pass | scripts/shift_sim.sh and four_state.sh, flow14 |
+| Scan | groups at most 27%, chains within 2% | 25.00% each group, chains 282 to 283 (0.30%) | scripts/check_scan.py, flow14 |
+| Hold buffers | under 8% of cell area | 1.09% (901 buffers) | scripts/check_hold_share.py, flow14 |
 | Coverage | 90% of lines and branches | pass; 99.8% of lines and 99.7% of branches on the same RTL (d92c921) | sign-off coverage, CI run of a clean clone of 55d3223 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 16 of 20 | sign-off mutants, CI run of a clean clone of 55d3223 |
-| DRC | kit decks clean | no verdict yet: on flow12d eight of the deck's nine parts had finished with no marker (NW.b1 among them) when the run record was written; first routed block 568 NW.b1 | sign-off drc, flow12d (unfinished) |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 16 of 20 | sign-off mutants, CI run of a clean clone of 55d3223 and build/helper-mut |
 
 ## Closed and open
 
 Closed:
 - Specification, interface, integration notes and the design review table.
 - Bench on the RTL and on the synthesised and final netlists, with MBIST on
-  every macro; coverage; four-state run on the RTL.
+  every macro (flow14, 22 of 22); coverage; four-state run on the RTL and
+  the final netlist; shift simulation through every chain.
 - Scan stitching in the flow, with the chain description and the checks of
   group share and chain balance.
-- The grid reaches every SRAM supply and each rail is in one piece: sign-off
-  grid, macros and lvs pass on builds flow12d and flow13d.
-- IR drop of both workloads within the limit on flow13d: 1.11% functional,
-  0.34% shift.
-- Routing and antenna pass on flow12d and flow13d (the antenna rounds of
-  the ECO stage took flow13 from 63 nets to none).
-- SRAM clocks: every lead inside the derived window after routing, and no
-  clock pin over 150 ps at slow (flow13d); core_clk p1-p99 0.709 ns, inside
-  the project's 1.0 ns bound.
-- Equivalence, structure, crossings, placement, corners and parasitics pass
-  on flow13d.
+- Grid, macros, LVS, routing and antenna pass on flow14.
+- DRC passes on flow13d, NW.b1 at the SRAM edges included.
+- IR drop of both workloads within the limit, with drop maps.
+- Hold at every corner; capacitance and fanout; clock-pin slew; port skew
+  in the functional modes; capture recovery (flow15); SRAM leads inside
+  the derived window; core_clk spread 0.562 ns.
+- The store read-select fan-in of flow13d (-0.93 ns): met on flow14.
+- Equivalence, structure, crossings, placement, corners, parasitics, sdc,
+  constrained, exceptions and goals pass on flow14.
+- Hand-off views written and read back on flow14 (`make views`).
 - Faults: the bench catches all three planted faults (sign-off faults 3 of 3
   at 203c213).
 
 Open (each is in signoff/pending with its figure and cause):
-- Setup: -0.93 ns on the store read-select fan-in, whose small cells drive
-  the wires across the strips (review finding F3); shift -0.15 ns from
-  scan_en to 12 clock-gate test enables.
-- Hold: -0.02 ns at fast on 21 scan data inputs, because flow13d leaves out
-  the fast-corner ECO stage.
-- Electrical: 24 slew and 10 capacitance pins over at slow, fanout 16 on
-  two clock buffers of the analysis filter's active clock, SRAM BIST
-  address inputs over the macros' slew limit.
-- Port skew: 7 ps over in func and mbist, 0.17 ns over in shift (the
-  analysis filter's coefficient registers behind their gated branch).
-- DRC on the closure flow: see the run record "Routed closure builds".
-- The IR drop maps are not yet committed as pictures beside the figures.
-- gatesim: the final netlist of flow13d fails the shift run from the third
-  random start (status bit 0x20 after the return to functional mode); the
-  cause is not found yet.
+- Setup -0.28 ns at slow in func, mbist and capture on the phase-correction
+  multiplier, shift -0.06 ns (flow15); flow14 read -0.81 ns and a capture
+  recovery miss of -0.47 ns, which the third ECO stage repaired. The
+  flow's reports read 12% less wire capacitance at slow than sign-off,
+  which the corner SPEFs now correct for the next build.
+- Electrical: slew at 13 SRAM input pins at slow (flow15), 20 on flow14;
+  cause of the worst not found.
+- Port skew in shift: 28 ps over on 10 analysis filter coefficient
+  registers (flow15).
+- DRC of flow14 and everything but slack, clocks, electrical, routing and
+  antenna on flow15 were not run to the end.
 - Mutants: 25 of 30 against 26. The five survivors change no port while the
-  macros are fault-free.
-- Reset recovery in capture reads -0.39 ns at placement parasitics on
-  flow13 (analysis filter active registers 0.64 ns ahead of the mean in
-  capture; the leaf balancing measures in the flow's own mode) and met at
-  routed parasitics; to be watched.
+  macros are fault-free; a second comparison of every port over four
+  stimulus scenarios found no difference.
+- Clock tree spread: met (0.562 ns), kept open until a clean-checkout `make
+  signoff` runs the check.
 - Tie cells: 5,512 in the closure netlist, one per constant pin.
 - The timing models' output hold is optimistic (write_timing_model keeps
   one delay an arc); the integration notes send output hold to the
