@@ -270,6 +270,55 @@ proc rebalance_clock_chains {} {
   return $removed
 }
 
+# SRAM inputs at the end of long wires. repair_design bounds a net's slew
+# at its driver against the tightest limit of its loads, so the wire's own
+# slew degradation up to a macro input is left: on build flow15 an
+# sg13g2_buf_2 had 0.52 ns at its output and A_ADDR[4] of a deskew macro,
+# at the end of 160 fF of wire, 0.70 ns against the macros' 0.595 ns. Each
+# SRAM input over 90% of the macros' limit at this corner gets a buffer of
+# its own, set at the pin and legalised into the channel beside the macro.
+proc macro_input_limit {corner} {
+  global sram_dir
+  set view [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+  set limit ""
+  foreach master [macro_masters] {
+    set file [open $sram_dir/lib/${master}_$view.lib]
+    set text [read $file]
+    close $file
+    foreach {match value} [regexp -all -inline {max_transition\s*:\s*"([0-9.]+)"} $text] {
+      if {$limit eq "" || $value < $limit} { set limit $value }
+    }
+  }
+  if {$limit eq ""} {
+    utl::error FLW 508 "no max_transition in the SRAM views of the $corner corner"
+  }
+  return $limit
+}
+
+proc repeat_macro_inputs {corner} {
+  set block [ord::get_db_block]
+  set bound [expr {0.9 * [macro_input_limit $corner]}]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin [get_pins [inst_name $inst]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew <= $bound} continue
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_macro_input_$added -net_name eco_macro_input_net_$added
+      utl::info FLW 509 [format "macro input %s at %.3f ns gets a buffer of its own" [get_full_name $pin] $slew]
+      incr added
+    }
+  }
+  utl::info FLW 510 [format "macro inputs over %.3f ns buffered: %d" $bound $added]
+}
+
 # The flow's own slew bound on data nets, under the kit's 2.5 ns at slow
 # (route_global.tcl gives the cause). At the extracted wires it is set a
 # little tighter, since the route stage's bound was met on global-route
@@ -286,6 +335,7 @@ if {"fanout" in $repairs} {
 }
 if {"design" in $repairs} {
   repair_design
+  repeat_macro_inputs $corner
 }
 if {"setup" in $repairs} {
   repair_timing -setup -setup_margin 0.02 -skip_buffer_removal -skip_pin_swap

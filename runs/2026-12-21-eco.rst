@@ -4,10 +4,19 @@ Slew bound, clock rebalancing and the flow-mode ECO (build flow14)
 Build flow14 starts from build flow13's hold-stage database (RTL of commit
 d92c921, flow of 45fa6cb to the hold stage, every earlier stage held with
 ``make -o``) and runs global route, detailed route, both ECO stages and
-the finish with the flow of commits 9f5db07, cb5e25b and 5774568, on 8
+the finish with the flow of commit 31ef223 (without its third ECO stage and corner extraction, see below), on 8
 threads. Slack is in ns at the slow corner unless a line names the fast
 one. Before the build, each change was tried in scratch sessions on build
 flow13's databases, as below.
+
+The commits that this record first named did not land: the machine was
+shut down while their hand-in was checked, and the build folders went with
+it. Their content was committed again unchanged as ba1aa4e (bench),
+31ef223 (flow) and bdebcd7 (drop maps), and the record names those. Build
+flow14 ran the flow of 31ef223 without its third ECO stage and without the
+slow and fast corner extraction, which were written after it; build flow15
+ran the third stage on nominal-capacitance parasitics. Neither build
+exists any more; the figures below are as read from them then.
 
 Shift run from the third random start on the final netlist
 -----------------------------------------------------------
@@ -31,7 +40,7 @@ the netlist's comment, before and after the reset) read::
 
 The synthesised netlist has no chains, so its shift leaves the TDR flops
 as they were; the first routed block's chain order happened to leave the
-flop at 0. Commit 3330a6c makes the bench leave test mode through both
+flop at 0. Commit ba1aa4e makes the bench leave test mode through both
 resets, releasing tdr_rst_n before rst_n, and the integration notes (Scan)
 now say so. The bench passes on the RTL (15 of 15 runs, 65 s).
 
@@ -55,7 +64,7 @@ slack                           +0.399        +0.536
 func WNS / TNS (core_clk)       -0.55 / -58.19  -0.55 / -57.75
 ==============================  ============  ============
 
-The slew bound of 1.0 ns that commit 9f5db07 sets at global route
+The slew bound of 1.0 ns that commit 31ef223 sets at global route
 repaired 178 nets (134 resized cells, 116 buffers) but moved this path
 little, since its slews at global route were 0.70 to 0.78 ns. The cells
 that drive the read-select wires at more than a nanosecond of slew show up
@@ -74,10 +83,10 @@ register branch (885 registers) by 0.242 ns behind two delay buffers in
 series, and four smaller branches by 0.19 to 0.28 ns. Group 1 launches
 the read-select registers, so the lateness cost the read-select path
 setup as well as the shift port skew (the analysis filter coefficient
-registers, 0.672 ns after the mean). Commit cb5e25b removes delay buffers
+registers, 0.672 ns after the mean). Commit 31ef223 removes delay buffers
 from the bottom of such chains while a branch's mean stays more than half
 a buffer's delay after the mean of all registers; chains that reach an
-SRAM clock pin are left. Commit 5774568 adds the converse for leaves more
+SRAM clock pin are left. Commit 31ef223 adds the converse for leaves more
 than 0.35 ns ahead of the mean.
 
 Scratch run of the ECO stage's script on flow13's routed database, up to
@@ -216,8 +225,8 @@ on estimated wires; their extracted wires are longer, and sign-off's slow
 corner takes 12% more wire capacitance than the flow's nominal extraction
 (``*C_UNIT 1.12 PF`` in sign-off's slow SPEF, 0.88 at fast, the same
 extraction rules and via resistances otherwise). The flow's own report of
-the same database read -0.41 ns. Commit 90a3a9a makes the ECO extraction
-write those two corner copies, and cc96bea adds a third ECO stage that
+the same database read -0.41 ns. Commit 31ef223 makes the ECO extraction
+write those two corner copies, and 31ef223 adds a third ECO stage that
 repairs setup at slow once more. The capture recovery miss is new: the
 clock rebalancing moved the analysis filter's branches earlier, and the
 rst_n budget counts from the mean arrival register.
@@ -232,7 +241,7 @@ Build flow15: the third ECO stage
 ---------------------------------
 
 Build flow15 is flow14's second-stage database run through the third ECO
-stage of commit cc96bea (slow corner, flow mode, slew, setup and hold on
+stage of commit 31ef223 (slow corner, flow mode, slew, setup and hold on
 the extraction of the first two stages; nominal wire capacitance, since the
 corner SPEFs came after it started) and the finish, on 6 threads::
 

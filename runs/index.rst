@@ -170,7 +170,7 @@ without ABC buffers, unless the row says placed.
      - 
      - Slew bound, clock rebalancing and the flow-mode ECO
    * - Slew bound, clock rebalancing, flow-mode ECO
-     - d92c921 RTL, 45fa6cb flow to the hold stage, 5774568 from global route (build flow14)
+     - d92c921 RTL, 45fa6cb flow to the hold stage, 31ef223 from global route (build flow14)
      - both ECO stages, final, sign-off without drc, own checks, views
      - -0.81 / -0.81 (sign-off); -0.41 flow report
      - -45.05 (sign-off func)
@@ -180,7 +180,7 @@ without ABC buffers, unless the row says placed.
      - 79,454 placed
      - Slew bound, clock rebalancing and the flow-mode ECO
    * - Third ECO stage
-     - flow14's second ECO stage, cc96bea third stage (build flow15)
+     - flow14's second ECO stage, 31ef223 third stage (build flow15)
      - third ECO stage, final, sign-off slack, clocks, electrical, routing, antenna
      - -0.28 / -0.28 (sign-off); -0.05 flow report
      - -9.07 (sign-off func)

@@ -33,14 +33,14 @@ at T = 2.
 The current figures come from builds flow14 and flow15 (run record "Slew
 bound, clock rebalancing and the flow-mode ECO"). Build flow14 takes build
 flow13's clock tree and hold stages (RTL of d92c921, flow of 45fa6cb) and runs global route, detailed
-route, both ECO stages and the finish with the flow of commit 5774568: a
+route, both ECO stages and the finish with the flow of commit 31ef223: a
 slew bound for long nets, clock rebalancing on the extracted wires, the
 first ECO stage in the flow's own mode, and the route stage's antennas
 repaired in the ECO's first routing pass. Build flow15 takes flow14 through
-the third ECO stage of commit cc96bea, which repairs setup again on the
+the third ECO stage of commit 31ef223, which repairs setup again on the
 extraction of the first two; sign-off ran on it for slack, clocks,
 electrical, routing and antenna only. The flow's extraction with the slow
-and fast corners' wire capacitance (90a3a9a and its finish counterpart)
+and fast corners' wire capacitance (31ef223 and its finish counterpart)
 came after both builds. `make signoff` from a clean checkout has not been
 run, so there is no release.
 
