@@ -1,11 +1,11 @@
 Kopernik-SCA design review
 ==========================
 
-The plan was reviewed before any design work by reviewers who saw only the
-requirements and the plan, and a second time later by reading the plan
-against the requirements. Each row below is a fault that was shown with a
-concrete case, the fix that the specification now carries, and the test or
-run that covers it. Bench runs are named by their plusargs.
+The specification was reviewed independently before any design work, with only
+the requirements and the specification to go on, and a second time later by
+reading it against the requirements. Each row below is a fault that was shown
+with a concrete case, the fix that the specification now carries, and the test
+or run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -22,26 +22,26 @@ run that covers it. Bench runs are named by their plusargs.
      - high
      - axi_aclk is an output carrying axi_clk as a forwarded clock, and the
        AXI budgets count from it.
-     - Sign-off timing in func and mbist; bench run test=resets (AXI access
+     - Sign-off timing in func and mbist, and bench run test=resets (AXI access
        in the first cycle after each reset).
    * - R2
      - An MBIST start that crosses as a toggle restarts MBIST in traffic
        after either domain is reset alone.
      - high
-     - Level request with acknowledge; reset release is never a request;
-       starts are refused while the core is in reset; the mask is held
+     - A level request with acknowledge. Reset release is not a request,
+       starts are refused while the core is in reset, and the mask is held
        while the request is up.
      - test=resets, test=mbist_tdr.
    * - R3
-     - scan_en held by case analysis in every mode leaves its reach to every
-       SE and TE pin untimed at 100 MHz.
+     - scan_en held by case analysis in all modes leaves its reach to the
+       SE and TE pins untimed at 100 MHz.
      - medium
      - The shift mode leaves scan_en free with its 4.0 ns budget.
      - Sign-off timing in shift.
    * - R4
      - Power-up SRAM contents leave as valid samples after reset.
      - high
-     - A zero sweep of every macro through the BIST ports after each reset
+     - A zero sweep of each macro through the BIST ports after each reset
        release and each MBIST run, with no window valid meanwhile.
      - Sign-off gatesim from random starts; test=resets.
    * - R5
@@ -56,7 +56,7 @@ run that covers it. Bench runs are named by their plusargs.
        frame.
      - none
      - No change. The frame is the unit of time and the order inside it is
-       transport; latency is defined from frame start to frame start.
+       transport. Latency is defined from frame start to frame start.
      - test=latency under several slot maps.
    * - R7
      - The latency figure left out the prototypes' delay.
@@ -68,8 +68,8 @@ run that covers it. Bench runs are named by their plusargs.
      - An 8-bin carrier with a fractional offset spans 9 destination bins
        and aliases onto bin 0.
      - medium
-     - The interface states the window rule; the reference model rejects a
-       configuration that breaks it.
+     - The specification states the window rule (Frames and positions), and
+       the reference model rejects a configuration that breaks it.
      - Model test of the window rule; test=carriers inside the rule.
    * - R9
      - With one staging register, D reached 127 samples, not 128.
@@ -81,8 +81,8 @@ run that covers it. Bench runs are named by their plusargs.
      - Turned SRAMs' Metal4 supply stripes run parallel to the Metal5
        straps and meet them only by chance.
      - high
-     - TopMetal1 straps feed the macros through stacked vias; no Metal5
-       straps over the macros.
+     - TopMetal1 straps feed the macros through stacked vias, and no Metal5
+       straps run over the macros.
      - Sign-off grid and ir.
    * - R11
      - The outline was sized before scan replacement, so starting
@@ -94,7 +94,7 @@ run that covers it. Bench runs are named by their plusargs.
      - Pin channels of 60 um are about 90% full.
      - medium
      - Channels of about 100 um with only capture flops, pin buffers and
-       hold cells; soft-blocked corridors between back-to-back macros.
+       hold cells, and soft-blocked corridors between back-to-back macros.
      - Global-route overflow and congestion map of the placed design.
    * - R13
      - The first group to shift after capture is unknown to the tester.
@@ -114,7 +114,7 @@ run that covers it. Bench runs are named by their plusargs.
        single-port macro in one cycle, and skipped positions left entries
        that were read as valid 100 frames later.
      - high
-     - The read wins and the write is dropped, and every window waits out
+     - The read wins and the write is dropped, and each window waits out
        its hold-off from the new frame start.
      - test=framing with large depths.
    * - S3
@@ -143,8 +143,8 @@ run that covers it. Bench runs are named by their plusargs.
      - medium
      - ``T = 2``, the allowed value nearest the estimate. The banks keep one
        history macro each, so the block has 10 macros, and the two history
-       macros face each other across one pin channel. The data path's
-       multipliers and transforms were then restructured for area with
+       macros face each other across one pin channel. The multipliers
+       and transforms of the data path were then restructured for area with
        bit-identical results.
      - Synthesis cell counts in the run records; all bench runs.
 
@@ -165,18 +165,19 @@ Severity is what the finding cost at sign-off.
      - Fix, or reason for none
      - Covered by
    * - F1
-     - The SRAM clocks were not a designed branch: store macro 3's clock
-       led its flops by 1.4 ns (setup -2.43 ns at its inputs) and macro
-       4's lagged by 0.6 ns (hold -0.77 ns). The selection by arrival
+     - The SRAM clocks were not a designed branch. The clock of store macro
+       3 led its flops by 1.4 ns (setup -2.43 ns at its inputs), and that
+       of macro 4 lagged by 0.6 ns (hold -0.77 ns). The selection by arrival
        that followed read arrivals that had not been updated, so it chose
        by distance alone.
      - high
      - The lead window (1.13 to 3.44 ns at slow) is derived in the
        specification from the SRAM and flop Liberty tables. Each SRAM clock
-       pin gets a buffer of its own beside the driver of the tree net that
-       gives it the 2.0 ns target, measured at the pin with the buffer in
-       place, and the clock report lists every lead against the window.
-     - scripts/sram_window.py; the clock reports of the tree and the
+       pin gets a buffer beside the driver of the tree net that gives it the
+       2.0 ns target and a second beside the pin, measured at the pin with
+       both in place, and the clock report lists each lead against the
+       window.
+     - scripts/sram_window.py, and the clock reports of the tree and the
        final block (run record "Closure build").
    * - F2
      - One register drove the bit masks of all eight store macros through
@@ -199,8 +200,8 @@ Severity is what the finding cost at sign-off.
      - scan_en reached the functional clock gates' test enables 1.30 ns
        late in shift, through the tree that feeds every SE pin.
      - medium
-     - The test enables of the clock gates get a branch of their own from
-       the port.
+     - The test enables of the clock gates get a separate branch from the
+       port.
      - Sign-off slack in shift.
    * - F5
      - rst_n's test-mode tree missed recovery by 0.20 ns in capture at a
@@ -229,21 +230,22 @@ Severity is what the finding cost at sign-off.
        no strap changes.
      - scripts/grid_drop.py; sign-off ir for both workloads.
    * - F8
-     - Mutants 25 of 30 against 26; no run checked which macros a masked
+     - Mutants 25 of 30 against 26. No run checked which macros a masked
        TDR run covered, and none planted a fault in one macro.
      - medium
      - test=mbist_tdr runs masked TDR MBIST and checks that only selected
        macros report. Two [[fault]] patches plant a read fault in store
        macro 5 and in the analysis history macro, and MBIST reports
-       exactly that macro. The five survivors change no port while the
+       that macro and no other. The five survivors change no port while the
        macros are fault-free (signoff/pending).
      - Sign-off faults (3 of 3); mutants remain open.
    * - F9
      - The timing models timed the AXI ports against core_clk.
      - medium
-     - The model session moves every AXI arc to axi_aclk with the port's
-       forwarding delay; output hold from the model is optimistic and the
-       integration notes send it to the netlist and SPEF.
+     - The model session moves each AXI arc to axi_aclk with the forwarding
+       delay of the port. Output hold from the model is optimistic, and
+       Kopernik-SCA integration notes, Hand-off views, have it checked on
+       the netlist and SPEF.
      - make views and its read-back.
 
 Routed figures of the closure flow, from build flow14 (run record "Slew
@@ -251,20 +253,20 @@ bound, clock rebalancing and the flow-mode ECO"), against build flow13d:
 
 * F1: all ten SRAM leads inside the window after routing (1.31 to
   1.98 ns), and no clock pin over 150 ps at slow (139.5 ps worst).
-* F2 and F3: the store read-select fan-in, -0.93 ns on flow13d, meets
-  timing; the ECO's slew bound buffers the single-size cells that drove the
-  strip crossings. Capacitance and fanout pass. Setup -0.81 ns remains on
-  the store write-data registers, through fanout buffers that the first
-  ECO stage timed on estimated wires, and 20 SRAM input pins are over their
-  slew limit. Open.
+* F2 and F3: the store read-select fan-in, -0.93 ns on flow13d, meets timing,
+  and the slew bound of the ECO buffers the single-size cells that drove the
+  strip crossings. Capacitance and fanout pass. Setup -0.81 ns remains on the
+  store write-data registers, through fanout buffers that the first ECO stage
+  timed on estimated wires, and 20 SRAM input pins are over their slew limit.
+  Open.
 * F4: shift setup -0.05 ns from scan_en to 9 clock-gate test enables
   (flow13d -0.15 ns, first routed block -1.30 ns). Open.
 * F5: rst_n recovery in capture misses by 0.47 ns at the analysis
   filter's active registers, whose branches the ECO's clock rebalancing
   moved earlier. Open.
-* F6: port skew passes in func, mbist and capture; 0.534 ns in shift on
+* F6: port skew passes in func, mbist and capture. Shift has 0.534 ns on
   10 coefficient registers (flow13d 0.672 ns on 29). Open.
 * F7: the IR drop of both workloads, 1.11% and 0.34%, with drop maps, in
   the run record.
-* F8: unchanged, 25 of 30; a second comparison of every port found the
+* F8: unchanged at 25 of 30. A second comparison of all ports found the
   five survivors unobservable.

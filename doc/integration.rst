@@ -1,10 +1,9 @@
 Kopernik-SCA integration notes
 ==============================
 
-These notes are for the chip team that places four copies of ``sca``, one
-per destination port group. ``sca`` is a flat hard block that is routed on
-Metal1 to TopMetal1 and leaves TopMetal2 to the chip. The ports and
-registers are in Kopernik-SCA interface.
+``sca`` is a flat hard block that is routed on Metal1 to TopMetal1 and
+leaves TopMetal2 to the chip. The chip places four copies, one per destination
+port group. The ports and registers are specified in Kopernik-SCA interface.
 
 Footprint and pins
 ------------------
@@ -37,18 +36,18 @@ north edge has no pins, because the SRAM strips stand along it.
      - 
      - none
 
-Every signal pin is a shape 0.2 um wide and 0.72 um deep that touches the
-block edge, and no pin lies within 20 um of a corner. The exact positions are in
-``sca.lef``. The block was timed with an sg13g2_buf_4 driving every input
-and 20 fF on every output.
+Each signal pin is a shape 0.2 um wide and 0.72 um deep that touches the block
+edge, and no pin lies within 20 um of a corner. The pin positions are given in
+``sca.lef``. The block was timed with an sg13g2_buf_4 driving each input and
+20 fF on each output.
 
 Keep-outs
 ---------
 
 The abstract obstructs Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1
 over the whole outline, so the chip must route nothing on those layers over
-the block. Signals reach the pins from outside the outline on the pin's own
-layer. TopMetal2 is not obstructed and is left for the chip's power grid
+the block. Signals reach the pins from outside the outline on the layer of
+the pin. TopMetal2 is not obstructed and is left for the chip's power grid
 and for chip signals that cross the block.
 
 Power
@@ -59,8 +58,8 @@ north-south over the whole block. The chip's TopMetal2 grid must feed each
 rail through five taps spread along the long axis. Each tap lands on the
 rail's TopMetal1 strap nearest to x = W(1, 3, 5, 7, 9)/10 at the core's
 mid-height, where W is the width of the core. These are the feed points at
-which the sign-off IR analysis applies the supply, so a tap placed
-elsewhere is not covered by the block's IR results. In block coordinates
+which the sign-off IR analysis applies the supply, and a tap placed
+elsewhere is not covered by the IR results of the block. In block coordinates
 (um, origin at the south-west corner of the outline) the taps are:
 
 .. list-table::
@@ -79,16 +78,16 @@ elsewhere is not covered by the block's IR results. In block coordinates
 The coordinates follow the power grid, so they are taken again from the
 final database whenever the grid changes.
 
-The block's static drop budget is 2% per rail at 1.25 times the power of
+The static drop budget of the block is 2% per rail at 1.25 times the power of
 either workload (all 32 slots carrying full-scale carriers, and scan shift
-at 50% scan-data toggle). The drop in the chip grid down to the taps comes
-on top of it, so the chip keeps its own share of the supply budget.
+at 50% scan-data toggle). The drop in the chip grid down to the taps adds to
+it, and the chip must keep a share of the supply budget for that drop.
 
 Clocks
 ------
 
 Drive core_clk at 7.0 ns (142.86 MHz) in functional and MBIST modes and in
-scan capture, and at 10.0 ns in scan shift. The block makes its own AXI clock
+scan capture, and at 10.0 ns in scan shift. The block generates the AXI clock
 by dividing core_clk by two behind a clock gate, and forwards it on
 ``axi_aclk``. Clock the chip's AXI master for this block from axi_aclk, or
 from a clock balanced to it. The AXI budgets of 7.0 ns each way count from
@@ -148,9 +147,8 @@ tdr_tdi from tck, and samples tdr_tdo on tck. The block samples the strobes
 on the rising edge of tck while tdr_sel is high, and tdr_tdo is bit 0 of its
 24-bit shift register. Inputs and outputs are timed at 22 ns each way
 against tck (44% of the period). A capture, a number of shifts and an update
-make one access, and the fields are given in Kopernik-SCA interface. A TDR
-start is refused while the core is in reset, and the interface gives how the
-refusal is reported.
+make one access. The fields, and how a TDR start is refused while the core is
+in reset, are given in Kopernik-SCA interface, TDR segment.
 
 Scan
 ----
@@ -163,15 +161,15 @@ compression stays at chip top.
 Hold test_mode high in capture and shift. In shift, group g clocks on the
 core_clk edges where the block's shift-phase counter equals g. The counter
 is cleared while scan_en is low, so after scan_en rises group 0 takes the
-first edge, then groups 1, 2 and 3. One shift of every chain therefore takes
+first edge, then groups 1, 2 and 3. One shift of all chains therefore takes
 four core_clk edges, and each edge clocks about a quarter of the scan
 flops. For example, loading chains of 277 flops takes 4 x 277 = 1108 edges
 at 10.0 ns. The tester must lower scan_en for capture and raise it again
 for the next load, which restarts the counter at group 0.
 
-Leave test mode through both resets: hold rst_n and tdr_rst_n low while
-test_mode falls, and release tdr_rst_n before rst_n. Shift leaves pattern
-data in every scan flop, the TDR's MBIST request among them. A request that
+To leave test mode, hold rst_n and tdr_rst_n low while test_mode falls, and
+release tdr_rst_n before rst_n. Shift leaves pattern data in all scan flops,
+including the MBIST request flop of the TDR. A request that
 is still up when the core leaves reset is acknowledged as aborted, so with
 tdr_rst_n left high the first STATUS read after the return can show the
 aborted bit.
@@ -213,7 +211,7 @@ fails the target.
      - Abstract with the outline, the signal pins on their edges and layers,
        VDD and VSS on TopMetal1, and obstructions over the whole outline on
        Metal1 to TopMetal1
-     - OpenROAD, which checks the outline, every pin's edge and layer, the
+     - OpenROAD, which checks the outline, the edge and layer of each pin, the
        supply pins and the obstructions
    * - ``sca_slow.lib``, ``sca_fast.lib``
      - Timing models of the functional mode at slow (1.08 V, 125 C) and
@@ -225,7 +223,7 @@ fails the target.
    * - ``sca_mbist.sdc``, ``sca_capture.sdc``, ``sca_shift.sdc``
      - Constraints of MBIST, scan capture and scan shift after the clock
        tree
-     - OpenSTA, each into a mode of its own with the netlist
+     - OpenSTA, each into a separate mode with the netlist
    * - ``sca.v``, ``sca.spef``
      - Final netlist without fill, and its extracted parasitics
      - OpenSTA (read_verilog and read_spef)
@@ -241,19 +239,19 @@ fails the target.
 Every object that a constraints file names must be found in the netlist,
 since OpenSTA would otherwise only warn.
 
-Each timing model is written in a session that holds its own corner alone,
+Each timing model is written in a session that holds only its corner,
 so that the fast model carries the fast clock-to-output delays and shows the
 hold margins of the fast corner. Both models are of the functional mode. The
 models carry no OCV derating, and they have no pg_pin entries for VDD and
 VSS.
 
 Use the models to place and time the four copies in the functional mode. As
-in the block's own constraints, the AXI ports are timed against axi_aclk at
-its pin: their setup and hold arcs and their clock-to-output arcs start at
+in the constraints of the block, the AXI ports are timed against axi_aclk at
+its pin. Their setup and hold arcs and their clock-to-output arcs start at
 axi_aclk, and the arc from core_clk to axi_aclk carries the forwarding
 delay (2.88 ns at slow and 1.26 ns at fast with 20 fF on axi_aclk, on
 build flow14). A timing arc from an output pin is unusual in Liberty, and
-OpenSTA warns on every one of them (STA-1212) while it reads the model, but
+OpenSTA warns on each of them (STA-1212) while it reads the model, but
 it times them. With axi_aclk defined as shown under Clocks, and the chip's
 AXI delays applied against that clock, the AXI paths need no exception. A
 timing tool that drops arcs from an output pin cannot use the models for

@@ -156,8 +156,8 @@ Both streams carry one sample per cycle. A frame is 32 cycles, and
 The channelizer sends each of the 32 slots once per frame in any order. The
 output leaves in position order, so ``out_slot`` follows the output map, and
 positions that the map disables, or whose window is not valid, have
-out_valid low. A router must align to ``out_frame`` and may ignore every
-other output while out_valid is low.
+out_valid low. A router must align to ``out_frame`` and may ignore all
+other outputs while out_valid is low.
 
 Timing at the ports
 -------------------
@@ -183,7 +183,7 @@ Timing at the ports
 Register map
 ------------
 
-Addresses are byte offsets. Every register is one 32-bit word and honours
+Addresses are byte offsets. Each register is one 32-bit word and honours
 the byte strobes. Unused bits read 0. An access to an address that is not
 listed gets SLVERR, and a read of it returns 0.
 
@@ -222,8 +222,8 @@ listed gets SLVERR, and a read of it returns 0.
      - PROTO_COMMIT
      - RW
      - 0
-     - [0] synthesis, [1] analysis. Writing 1 requests a commit; the bit
-       reads 1 until the copy is made. Writing 0 has no effect.
+     - [0] synthesis, [1] analysis. Writing 1 requests a commit, and the
+       bit reads 1 until the copy is made. Writing 0 has no effect.
    * - 0x014
      - MBIST_CONTROL
      - RW
@@ -248,8 +248,8 @@ listed gets SLVERR, and a read of it returns 0.
      - DEPTH[p]
      - RW
      - 0
-     - [7:0] deskew depth of position p in frames; a value above 128 is
-       stored as 128
+     - [7:0] deskew depth of position p in frames. A value above 128 is
+       stored as 128.
    * - 0x180 + 4p
      - CORRECTION[p]
      - RW
@@ -271,9 +271,9 @@ listed gets SLVERR, and a read of it returns 0.
      - 16384 for i >= 8(T - 1), else 0
      - [15:0] shadow coefficient ``ha[i]``, i below 8T
 
-Macros are numbered as in Kopernik-SCA specification, Memories: 0 to 7 are
-the store macros of bins 0 to 7, 8 is the synthesis history macro and 9 the
-analysis history macro.
+Macros are numbered as in Kopernik-SCA specification, Memories. Macros 0 to
+7 are the store macros of bins 0 to 7, 8 is the synthesis history macro and
+9 the analysis history macro.
 
 AXI4-Lite behaviour
 -------------------
@@ -284,9 +284,6 @@ until the other has arrived. The write is then made, and the response stays
 valid until axi_bready. A read returns its data one or two axi_aclk cycles
 after the address, and holds it until axi_rready. Responses are OKAY, or
 SLVERR for an address that is not listed.
-
-When a read and a write of the same register are accepted in the same cycle,
-the read returns the value from before the write.
 
 While rst_n is low, and until the reset release has passed its synchroniser,
 axi_awready, axi_wready, axi_arready, axi_bvalid and axi_rvalid are low. The
@@ -321,7 +318,7 @@ Requests that meet on one resource
    * - MBIST run versus traffic
      - From the cycle the run starts, no window is valid, and the store and
        history are not written by the data path. After the run and its sweep,
-       every window waits out its hold-off from the next frame start.
+       each window waits out its hold-off from the next frame start.
    * - Window enabled, disabled or reconfigured in mid-traffic
      - Only that window's outputs change. A re-enabled window is invalid for
        ``Dmax + 1 + 2(T - 1)`` frames.
@@ -335,13 +332,13 @@ Resets
    * - Reset
      - What it does
    * - rst_n alone
-     - Resets the core and AXI domains. The data path, configuration and
-       MBIST state return to their reset values, every window is disabled,
-       the block unlocks, and axi_aclk stops low. AXI accepts nothing until
-       the release has been synchronised. After release the initialisation
-       sweep runs (256 cycles). A TDR request already up after the release
-       is acknowledged with the aborted bit and starts no run. The TDR's
-       own state is kept.
+     - Resets the core and AXI domains. The data path, configuration and MBIST
+       state return to their reset values, all windows are disabled, the block
+       unlocks, and axi_aclk stops low. AXI accepts nothing until the release
+       has been synchronised (see AXI4-Lite behaviour). After release the
+       initialisation sweep runs (256 cycles). A TDR request already up after
+       the release is acknowledged with the aborted bit and starts no run. The
+       TDR state is kept.
    * - tdr_rst_n alone
      - Resets the TDR shift and update registers and drops its request. The
        TDR ignores capture, shift and update and drives tdr_tdo low while
@@ -379,7 +376,7 @@ shift register to the update fields. tdr_tdo is bit 0 of the shift register.
      - aborted
    * - [16]
      - 
-     - refused: a start arrived while the core was in reset
+     - refused, set when a start arrived while the core was in reset
    * - [17]
      - 
      - core in reset
@@ -387,4 +384,6 @@ shift register to the update fields. tdr_tdo is bit 0 of the shift register.
      - 
      - 0
 
-A start is refused while the core is in reset, and while a request is up.
+A start is refused while the core is in reset, and ignored while a request
+or its acknowledge is still up. Only a refusal sets bit [16], and the next
+accepted start clears it.

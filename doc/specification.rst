@@ -8,26 +8,25 @@ slots of the analysis channelizer, aligns them in time and phase, rebuilds up
 to four carriers as wideband streams, moves each carrier by a fractional
 offset onto the destination grid, and splits it again into subchannels for
 the router. It is one flat block in IHP SG13G2 at 7.0 ns (142.86 MHz). The
-customer's estimate was about 34,000 placed cells and 12 SRAM macros; with
-the taps per branch set by the first synthesis (see Sizing) it has 10
-macros.
+estimate was about 34,000 placed cells and 12 SRAM macros. With the taps per
+branch set by the first synthesis (see Sizing), the block has 10 macros.
 
-This document is the plan of the block. The ports and registers are given in
-Kopernik-SCA interface, and the review of the plan in Kopernik-SCA design
-review.
+The ports and registers are given in Kopernik-SCA interface, and the review
+of this specification in Kopernik-SCA design review.
 
 Frames and positions
 --------------------
 
 A frame is 32 cycles and carries one sample of each of the 32 input slots.
-Every sample of a frame stands for the same instant, so the frame is the unit
-of time and the order of samples inside a frame is only transport.
+All samples of a frame stand for the same instant. The frame is therefore the
+unit of time, and the order of samples inside a frame is only transport.
 
-Inside the block a sample is named by its position ``p = 8w + b``, where
-``w`` (0 to 3) is the window and ``b`` (0 to 7) the bin. A window carries one
-carrier of 1 to 8 adjacent bins, and its unused bins carry zero, so the block
-aggregates up to four carriers. The slot map gives each input slot a position,
-and the output map gives each position a destination slot.
+Inside the block a sample is named by its position ``p = 8w + b``, where ``w``
+(0 to 3) is the window and ``b`` (0 to 7) the bin. A window carries one
+carrier of 1 to 8 adjacent bins, and its unused bins carry zero. With four
+windows, the block aggregates up to four carriers. The slot map gives each
+input slot a position, and the output map gives each position a destination
+slot.
 
 A carrier's occupied band plus its fractional offset must stay inside its
 window's eight bins, because the 8-point transforms alias anything beyond.
@@ -79,16 +78,16 @@ Number formats
 ~~~~~~~~~~~~~~
 
 All samples are two's complement, I and Q alike. Coefficients are 16-bit
-signed with 14 fraction bits (Q2.14), so 16384 is exactly 1.0. This keeps an
-identity correction, a delta prototype and a zero-offset NCO exact.
+signed with 14 fraction bits (Q2.14), in which 16384 stands for 1.0. This
+keeps an identity correction, a delta prototype and a zero-offset NCO exact.
 
-Every stage computes its sum exactly and rounds once. ``rnd(x, k)`` is
-``floor((x + 2^(k-1)) / 2^k)``, an arithmetic shift with round half up.
+Each stage computes its sum at full precision and rounds once. ``rnd(x, k)``
+is ``floor((x + 2^(k-1)) / 2^k)``, an arithmetic shift with round half up.
 ``satN(x)`` limits ``x`` to the signed N-bit range.
 
-Notation below: ``x_G[p]`` is the input sample of position ``p`` in input
-frame ``G``; the other letters name the output of each stage in bank frame
-``j``.
+In the equations below, ``x_G[p]`` is the input sample of position ``p`` in
+input frame ``G``, and the other letters name the output of each stage in bank
+frame ``j``.
 
 Input and framing
 ~~~~~~~~~~~~~~~~~
@@ -108,12 +107,12 @@ counter follows it:
 * With no ``in_frame`` the counter runs on, and each wrap starts a new frame.
 * A cycle with ``in_valid`` low counts one valid gap, from the lock cycle
   on.
-* Every repeat of a slot index within one frame counts one duplicate slot,
+* Each repeat of a slot index within one frame counts one duplicate slot,
   whether or not the slot map enables the slot. The later sample replaces the
   earlier one. The slot index of a cycle with ``in_valid`` low is ignored.
 
 The four counters saturate at 255 and are cleared through the register
-``FRAME_ERRORS``. Framing errors never stall the pipeline.
+``FRAME_ERRORS``. Framing errors do not stall the pipeline.
 
 A valid sample of slot ``s`` is written to the position given by the slot map
 when the slot is enabled there, and dropped otherwise. A position that
@@ -130,34 +129,35 @@ reads), for every position in order::
     d_j[p] = x_(j-1-D_p)[p]
 
 Each position has two staging registers of 24 bits, used in turn by frame
-parity, so an arriving sample goes into the register of its frame's parity
-while the other register is read. Macro ``b`` holds bin ``b`` of all four
-windows as four rings of 128 samples, two samples to a 48-bit word, and each
-half is written alone through the bit mask. The ring of window ``w`` fills
-word addresses ``64w`` to ``64w + 63``, and sample index ``i`` (the input
-frame number modulo 128) sits in word ``64w + i[6:1]``, low half for even
-``i``.
+parity. An arriving sample goes into the register that matches the parity of
+its frame while the other register is read. Macro ``b`` holds bin ``b`` of all
+four windows as four rings of 128 samples, two samples to a 48-bit word, and
+each half is written alone through the bit mask. The ring of window ``w``
+fills word addresses ``64w`` to ``64w + 63``, and sample index ``i`` (the
+input frame number modulo 128) sits in word ``64w + i[6:1]``, low half for
+even ``i``.
 
 The store works to a fixed schedule. In cycle ``k = p`` of its frame ``j`` it
 reads position ``p`` from macro ``b = p mod 8`` at sample index
 ``(j - 1 - D_p) mod 128``. In cycle ``k + 1`` it writes the staged sample of
 frame ``j - 1`` of the same position into the same macro at index
-``(j - 1) mod 128``. Reads walk the macros in turn, so a read never meets a
-write on one macro. Every ring entry is read before it is overwritten, so
+``(j - 1) mod 128``. Because reads walk the macros in turn, a read and a
+write do not meet on one macro. Each ring entry is read before it is
+overwritten, so
 ``D_p = 128`` reads the entry that is rewritten in the next cycle. With
 ``D_p = 0`` the sample comes from the staging register.
 
 After an off-time frame start the store begins a new schedule at position 0.
 The write that was due in that cycle is dropped, so the read wins. Positions
 not visited in the cut frame keep stale ring entries, which the hold-off
-below keeps away from the output. The cut frame itself is invalid in every
-window, because its transforms were left with part of a window.
+below keeps away from the output. The cut frame itself is invalid in all
+windows, because its transforms were left with part of a window.
 
-The store's frame is the synthesis bank's gather frame, and counts in ``F``.
+The store frame is the gather frame of the synthesis bank and counts in ``F``.
 
-Each store macro has its own write data and mask registers (``write_data_q``
-and ``write_odd_q`` in ``g_bin[b]``), and the floorplan places them in that
-macro's pin channel beside its DIN and BM pins. In the first layout one
+Each store macro has separate write data and mask registers (``write_data_q``
+and ``write_odd_q`` in ``g_bin[b]``), and the floorplan places them in the pin
+channel of that macro beside its DIN and BM pins. In the first layout one
 register drove the bit masks of all eight macros over about 1,100 um
 through a chain of small buffers, and setup failed at the macro pins. With
 a copy per macro each net reaches one macro only. The copies load the same
@@ -231,15 +231,15 @@ window's offset ``f_w`` with wrap, and written back in the same cycle::
     phi_w = (phi_w + f_w) mod 2^24
 
 ``C(a)`` and ``S(a)`` are ``16384 * cos(2*pi*a/1024)`` and
-``16384 * sin(2*pi*a/1024)`` rounded to the nearest integer, so a positive
-offset moves the carrier up in frequency. An offset of ``f`` moves the
-carrier by ``8 * f / 2^24`` bins. The table is built from one quarter wave by
-symmetry and is generated with its generator in the repository.
+``16384 * sin(2*pi*a/1024)`` rounded to the nearest integer. With this sign
+convention, a positive offset moves the carrier up in frequency, and an offset
+of ``f`` moves it by ``8 * f / 2^24`` bins. The table holds one quarter wave
+and builds the rest by symmetry (scripts/gen_sincos.py generates it).
 
 The phase runs on across frames and across offset changes. When the
-window's hold-off is loaded (see Hold-off), the window's first sample of that
-frame is mixed with phase 0, and the phase advances from there, so every
-valid output has a known phase.
+hold-off of a window is loaded (see Hold-off), the first sample of the window
+in that frame is mixed with phase 0, and the phase advances from there. Each
+valid output therefore has a known phase.
 
 OFFSET is read as a two's complement number, so the shift runs from -4 bins
 (0x800000) to just under +4 bins. Bin ``k`` of a window spans ``k - 0.5``
@@ -271,13 +271,13 @@ Position ``p`` of output frame ``j`` leaves in cycle ``p`` of that frame::
 window is valid in frame ``j`` (see Hold-off). ``out_slot`` carries the
 position's destination slot. While ``out_valid`` is low, ``out_slot``,
 ``out_i`` and ``out_q`` are zero. ``out_frame`` marks cycle 0 of every output
-frame, whatever ``out_valid`` is, exactly ``L0`` cycles after the
+frame, whatever ``out_valid`` is, ``L0`` cycles after the
 ``in_frame`` (or counter wrap) that started input frame ``j``.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
 
-Every configuration item fits one 32-bit word, so a write is atomic. The
+Because each configuration item fits one 32-bit word, a write is atomic. The
 window enables, the carrier offsets and the prototype commit bits are sampled
 at the start of each input frame, and apply to the whole of that frame's
 processing, bank by bank. A write whose response completes at least 4 core
@@ -289,11 +289,11 @@ only while the window is disabled, from three frames after the frame start
 at which the disable applies, since the frames before it are still in the
 pipeline. Otherwise the change takes effect at an unspecified cycle.
 
-Each bank's prototype has an active and a shadow set. Writes and reads go to
-the shadow set. A commit bit copies the shadow set to the active set at the
-start of the next input frame, and each bank uses the new set from that
-frame on. The commit bit reads 1 until the copy has been made. A commit made
-before the block locks is taken at the lock frame.
+The prototype of each bank has an active and a shadow set. Writes and reads go
+to the shadow set. A commit bit copies the shadow set to the active set at the
+start of the next input frame, and each bank uses the new set from that frame
+on. The commit bit reads 1 until the copy has been made. A commit made before
+the block locks is taken at the lock frame.
 
 Hold-off
 ~~~~~~~~
@@ -308,7 +308,7 @@ any of these events: the window's enable rises (as sampled), the block locks
 to its first frame start, an off-time frame start begins ``G``, or an MBIST
 run or initialisation sweep ended before ``G`` started. Otherwise ``H_w``
 counts down to 0. The window is valid in frame ``G`` when its enable is set
-and ``H_w`` is 0 after this update. While the block is unlocked, and for every
+and ``H_w`` is 0 after this update. While the block is unlocked, and for each
 frame that starts while a sweep or an MBIST run is in progress, no window is
 valid. From the cycle a run or sweep begins, samples already in the pipeline
 leave invalid too, since they may have read macros under test.
@@ -331,15 +331,17 @@ to the frame start of the output frame that carries its main response::
 port, the same for every slot map and depth. It must be at most 64. The
 design value is given in Kopernik-SCA interface, Timing at the ports.
 
-``F`` is the banks' frame delay: the store's gather frame plus the frames by
-which the prototypes' main taps lag. A matched pair of prototypes, in which
-the analysis prototype is the synthesis prototype with the taps of each branch
-in reverse order (``ha[8t + n] = hs[8(T-1-t) + n]``), puts the main response
-``T - 1`` frames after the gather, so ``F = T``: 2, 3 and 4 frames for
-``T`` = 2, 3 and 4. The reset prototypes form such a pair: ``hs`` is 16384 at
-``t = 0`` and ``ha`` is 16384 at ``t = T - 1``, zero elsewhere, so a reset
-block with all windows enabled passes each sample through with a delay of
-``F`` frames and a rounding error of at most one LSB.
+``F`` is the frame delay of the banks. It is the gather frame of the store
+plus the frames by which the main taps of the prototypes lag. A matched pair
+of prototypes, in which the analysis prototype is the synthesis prototype
+with the taps of each branch in reverse order
+(``ha[8t + n] = hs[8(T-1-t) + n]``), puts the main response ``T - 1`` frames
+after the gather, which gives ``F = T`` (2, 3 and 4 frames for ``T`` = 2, 3
+and 4). The reset prototypes form such a pair, with ``hs`` 16384 at
+``t = 0``, ``ha`` 16384 at ``t = T - 1`` and both zero elsewhere. With the
+reset configuration and all windows enabled, the block therefore passes each
+sample through with a delay of ``F`` frames and a rounding error of at most
+one LSB.
 
 The block takes one sample in and gives one sample out every cycle. With all
 32 positions enabled, 1000 cycles of steady state carry 1000 valid output
@@ -349,10 +351,10 @@ Memories
 --------
 
 SRAM clock to read data at the slow corner is 5.26 to 5.50 ns of the 7.0 ns
-period. Every macro's read data is therefore captured by flops next to its
-DOUT pins, with no logic in between, and only then crosses the strips. The
+period. The read data of each macro is therefore captured by flops next to
+its DOUT pins, with no logic in between, and only then crosses the strips. The
 macro clock may lead its capture flops. ``A_DLY`` and ``B_DLY`` are tied to 1.
-MBIST drives the macros' own BIST ports, selected by ``BIST_EN``.
+MBIST drives the BIST ports of the macros, selected by ``BIST_EN``.
 
 .. list-table::
    :header-rows: 1
@@ -369,15 +371,15 @@ MBIST drives the macros' own BIST ports, selected by ``BIST_EN``.
      - ``sca_synth``
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - ``v`` of frame ``j - 1`` onwards
-   * - 8 + T - 1 to 6 + 2T
+   * - 8 + T - 1 to 5 + 2T
      - ``sca_analysis``
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - ``m`` of frame ``j - 1`` onwards
 
-After every reset release, and after every MBIST run, an initialisation sweep
-writes zero to every word of every macro through the BIST ports (256 cycles).
-No window is valid meanwhile, so the output never carries power-up contents,
-and gate-level runs from random starts match the model.
+After each reset release and each MBIST run, an initialisation sweep writes
+zero to all words of all macros through the BIST ports (256 cycles). No window
+is valid meanwhile (see Hold-off). The output therefore carries no power-up
+contents, and gate-level runs from random starts match the model.
 
 MBIST
 -----
@@ -428,8 +430,8 @@ clear could cut a pulse short on the forwarded clock, which the chip's AXI
 master would take as a clock edge. axi_aclk therefore stays low from two
 core cycles after rst_n falls until two cycles after it rises. In scan
 capture the gate is open and axi_clk equals core_clk. In scan shift the gate
-opens with its scan group (see Test), so the AXI flops shift on their group's
-edges like every other scan flop.
+opens with its scan group (see Test), so the AXI flops shift on the edges of
+their group like all other scan flops.
 
 rst_n resets the core and AXI domains, with asynchronous assertion and release
 synchronised on core_clk. tdr_rst_n resets the tck domain, with release
@@ -494,21 +496,21 @@ Test
 All flops are scanned except clock and reset generation. There are 32
 chains, scan_in[31:0] on the west edge and scan_out[31:0] on the east edge,
 stitched by location from west to east, with lengths within 2%. The chains
-form four groups of eight. Each group's flops sit behind a group clock gate
-``u_clkrst/u_group_gate_g`` at the root of the tree. In shift a group's gate
-opens on the edges where a 2-bit shift-phase counter equals the group number.
-The counter is cleared while scan_en is 0, so group 0 always takes the first
-shift edge, group 1 the second, and so on. Each group holds 25% of the scan
-flops against the limit of 27%, and the groups interleave across the die to
-spread shift current. Functional clock gates are sg13g2_slgcp_1 with the test
-enable on scan_en.
+form four groups of eight. The flops of each group sit behind a group clock
+gate ``u_clkrst/u_group_gate_g`` at the root of the tree. In shift a group's
+gate opens on the edges where a 2-bit shift-phase counter equals the group
+number. The counter is cleared while scan_en is 0, so group 0 always takes the
+first shift edge, group 1 the second, and so on. Each group holds 25% of the
+scan flops against the limit of 27%, and the groups interleave across the die
+to spread shift current. Functional clock gates are sg13g2_slgcp_1 with the
+test enable on scan_en.
 
-The test enables of the 411 functional clock gates have a scan_en branch of
-their own from the port, apart from the tree that feeds every scan flop's
-SCE pin. The gates sit part way down the tree, ahead of their flops,
+The test enables of the 411 functional clock gates take scan_en on a branch
+from the port, apart from the tree that feeds the SCE pins of the scan
+flops. The gates sit part way down the tree, ahead of their flops,
 and in shift scan_en arrives 4.0 ns after the mean clock. A gate whose clock
 runs ``a`` ahead of the mean therefore leaves its test enable
-10 - 4.0 - a - 0.2 ns less the gate's setup, for example 3.6 ns for a gate
+10 - 4.0 - a - 0.21 ns less the gate's setup, for example 3.6 ns for a gate
 2.2 ns ahead, where an SE pin at the mean has 5.8 ns. Through the shared
 tree, which is built for 9,000 pins, scan_en reached the gates 1.30 ns late
 on the first routed block.
@@ -580,8 +582,8 @@ database of build flow10 (scripts/area_by_kind.py):
 The flops are the largest share after the macros, because every register
 carries a reset pin and a scan multiplexer (a sg13g2_sdfrbpq_1 is 16.8 x 3.78 um, 63.5 um2)
 and the data path keeps its samples, products and transform words in
-registers. Each flop without a reset holds its reset pin with a tie cell of
-its own.
+registers. Each flop without a reset has its reset pin held by a separate tie
+cell.
 
 Floorplan
 ---------
@@ -604,30 +606,31 @@ The outline is fixed at RTL freeze. The scan netlist and its ties take
      - 2663.52
      - 1345.68
 
-The floorplan stage stops if the netlist's share of that core leaves
-53 +/- 1%.
+The floorplan stage stops if the utilisation of that core by the netlist
+falls outside 53 +/- 1%.
 
-The macros stand upright in one row along the north edge, from west to east
-the eight store macros by bin, then the synthesis and the analysis history.
-They form facing pairs: the west macro of a pair is turned R90 and the east
-one MXR90, so their pin edges face each other across a 100 um channel, and
-pairs stand back to back across 20 um corridors. The read data is captured
-beside the DOUT pins: each capture flop is fixed at the end of the row next to
-its pin, and a soft blockage keeps other logic out of the channel. The data
+The macros stand upright in one row along the north edge. From west to east
+they are the eight store macros by bin, then the synthesis and the analysis
+history. They form facing pairs. The west macro of a pair is turned R90 and
+the east one MXR90, so that their pin edges face each other across a 100 um
+channel, and pairs stand back to back across 20 um corridors. The read data
+is captured beside the DOUT pins. Each capture flop is fixed at the end of the
+row next to its pin, and a soft blockage keeps other logic out of the
+channel. The data
 path runs west to east below the strips, in a band 610 um to 720 um tall.
 
 The sample input and scan_in are on the west edge, the sample output and
 scan_out on the east edge, and the clocks, resets, AXI4-Lite and TDR ports on
 the south edge. West and east pins are on Metal3 and south pins on Metal2.
-Each scan pin sits at the height of its chain's first or last flop.
+Each scan pin sits at the height of the first or last flop of its chain.
 
 Signals and clocks route on Metal2 to TopMetal1. The grid has Metal1 rails,
 Metal5 straps running east-west over the logic (2.2 um wide, 37.8 um pitch)
 and TopMetal1 straps running north-south over the whole core (4.0 um wide,
-50 um pitch), which are the block's supply pins. Metal5 stays off the macros
-so that signals can cross the strips there. The macros' Metal4 supply stripes
-run east-west under the TopMetal1 straps, which feed them through stacked
-vias at every crossing.
+50 um pitch), which are the supply pins of the block. Metal5 stays off the
+macros so that signals can cross the strips there. The macros' Metal4 supply
+stripes run east-west under the TopMetal1 straps, which feed them through
+stacked vias at every crossing.
 
 The chip's TopMetal2 grid feeds each rail at five taps along the long axis.
 For the static drop the feed points are placed on the rail's TopMetal1 strap
@@ -649,8 +652,8 @@ TopVia1 where a Metal5 strap meets a TopMetal1 strap. The load is spread
 evenly over the core, SRAMs included. The rails, each lumped per Metal5
 pitch, draw it where there are rows, and the TopMetal1 straps draw it
 directly over the SRAM strips. Neither Metal5 nor rails cross the strips,
-and the macros' own Metal4 stripes are left out, which is pessimistic. The
-chip grid's drop above the taps is not included.
+and the Metal4 stripes of the macros are left out, which is pessimistic. The
+drop in the chip grid above the taps is not included.
 
 The first routed block drew 128 mW on the functional workload at typical.
 At 1.25 times that (160 mW, 133 mA at 1.2 V) the mesh gives:
@@ -709,14 +712,15 @@ current east-west like the rest of the core, the worst would be about
 
 The limit is 2% of 1.2 V (24 mV) per rail at 1.25 times a workload's
 power, which the functional workload meets with 7 mV to spare on VSS. The
-shift workload has not been measured. Its drop is 1.25 times its power in
-mW times 0.106 mV, and it meets the limit up to 181 mW.
+shift workload drops 1.25 times its power in mW times 0.106 mV, and it meets
+the limit up to 181 mW. Sign-off measured 4.12 mV (0.34%) for it at 50.0 mW
+on build flow14.
 
 Most of the drop is on TopMetal1, so that is the layer to widen. Straps of
 8 um instead of 4 um bring the worst drop at 160 mW to 10.9 mV (VDD) and
 11.8 mV (VSS), about 30% less. Metal5 of 4.4 um gains only 14%, and Metal5
 at half the pitch 20%, at the cost of signal tracks that cross the strips.
-Neither change is needed unless the shift workload exceeds about 180 mW.
+Neither change is needed unless the shift workload misses the limit.
 
 Clock tree
 ----------
@@ -727,18 +731,21 @@ registers that drive those gates' enables (the divider, its reset flop and
 the shift-phase counter) are clocked at the root too, because balanced with
 the leaves they would launch each enable about 3 ns after the gate's clock.
 Below the root gates the tree uses sg13g2_buf_8 alone, with at most eight
-loads per buffer, which the kit's fanout limit requires.
+loads per buffer, as the fanout limit of the kit requires.
 
-Each SRAM's clock pin is taken off before the tree is built. Afterwards the
-SRAM gets a sg13g2_buf_8 of its own beside its clock pin, and the buffer's
-input goes on the net of the SRAM's gated clock that gives the pin the
-target lead below over the mean clock of its read capture flops. The flow
+Each SRAM's clock pin is taken off before the tree is built. Afterwards each
+SRAM gets two sg13g2_buf_8 of its own. The first stands beside the driver of
+the net of the SRAM's gated clock that gives the pin the target lead below
+over the mean clock of its read capture flops, so that the tree net gains no
+long wire. It drives the wire to the second, beside the SRAM's clock pin,
+because with the first buffer alone the pins saw up to 480 ps of slew at
+slow. The flow
 picks the four nearest nets whose estimate lies within 0.3 ns of the best,
 connects each in turn and measures the arrival at the SRAM pin itself, so
 that the wire and the pin's load are in the figure. Port budgets count from
 the mean arrival at the registers, so the constraints are read again once
 the tree exists. The clock report of the tree and of the final block gives
-every SRAM's lead against the window.
+the lead of each SRAM against the window.
 
 The lead ``L`` is the capture flops' clock arrival minus the SRAM clock
 pin's arrival. Three checks bound it. The read data must reach the capture
@@ -761,7 +768,7 @@ tree). The figures come from the kit's Liberty tables (scripts/sram_window.py)
 at these conditions: clock slew 0.15 ns at slow and 0.10 ns at fast at
 every clock pin, SRAM input slew 0.30 ns (slow) and 0.15 ns (fast) for
 setup and 0.05 ns for hold, 0.010 pF on DOUT, and 0.020 pF (0.005 pF for the
-minimum) on the input flops. Every register is a sg13g2_sdfrbpq_1 after
+minimum) on the input flops. The capture flops are sg13g2_sdfrbpq_1 after
 scan insertion. ``B`` is 2.0 ns at slow and ``P`` is zero, a flop right at
 the pin. A lead at fast is 0.46 times the lead at slow, the ratio of the
 sg13g2_buf_8 delays.
@@ -819,7 +826,7 @@ with the changed nets routed again.
 
 The fast-corner sessions cannot see setup at slow, so a hold buffer they
 put ahead of a shared net for its scan data input delays the functional
-loads as well. In the slow session, every hold buffer whose setup slack at
+loads as well. In the slow session, each hold buffer whose setup slack at
 slow is negative, and which has scan data inputs below it through buffers
 only, leaves the shared net, and a copy of it goes in front of each of
 those scan data inputs. Hold on the functional loads is repaired again
@@ -828,9 +835,9 @@ after routing.
 The port budgets, the reset recovery in capture and sign-off's port skew
 (every register on a port path within 500 ps of the mean, with macros) all
 count from the mean clock arrival at the registers. The tree builder
-balances the gated branches against the free ones only coarsely, so after
-the tree every leaf net whose registers run more than 0.3 ns ahead of the
-mean gets sg13g2_buf_8 delay buffers in series, about 0.1 ns each at slow,
+balances the gated branches against the free ones only coarsely. After the
+tree, each leaf net whose registers run more than 0.3 ns ahead of the mean
+therefore gets sg13g2_buf_8 delay buffers in series, about 0.1 ns each at slow,
 until it is within 0.15 ns of the mean. Late nets are left as they are. The
 registers that drive the root gates' enables are clocked beside those gates,
 except those that an input port reaches, such as the shift-phase counter,
@@ -840,7 +847,7 @@ Sign-off holds the slew at every clock pin to 150 ps at the typical corner.
 The builder leaves some upper-level nets of sparse gated branches, and the
 root net that carries the enable registers, on wires of 400 to 700 um, whose
 far pins saw up to 461 ps at slow (build flow11). Before the leaf balancing,
-every clock net with a register, gate or SRAM clock pin over 130 ps at slow
+each clock net with a register, gate or SRAM clock pin over 130 ps at slow
 (placement parasitics) gets a sg13g2_buf_8 for each group of far loads: the
 load farthest from the driver over the limit, and the net's other loads
 within 80 um of it, at most eight. The buffer stands at the group's centre,
@@ -855,7 +862,7 @@ Reset tree
 In capture rst_n reaches every reset pin through the test-mode bypass, and
 its recovery budget is what remains of the period after the port's 4.0 ns
 input delay. At slow that leaves about 2.3 ns from the port to a reset pin
-clocked at the mean, less 0.2 ns of uncertainty and 0.23 ns of recovery
+clocked at the mean, less 0.21 ns of uncertainty and 0.23 ns of recovery
 time, so the bypass multiplexer and the tree below it get about 1.9 ns. A
 fanout tree from repair had twelve levels for the 4,315 pins and took
 2.2 ns. The flow builds the tree by halving the pins along the longer side
@@ -869,6 +876,6 @@ Only register reset pins hang on this tree. The few logic inputs that read
 the reset below the bypass (clock-gate enables held open during reset, a
 synchroniser's input) would otherwise sit five levels down, and one of
 them, the enable of a polyphase filter's clock gate, also meets a gate
-clock about 1.3 ns ahead of the mean: it missed by 0.45 ns in capture.
-They get a buffer of their own beside the multiplexer, on a net that
+clock about 1.3 ns ahead of the mean, where it missed by 0.45 ns in capture.
+They are fed from a separate buffer beside the multiplexer, on a net that
 timing repair may buffer further.
