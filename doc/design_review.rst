@@ -270,3 +270,18 @@ bound, clock rebalancing and the flow-mode ECO"), against build flow13d:
   the run record.
 * F8: unchanged at 25 of 30. A second comparison of all ports found the
   five survivors unobservable.
+
+Figures of build flow16 (run record "Rebuild after the lost machine"),
+which rebuilt the block from a clean clone and ran sign-off for slack,
+clocks, electrical, routing and antenna:
+
+* F1: SRAM leads 1.18 to 1.98 ns at slow, all inside the window.
+* F2 and F3: electrical passes, the SRAM inputs included (worst 0.548 ns
+  against 0.5952 ns at slow), after the ECO's repeaters at the SRAM pins.
+  Setup in the functional modes is -0.080 ns on 18 IFFT endpoints. Open.
+* F4: shift setup -0.76 ns on 131 scan enables, through sg13g2_buf_1
+  fanout buffers that the ECO stages added without seeing their wire.
+  Open.
+* F5: capture recovery met. Removal at fast misses by 0.034 ns on the two
+  core reset synchroniser flops. Open.
+* F6: port skew passes in every mode, 0.438 ns in shift.

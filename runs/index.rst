@@ -189,3 +189,23 @@ without ABC buffers, unless the row says placed.
      - 0 router
      - 
      - Slew bound, clock rebalancing and the flow-mode ECO
+   * - Rebuild to detailed route
+     - 1a80192 (build flow16)
+     - detailed route
+     - -0.39 capture after hold (placement parasitics); -1.43 func routed, slow extraction
+     - -35.77 (routed, func)
+     - 
+     - 0
+     - 0 router
+     - 78,942 after global route
+     - Rebuild after the lost machine
+   * - ECO stages with corner extraction and SRAM input repeaters
+     - 347742c from the first ECO stage (build flow16)
+     - three ECO stages, final, sign-off slack, clocks, electrical, routing, antenna, own checks
+     - -0.080 / -0.080 (sign-off); shift -0.76
+     - -0.756 (sign-off func)
+     - met; removal -0.034 fast
+     - 0
+     - 0 router
+     - 79,474 standard cells
+     - Rebuild after the lost machine

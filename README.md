@@ -12,10 +12,10 @@ a JTAG TDR segment and full scan.
 
 ![routed layout](doc/images/sca_routed.png)
 
-The picture is build flow13d (flow of commit 55d3223), written by
-flow/images.tcl and reduced to 1000 pixels: the ten macros stand along the
-north edge in facing pairs, and the data path runs west to east below
-them. Build flow14 has the same placement.
+The picture is build flow16 (ECO stages and finish of commit 347742c),
+written by flow/images.tcl and reduced to 1000 pixels: the ten macros stand
+along the north edge in facing pairs, and the data path runs west to east
+below them.
 
 ## State
 
@@ -30,53 +30,56 @@ specification, Floorplan); the netlist starts at 53.7%. The block has ten
 macros, not the twelve of the plan, because the taps per branch came out
 at T = 2.
 
-The current figures come from builds flow14 and flow15 (run record "Slew
-bound, clock rebalancing and the flow-mode ECO"). Build flow14 takes build
-flow13's clock tree and hold stages (RTL of d92c921, flow of 45fa6cb) and runs global route, detailed
-route, both ECO stages and the finish with the flow of commit 31ef223: a
-slew bound for long nets, clock rebalancing on the extracted wires, the
-first ECO stage in the flow's own mode, and the route stage's antennas
-repaired in the ECO's first routing pass. Build flow15 takes flow14 through
-the third ECO stage of commit 31ef223, which repairs setup again on the
-extraction of the first two; sign-off ran on it for slack, clocks,
-electrical, routing and antenna only. The flow's extraction with the slow
-and fast corners' wire capacitance (31ef223 and its finish counterpart)
-came after both builds. `make signoff` from a clean checkout has not been
-run, so there is no release.
+The newest figures come from build flow16 (run record "Rebuild after the
+lost machine"). The machine that held builds flow13d, flow14 and flow15
+was shut down while the previous work was handed in, and their databases
+went with it; their figures stand as the runs recorded them. Build flow16
+rebuilt the block from a clean clone: synthesis to detailed route with the
+flow of commit 1a80192, then the three ECO stages and the finish with the
+flow of commit 347742c, which adds the slow and fast corner extraction to
+the ECO and a repeater at each SRAM input near its slew limit. Sign-off ran
+on it for slack, clocks, electrical, routing and antenna, with the
+project's own checks. Electrical and clocks pass there, and setup in the
+functional modes is -0.080 ns. A new shift miss of -0.76 ns comes from
+ECO buffers sized without their wire. The other rows still come from
+build flow14 (flow of 31ef223 without its third ECO stage; run record
+"Slew bound, clock rebalancing and the flow-mode ECO"). `make signoff`
+has not run from a clean checkout in one piece, so there is no release.
 
 ## Targets and results
 
-Figures come from `signoff run signoff/sca.toml -D flow=build/flow14 -j 6
---only ...` (every check but drc, coverage, mutants, faults, rebuilt,
-levels and record), `signoff run signoff/sca-shift.toml -D flow=build/flow14
---only power,ir`, and the project's own checks on build flow14, unless the
-row names another run. Rows that name flow15 come from `signoff run
-signoff/sca.toml -D flow=build/flow15 -j 6 --only
-lock,design,slack,clocks,electrical,routing,antenna`.
+Rows that name flow16 come from `signoff run signoff/sca.toml -D
+flow=build/flow -j 8 --only lock,design,slack,clocks,electrical,routing,antenna`
+and `make -k own-checks` on build flow16 (commit 347742c). Other rows come
+from `signoff run signoff/sca.toml -D flow=build/flow14 -j 6 --only ...`
+(every check but drc, coverage, mutants, faults, rebuilt, levels and
+record), `signoff run signoff/sca-shift.toml -D flow=build/flow14 --only
+power,ir`, and the project's own checks on build flow14, unless the row
+names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 7.0 ns, every mode, slow corner with 5% OCV | -0.28 ns in func, mbist and capture (114 of 20,375 endpoints in func), the phase-correction multiplier (u_phase/product_imaginary[23]); shift -0.06 ns (scan_en to 12 clock-gate test enables); capture recovery met. flow14: -0.81 ns, recovery -0.47 ns | sign-off slack, flow15 (flow14) |
-| Clock, hold | clean at slow and fast | clean: +0.001 ns at fast, +0.14 ns at slow (flow14: +0.044 and +0.13) | sign-off slack, flow15 and flow14 |
+| Clock, setup | 7.0 ns, every mode, slow corner with 5% OCV | -0.080 ns in func, mbist and capture (18 of 20,375 endpoints), IFFT butterfly arithmetic (u_synth/u_ifft/turn_difference_q[17]); shift -0.76 ns on 131 scan enables behind ECO-inserted sg13g2_buf_1 fanout buffers; capture recovery met. flow15: -0.28 ns, shift -0.06 ns | sign-off slack, flow16 |
+| Clock, hold | clean at slow and fast | hold clean in every mode; removal -0.034 ns at fast from rst_n to the core reset synchroniser (2 endpoints). flow15: hold +0.001 ns at fast | sign-off slack, flow16 |
 | Port budgets | in 2.8 ns, out 3.5 ns, AXI 7.0 ns, TDR 22 ns, scan 4.0 ns | sdc, constrained and exceptions pass in every mode | sign-off, flow14 |
 | Throughput | one sample in and out every cycle | 1000 samples per 1000 cycles | bench run test=workload |
 | Latency | L0 at most 64 cycles, plus 32(D + F) | L0 = 48 cycles, F = 2 frames at T = 2 | bench run test=latency |
 | Size | about 34,000 placed cells (estimate), T from 2 to 4 | T = 2; 57,078 logic cells, 79,454 placed cells | sign-off size, flow14 |
 | Starting utilisation | 53% | 53.7% at the start of placement | scripts/check_utilisation.py and check_floorplan.py, flow14 |
-| SRAM clock leads | 1.13 to 3.44 ns at slow (specification, Clock tree) | 1.31 to 1.98 ns, all ten inside | scripts/check_clock_tree.tcl on flow14's final database |
-| Clock-pin slew | 150 ps at typical | 95.95 ps (sign-off); 139.5 ps worst at slow | sign-off clocks and flow/clocks.tcl, flow14 |
-| Port skew | port registers within 500 ps of the mean | passes in func, mbist and capture; 0.528 ns in shift (10 of 9,065 registers) | sign-off clocks, flow15 (flow14: 0.534 ns) |
-| Clock tree spread | own bound: core_clk p1-p99 at most 1.0 ns at slow | 0.562 ns | scripts/check_clock_tree.tcl, flow14 |
+| SRAM clock leads | 1.13 to 3.44 ns at slow (specification, Clock tree) | 1.18 to 1.98 ns, all ten inside | scripts/check_clock_tree.tcl on flow16's final database |
+| Clock-pin slew | 150 ps at typical | 82.70 ps | sign-off clocks, flow16 |
+| Port skew | port registers within 500 ps of the mean | passes in every mode; 0.438 ns in shift (u_analysis/u_filter/coefficient_q[1][8]) | sign-off clocks, flow16 (flow15: 0.528 ns in shift) |
+| Clock tree spread | own bound: core_clk p1-p99 at most 1.0 ns at slow | 0.676 ns | scripts/check_clock_tree.tcl, flow16 (flow14: 0.562 ns) |
 | Power | no target; the IR drop's load | 133.4 mW on the functional workload at typical | sign-off power, flow14 |
 | IR drop | 2% per rail at 1.25 times either workload (limit 1.6% at the workload's power) | 1.11% (13.31 mV) functional at 133.4 mW, 0.34% (4.12 mV) shift at 50.0 mW, worst rail, five TopMetal1 feed points per rail; drop maps in doc/images/ir_flow14_*.png | sign-off ir of sca and sca-shift, flow14 |
 | Grid, macros, LVS | every SRAM supply on the grid, VDD and VSS in one piece, every pin on its net | pass | sign-off grid, macros and lvs, flow14 |
-| Routing, antenna | no router violation, no antenna | pass, pass | sign-off routing and antenna, flow14 |
+| Routing, antenna | no router violation, no antenna | pass, pass | sign-off routing and antenna, flow16 and flow14 |
 | DRC | kit decks clean | pass on flow13d (862 rules, no marker, NW.b1 included), the same placement, rows and grid; on flow14 three of nine deck parts had finished, each with no marker, when the session ended the run | sign-off drc, flow13d |
-| Electrical | Liberty and SDC slew, capacitance, fanout | capacitance and fanout pass; 13 SRAM input pins over their slew limit at slow, none at typical (flow14: 20 and 3) | sign-off electrical, flow15 |
+| Electrical | Liberty and SDC slew, capacitance, fanout | pass; worst SRAM input 0.548 ns against 0.5952 ns at slow (flow15: 13 pins over) | sign-off electrical, flow16 |
 | Bench on the final netlist | every run passes, MBIST on every macro | 22 of 22 on the synthesised and final netlists | sign-off gatesim, flow14 |
-| Shift and four-state on the final netlist | every chain flushes; no control output unknown after reset | pass, pass | scripts/shift_sim.sh and four_state.sh, flow14 |
+| Shift and four-state on the final netlist | every chain flushes; no control output unknown after reset | pass, pass | scripts/shift_sim.sh and four_state.sh, flow16 and flow14 |
 | Scan | groups at most 27%, chains within 2% | 25.00% each group, chains 282 to 283 (0.30%) | scripts/check_scan.py, flow14 |
-| Hold buffers | under 8% of cell area | 1.09% (901 buffers) | scripts/check_hold_share.py, flow14 |
+| Hold buffers | under 8% of cell area | 1.09% (897 buffers) | scripts/check_hold_share.py, flow16 |
 | Coverage | 90% of lines and branches | pass; 99.8% of lines and 99.7% of branches on the same RTL (d92c921) | sign-off coverage, CI run of a clean clone of 55d3223 |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 16 of 20 | sign-off mutants, CI run of a clean clone of 55d3223 and build/helper-mut |
 
@@ -92,9 +95,10 @@ Closed:
 - Grid, macros, LVS, routing and antenna pass on flow14.
 - DRC passes on flow13d, NW.b1 at the SRAM edges included.
 - IR drop of both workloads within the limit, with drop maps.
-- Hold at every corner; capacitance and fanout; clock-pin slew; port skew
-  in the functional modes; capture recovery (flow15); SRAM leads inside
-  the derived window; core_clk spread 0.562 ns.
+- On flow16: electrical (slew, capacitance and fanout, SRAM inputs
+  included); clock-pin slew and port skew in every mode; hold in every
+  mode; capture recovery; SRAM leads inside the derived window; core_clk
+  spread 0.676 ns; routing and antenna.
 - The store read-select fan-in of flow13d (-0.93 ns): met on flow14.
 - Equivalence, structure, crossings, placement, corners, parasitics, sdc,
   constrained, exceptions and goals pass on flow14.
@@ -103,22 +107,19 @@ Closed:
   at 203c213).
 
 Open (each is in signoff/pending with its figure and cause):
-- Setup -0.28 ns at slow in func, mbist and capture on the phase-correction
-  multiplier, shift -0.06 ns (flow15); flow14 read -0.81 ns and a capture
-  recovery miss of -0.47 ns, which the third ECO stage repaired. The
-  flow's reports read 12% less wire capacitance at slow than sign-off,
-  which the corner SPEFs now correct for the next build.
-- Electrical: slew at 13 SRAM input pins at slow (flow15), 20 on flow14;
-  cause of the worst not found.
-- Port skew in shift: 28 ps over on 10 analysis filter coefficient
-  registers (flow15).
-- DRC of flow14 and everything but slack, clocks, electrical, routing and
-  antenna on flow15 were not run to the end.
+- Setup -0.080 ns at slow in func, mbist and capture on 18 IFFT endpoints
+  (flow16). Shift -0.76 ns on 131 scan enables: the ECO stages time the
+  nets that their repairs create without wire, and left sg13g2_buf_1
+  fanout buffers on the scan_en tree that drive up to 140 fF once routed.
+  Removal -0.034 ns at fast from rst_n to the core reset synchroniser.
+- Not run on flow16: bench and gatesim on the final netlist, IR, grid,
+  LVS, DRC and the other structural checks, and the hand-off views. Their
+  last figures are those of flow14 (DRC of flow13d).
 - Mutants: 25 of 30 against 26. The five survivors change no port while the
   macros are fault-free; a second comparison of every port over four
   stimulus scenarios found no difference.
-- Clock tree spread: met (0.562 ns), kept open until a clean-checkout `make
-  signoff` runs the check.
+- Clock tree spread: met (0.676 ns on flow16), kept open until a
+  clean-checkout `make signoff` runs the check.
 - Tie cells: 5,512 in the closure netlist, one per constant pin.
 - The timing models' output hold is optimistic (write_timing_model keeps
   one delay an arc); the integration notes send output hold to the
@@ -142,9 +143,9 @@ lock,design,bench,coverage,mutants`, runs the four-state simulation on the
 RTL, builds the flow through scan stitching and detailed placement, checks
 the chain description against the stitched netlist, runs `signoff run
 --early` on the placed database in every mode, and holds the placed design
-to the floorplan targets. A clean clone of commit 55d3223 passed all eight steps in 51
-minutes with 2 threads (SIGNOFF_JOBS=2 FLOW_THREADS=2, the machine being
-busy); e8fecae passed in 23 minutes with 8. `build/` may be a link to a folder elsewhere;
+to the floorplan targets. A clean clone of commit 347742c passed all eight steps in 39
+minutes with 2 threads (SIGNOFF_JOBS=2 FLOW_THREADS=2) while the machine
+routed build flow16; e8fecae passed in 23 minutes with 8. `build/` may be a link to a folder elsewhere;
 every stage reruns when the content of its inputs changes.
 
 `make -k signoff` rebuilds the block from a clean checkout to GDS, runs the
