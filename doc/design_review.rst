@@ -285,3 +285,5 @@ clocks, electrical, routing and antenna:
 * F5: capture recovery met. Removal at fast misses by 0.034 ns on the two
   core reset synchroniser flops. Open.
 * F6: port skew passes in every mode, 0.438 ns in shift.
+* F7: IR drop 1.11% functional (133.6 mW) and 0.34% in shift (50.0 mW),
+  with drop maps.

@@ -155,8 +155,28 @@ buffers 1.09%, and the clock checks at slow (13 of 13) and fast (12 of
 the SRAM leads are 1.18 to 1.98 ns at slow, inside the window of 1.13 to
 3.44 ns.
 
-Not run on flow16: bench and gatesim on the final netlist, coverage,
-mutants, faults, size, equivalence, structure, crossings, placement,
-macros, grid, power, IR, DRC, LVS, corners, parasitics, sdc,
-constrained, exceptions and the hand-off views. The session had no time
-left for them; they run in the next ``make signoff``.
+The rest of sign-off ran afterwards from the same clone, ``--only
+lock,design,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,power,ir,lvs,corners,parasitics,sdc,constrained,exceptions,goals``
+with 10 jobs (27 minutes), beside ``signoff run signoff/sca-shift.toml
+--only power,ir`` with 3::
+
+   PASS  size, placement, structure, equiv, grid, macros, crossings,
+         parasitics, corners, exceptions, constrained, sdc, power, rtl
+   PASS  gatesim      22 of 22 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+   ERROR goals        2 of 4 items passed
+           error bench_samples_per_kcycle: this run measured no figure bench_samples_per_kcycle
+           error bench_latency_cycles: this run measured no figure bench_latency_cycles
+   sca-shift: PASS power, PASS ir
+
+The goals error comes from leaving the bench out of that run, not from the
+block: the two bench goals need the bench's figures. The functional
+workload draws 133.6 mW and drops 13.32 mV (1.11%) on VDD, and shift
+draws 50.0 mW and drops 4.11 mV (0.34%), each with the five feed points
+per rail. scripts/ir_map.py drew the maps in doc/images/ir_flow16_*.png.
+The block has 79,474 placed cells from 57,078 logic cells.
+
+Not run on flow16: DRC, whose last verdict is the pass on build flow13d
+(same placement, rows and grid), and the hand-off views. Bench, coverage,
+mutants are RTL checks that CI runs, and faults was not run.

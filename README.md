@@ -38,8 +38,8 @@ rebuilt the block from a clean clone: synthesis to detailed route with the
 flow of commit 1a80192, then the three ECO stages and the finish with the
 flow of commit 347742c, which adds the slow and fast corner extraction to
 the ECO and a repeater at each SRAM input near its slew limit. Sign-off ran
-on it for slack, clocks, electrical, routing and antenna, with the
-project's own checks. Electrical and clocks pass there, and setup in the
+on it for every check but DRC and the RTL-only ones, with the project's
+own checks. Electrical and clocks pass there, and setup in the
 functional modes is -0.080 ns. A new shift miss of -0.76 ns comes from
 ECO buffers sized without their wire. The other rows still come from
 build flow14 (flow of 31ef223 without its third ECO stage; run record
@@ -48,9 +48,12 @@ has not run from a clean checkout in one piece, so there is no release.
 
 ## Targets and results
 
-Rows that name flow16 come from `signoff run signoff/sca.toml -D
-flow=build/flow -j 8 --only lock,design,slack,clocks,electrical,routing,antenna`
-and `make -k own-checks` on build flow16 (commit 347742c). Other rows come
+Rows that name flow16 come from two runs of `signoff run signoff/sca.toml
+-D flow=build/flow` on build flow16 (commit 347742c), one `--only
+lock,design,slack,clocks,electrical,routing,antenna` and one with every
+check but bench, coverage, mutants, faults, drc, rebuilt, levels and
+record and those of the first, from `signoff run signoff/sca-shift.toml
+--only power,ir`, and from `make -k own-checks`. Other rows come
 from `signoff run signoff/sca.toml -D flow=build/flow14 -j 6 --only ...`
 (every check but drc, coverage, mutants, faults, rebuilt, levels and
 record), `signoff run signoff/sca-shift.toml -D flow=build/flow14 --only
@@ -61,24 +64,24 @@ names another run.
 |---|---|---|---|
 | Clock, setup | 7.0 ns, every mode, slow corner with 5% OCV | -0.080 ns in func, mbist and capture (18 of 20,375 endpoints), IFFT butterfly arithmetic (u_synth/u_ifft/turn_difference_q[17]); shift -0.76 ns on 131 scan enables behind ECO-inserted sg13g2_buf_1 fanout buffers; capture recovery met. flow15: -0.28 ns, shift -0.06 ns | sign-off slack, flow16 |
 | Clock, hold | clean at slow and fast | hold clean in every mode; removal -0.034 ns at fast from rst_n to the core reset synchroniser (2 endpoints). flow15: hold +0.001 ns at fast | sign-off slack, flow16 |
-| Port budgets | in 2.8 ns, out 3.5 ns, AXI 7.0 ns, TDR 22 ns, scan 4.0 ns | sdc, constrained and exceptions pass in every mode | sign-off, flow14 |
+| Port budgets | in 2.8 ns, out 3.5 ns, AXI 7.0 ns, TDR 22 ns, scan 4.0 ns | sdc, constrained and exceptions pass in every mode | sign-off, flow16 |
 | Throughput | one sample in and out every cycle | 1000 samples per 1000 cycles | bench run test=workload |
 | Latency | L0 at most 64 cycles, plus 32(D + F) | L0 = 48 cycles, F = 2 frames at T = 2 | bench run test=latency |
-| Size | about 34,000 placed cells (estimate), T from 2 to 4 | T = 2; 57,078 logic cells, 79,454 placed cells | sign-off size, flow14 |
-| Starting utilisation | 53% | 53.7% at the start of placement | scripts/check_utilisation.py and check_floorplan.py, flow14 |
+| Size | about 34,000 placed cells (estimate), T from 2 to 4 | T = 2; 57,078 logic cells, 79,474 placed cells | sign-off size, flow16 |
+| Starting utilisation | 53% | 53.7% at the start of placement | scripts/check_utilisation.py and check_floorplan.py, flow16 |
 | SRAM clock leads | 1.13 to 3.44 ns at slow (specification, Clock tree) | 1.18 to 1.98 ns, all ten inside | scripts/check_clock_tree.tcl on flow16's final database |
 | Clock-pin slew | 150 ps at typical | 82.70 ps | sign-off clocks, flow16 |
 | Port skew | port registers within 500 ps of the mean | passes in every mode; 0.438 ns in shift (u_analysis/u_filter/coefficient_q[1][8]) | sign-off clocks, flow16 (flow15: 0.528 ns in shift) |
 | Clock tree spread | own bound: core_clk p1-p99 at most 1.0 ns at slow | 0.676 ns | scripts/check_clock_tree.tcl, flow16 (flow14: 0.562 ns) |
-| Power | no target; the IR drop's load | 133.4 mW on the functional workload at typical | sign-off power, flow14 |
-| IR drop | 2% per rail at 1.25 times either workload (limit 1.6% at the workload's power) | 1.11% (13.31 mV) functional at 133.4 mW, 0.34% (4.12 mV) shift at 50.0 mW, worst rail, five TopMetal1 feed points per rail; drop maps in doc/images/ir_flow14_*.png | sign-off ir of sca and sca-shift, flow14 |
-| Grid, macros, LVS | every SRAM supply on the grid, VDD and VSS in one piece, every pin on its net | pass | sign-off grid, macros and lvs, flow14 |
+| Power | no target; the IR drop's load | 133.6 mW on the functional workload at typical, 50.0 mW in shift | sign-off power of sca and sca-shift, flow16 |
+| IR drop | 2% per rail at 1.25 times either workload (limit 1.6% at the workload's power) | 1.11% (13.32 mV) functional at 133.6 mW, 0.34% (4.11 mV) shift at 50.0 mW, worst rail, five TopMetal1 feed points per rail; drop maps in doc/images/ir_flow16_*.png | sign-off ir of sca and sca-shift, flow16 |
+| Grid, macros, LVS | every SRAM supply on the grid, VDD and VSS in one piece, every pin on its net | pass | sign-off grid, macros and lvs, flow16 |
 | Routing, antenna | no router violation, no antenna | pass, pass | sign-off routing and antenna, flow16 and flow14 |
 | DRC | kit decks clean | pass on flow13d (862 rules, no marker, NW.b1 included), the same placement, rows and grid; on flow14 three of nine deck parts had finished, each with no marker, when the session ended the run | sign-off drc, flow13d |
 | Electrical | Liberty and SDC slew, capacitance, fanout | pass; worst SRAM input 0.548 ns against 0.5952 ns at slow (flow15: 13 pins over) | sign-off electrical, flow16 |
-| Bench on the final netlist | every run passes, MBIST on every macro | 22 of 22 on the synthesised and final netlists | sign-off gatesim, flow14 |
+| Bench on the final netlist | every run passes, MBIST on every macro | 22 of 22 on the synthesised and final netlists | sign-off gatesim, flow16 |
 | Shift and four-state on the final netlist | every chain flushes; no control output unknown after reset | pass, pass | scripts/shift_sim.sh and four_state.sh, flow16 and flow14 |
-| Scan | groups at most 27%, chains within 2% | 25.00% each group, chains 282 to 283 (0.30%) | scripts/check_scan.py, flow14 |
+| Scan | groups at most 27%, chains within 2% | 25.00% each group, chains 282 to 283 (0.30%) | scripts/check_scan.py, flow16 |
 | Hold buffers | under 8% of cell area | 1.09% (897 buffers) | scripts/check_hold_share.py, flow16 |
 | Coverage | 90% of lines and branches | pass; 99.8% of lines and 99.7% of branches on the same RTL (d92c921) | sign-off coverage, CI run of a clean clone of 55d3223 |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 16 of 20 | sign-off mutants, CI run of a clean clone of 55d3223 and build/helper-mut |
@@ -88,20 +91,22 @@ names another run.
 Closed:
 - Specification, interface, integration notes and the design review table.
 - Bench on the RTL and on the synthesised and final netlists, with MBIST on
-  every macro (flow14, 22 of 22); coverage; four-state run on the RTL and
+  every macro (flow16, 22 of 22); coverage; four-state run on the RTL and
   the final netlist; shift simulation through every chain.
 - Scan stitching in the flow, with the chain description and the checks of
   group share and chain balance.
-- Grid, macros, LVS, routing and antenna pass on flow14.
+- Grid, macros, LVS, routing, antenna, gatesim (22 of 22) and IR of both
+  workloads pass on flow16, with drop maps.
 - DRC passes on flow13d, NW.b1 at the SRAM edges included.
-- IR drop of both workloads within the limit, with drop maps.
 - On flow16: electrical (slew, capacitance and fanout, SRAM inputs
   included); clock-pin slew and port skew in every mode; hold in every
   mode; capture recovery; SRAM leads inside the derived window; core_clk
   spread 0.676 ns; routing and antenna.
 - The store read-select fan-in of flow13d (-0.93 ns): met on flow14.
 - Equivalence, structure, crossings, placement, corners, parasitics, sdc,
-  constrained, exceptions and goals pass on flow14.
+  constrained, exceptions, size, power and rtl pass on flow16; goals on
+  flow14 (on flow16 they were not judged, as the bench was not in that
+  run).
 - Hand-off views written and read back on flow14 (`make views`).
 - Faults: the bench catches all three planted faults (sign-off faults 3 of 3
   at 203c213).
@@ -112,9 +117,8 @@ Open (each is in signoff/pending with its figure and cause):
   nets that their repairs create without wire, and left sg13g2_buf_1
   fanout buffers on the scan_en tree that drive up to 140 fF once routed.
   Removal -0.034 ns at fast from rst_n to the core reset synchroniser.
-- Not run on flow16: bench and gatesim on the final netlist, IR, grid,
-  LVS, DRC and the other structural checks, and the hand-off views. Their
-  last figures are those of flow14 (DRC of flow13d).
+- Not run on flow16: DRC (last pass on flow13d, same placement, rows and
+  grid) and the hand-off views (last built on flow14).
 - Mutants: 25 of 30 against 26. The five survivors change no port while the
   macros are fault-free; a second comparison of every port over four
   stimulus scenarios found no difference.
