@@ -178,5 +178,5 @@ per rail. scripts/ir_map.py drew the maps in doc/images/ir_flow16_*.png.
 The block has 79,474 placed cells from 57,078 logic cells.
 
 Not run on flow16: DRC, whose last verdict is the pass on build flow13d
-(same placement, rows and grid), and the hand-off views. Bench, coverage,
-mutants are RTL checks that CI runs, and faults was not run.
+(same placement, rows and grid), and the hand-off views. Bench, coverage
+and mutants are RTL checks that CI runs, and faults was not run.
