@@ -177,6 +177,11 @@ draws 50.0 mW and drops 4.11 mV (0.34%), each with the five feed points
 per rail. scripts/ir_map.py drew the maps in doc/images/ir_flow16_*.png.
 The block has 79,474 placed cells from 57,078 logic cells.
 
+``make views`` then wrote the hand-off views of flow16 and read each back
+(abstract, slow and fast models with axi_aclk forwarded 2.978 ns and
+1.241 ns after core_clk, mode constraints, netlist, SPEF at three
+extractions, GDS and chain description), without an error.
+
 Not run on flow16: DRC, whose last verdict is the pass on build flow13d
-(same placement, rows and grid), and the hand-off views. Bench, coverage
+(same placement, rows and grid). Bench, coverage
 and mutants are RTL checks that CI runs, and faults was not run.

@@ -107,7 +107,8 @@ Closed:
   constrained, exceptions, size, power and rtl pass on flow16; goals on
   flow14 (on flow16 they were not judged, as the bench was not in that
   run).
-- Hand-off views written and read back on flow14 (`make views`).
+- Hand-off views written and read back on flow16 (`make views`; axi_aclk
+  forwarding 2.98 ns at slow and 1.24 ns at fast).
 - Faults: the bench catches all three planted faults (sign-off faults 3 of 3
   at 203c213).
 
@@ -118,7 +119,7 @@ Open (each is in signoff/pending with its figure and cause):
   fanout buffers on the scan_en tree that drive up to 140 fF once routed.
   Removal -0.034 ns at fast from rst_n to the core reset synchroniser.
 - Not run on flow16: DRC (last pass on flow13d, same placement, rows and
-  grid) and the hand-off views (last built on flow14).
+  grid).
 - Mutants: 25 of 30 against 26. The five survivors change no port while the
   macros are fault-free; a second comparison of every port over four
   stimulus scenarios found no difference.
