@@ -1,0 +1,125 @@
+# Last timing ECO on the routed block: sizing on the extracted wires, then
+# hold
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/open.tcl
+source $flow_dir/tree.tcl
+source $flow_dir/eco_route.tcl
+
+# The ECO stages before this one time the nets of the buffers they add with
+# no wire (EST-0027). On build flow16 the third of them put two
+# sg13g2_buf_1 on the scan_en tree, which then drove 140 and 82 fF of
+# routed wire at 0.71 ns each, and shift missed by 0.76 ns. Here setup is
+# repaired by sizing, which keeps every net's extracted wire, and by clock
+# skew at the few registers of the paths that sizing leaves. The fast
+# corner repairs hold last, in a session of its own since the divided AXI
+# clock mixes the corners' latencies.
+set stage $::env(FLOW_STAGE)
+lassign [dict get {
+  5_6_eco {slow flow 5_5_eco {setup hold}}
+  5_7_eco {fast func 5_6_eco {hold}}
+} $stage] corner mode input repairs
+
+# Extraction in a session of its own, as in the ECO stages before
+set ::env(EXTRACT_DB) $build_dir/$input.odb
+set ::env(EXTRACT_SPEF) $build_dir/$stage.before.spef
+exec openroad -no_init -threads $::env(FLOW_THREADS) -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
+read_db $build_dir/$input.odb
+read_tree_timing $mode $build_dir/$stage.before $corner
+report_stage "$mode mode, $corner corner, routed"
+
+# Launch registers of the paths still failing whose own inputs have slack
+# to give move from their leaf clock buffer to the net that feeds it, when
+# that net has room under the fanout limit of 8. On build flow16 the IFFT
+# round counter launched 15 of the 18 failing paths from a leaf 0.37 ns
+# after their capture registers. The slower slew of the upper net takes
+# back most of the leaf's delay, so the gain was 0.01 to 0.04 ns.
+proc advance_launch_clocks {} {
+  set moved 0
+  set starts [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set iterm [sta::sta_to_db_pin [get_property $path_end startpoint]]
+    if {$iterm ne "NULL"} { dict set starts [$iterm getInst] 1 }
+  }
+  foreach inst [dict keys $starts] {
+    set clock [$inst findITerm CLK]
+    if {[[$inst getMaster] isBlock] || $clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set inputs [get_pins -of_objects [get_cells [inst_name $inst]] -filter "direction == input"]
+    set spare [tcl::mathfunc::min {*}[lmap pin $inputs {
+      expr {[get_full_name $pin] eq "[inst_name $inst]/CLK" ? 1e9 : [get_property $pin slack_max]}
+    }]]
+    if {$spare < 0.3} continue
+
+    set leaf NULL
+    foreach pin [[$clock getNet] getITerms] { if {[$pin isOutputSignal]} { set leaf [$pin getInst] } }
+    if {$leaf eq "NULL" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+    set parent [[$leaf findITerm A] getNet]
+    set loads 0
+    set driver NULL
+    foreach pin [$parent getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] } elseif {[$pin isInputSignal]} { incr loads }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || $loads >= 8} continue
+
+    $clock disconnect
+    $clock connect $parent
+    utl::info FLW 511 [format "launch register %s moved ahead of %s, %.3f ns spare at its input" \
+      [inst_name $inst] [inst_name $leaf] $spare]
+    incr moved
+  }
+  utl::info FLW 512 "launch registers moved ahead of their leaf $moved"
+}
+
+# Leaves whose registers capture failing paths, and whose own paths out
+# have 0.15 ns to give, get an sg13g2_buf_8 in front of their registers,
+# about 0.1 ns later. On build flow16 the IFFT turn registers captured 12
+# of the 18 failing paths 0.37 ns before the round counter that launched
+# them, with 0.6 to 1.9 ns spare on their own outputs.
+proc delay_capture_leaves {} {
+  set leaves [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set iterm [sta::sta_to_db_pin [get_property $path_end endpoint]]
+    if {$iterm eq "NULL"} continue
+    set clock [[$iterm getInst] findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} { dict set leaves [$clock getNet] 1 }
+  }
+  set added 0
+  foreach net [dict keys $leaves] {
+    set loads {}
+    set spare 1e9
+    set x 0
+    set y 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst findITerm Q] eq "NULL"} { set spare -1 }
+      if {$spare < 0} break
+      set spare [expr {min($spare, [get_property [get_pins [inst_name $inst]/Q] slack_max])}]
+      lappend loads [get_pins [inst_name $inst]/CLK]
+      lassign [$iterm getAvgXY] found load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    if {$spare < 0.15 || ![llength $loads]} continue
+    set location [lmap value [list $x $y] { ord::dbu_to_microns [expr {$value / [llength $loads]}] }]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location $location \
+      -buffer_name eco_capture_delay_$added -net_name eco_capture_delay_net_$added
+    [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+    utl::info FLW 513 [format "leaf %s delayed: %d registers, %.3f ns spare after them" \
+      [$net getName] [llength $loads] $spare]
+    incr added
+  }
+  utl::info FLW 514 "capture leaves delayed $added"
+}
+
+eco_begin
+if {"setup" in $repairs} {
+  set sizing {-setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal}
+  repair_timing {*}$sizing
+  advance_launch_clocks
+  delay_capture_leaves
+  repair_timing {*}$sizing
+}
+repair_timing -hold -hold_margin 0.05
+report_stage "$mode mode, $corner corner, repaired"
+eco_finish $stage
