@@ -114,7 +114,10 @@ proc delay_capture_leaves {} {
 
 eco_begin
 if {"setup" in $repairs} {
-  set sizing {-setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal}
+  # Resized cells move a little and their nets are routed again, which on
+  # build flow17 cost the scan_en tree 0.09 ns against the estimate, so
+  # sizing aims 0.15 ns above zero.
+  set sizing {-setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal}
   repair_timing {*}$sizing
   advance_launch_clocks
   delay_capture_leaves
