@@ -5,6 +5,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/open.tcl
 source $flow_dir/tree.tcl
 source $flow_dir/eco_route.tcl
+source $flow_dir/reset_tree.tcl
 
 # The ECO stages before this one time the nets of the buffers they add with
 # no wire (EST-0027). On build flow16 the third of them put two
@@ -112,6 +113,28 @@ proc delay_capture_leaves {} {
   utl::info FLW 514 "capture leaves delayed $added"
 }
 
+# Nets from rst_n through its buffers to the test-mode multiplexer, and
+# the reset tree below it
+proc reset_bypass_nets {} {
+  set nets [list [[[ord::get_db_block] findBTerm rst_n] getNet]]
+  set trails [list [list [lindex $nets 0]]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [$iterm getInst]
+      set master [[$cell getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        set output [[$cell findITerm X] getNet]
+        lappend nets $output
+        lappend trails [concat [lindex $trails $index] [list $output]]
+      } elseif {[string match sg13g2_mux2_* $master]} {
+        return [concat [lindex $trails $index] [reset_tree_nets [[$cell findITerm X] getNet]]]
+      }
+    }
+  }
+  utl::error FLW 515 "no test-mode reset multiplexer on rst_n"
+}
+
 eco_begin
 if {"setup" in $repairs} {
   # Resized cells move a little and their nets are routed again, which on
@@ -123,6 +146,15 @@ if {"setup" in $repairs} {
   delay_capture_leaves
   repair_timing {*}$sizing
 }
+# The fast corner in func sees rst_n only at the reset synchroniser. On
+# build flow17 it put a 0.59 ns delay cell at the rst_n port for the
+# synchroniser's removal, which also delayed the test-mode bypass and
+# cost 3,130 reset pins up to 0.55 ns of recovery in capture. The nets
+# shared with the bypass stay untouched, so that hold buffers go on the
+# synchroniser's own branch.
+set reset_nets [reset_bypass_nets]
+foreach net $reset_nets { $net setDoNotTouch 1 }
 repair_timing -hold -hold_margin 0.05
+foreach net $reset_nets { $net setDoNotTouch 0 }
 report_stage "$mode mode, $corner corner, repaired"
 eco_finish $stage
