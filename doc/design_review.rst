@@ -287,3 +287,21 @@ clocks, electrical, routing and antenna:
 * F6: port skew passes in every mode, 0.438 ns in shift.
 * F7: IR drop 1.11% functional (133.6 mW) and 0.34% in shift (50.0 mW),
   with drop maps.
+
+Figures of build flow18 (run record "Sizing and clock-skew ECO stages"),
+which keeps flow16 up to the third ECO stage and adds a sizing and skew
+stage at slow and a hold stage at fast, with ``make -k signoff``:
+
+* F1: SRAM leads 1.18 to 1.99 ns at slow, all inside the window.
+* F2 and F3: setup passes in every mode, +0.018 ns at slow in func,
+  mbist and capture on the IFFT turn registers, whose leaves now take a
+  delay buffer. Electrical passes. Closed.
+* F4: shift setup +0.161 ns, scan_en to the deskew scan enables, after
+  the last ECO stage sized the tree on its extracted wires. Closed.
+* F5: capture recovery and the removal at fast both pass, now that the
+  ECO's hold repair leaves the nets shared with the test-mode bypass
+  alone. Closed.
+* F6: port skew passes in every mode. Closed.
+* F7: IR drop 1.11% functional and 0.34% in shift, with drop maps.
+* F8: unchanged at 25 of 30. Open.
+* DRC passes on the final layout of flow18, with no marker from the kit's decks.

@@ -250,7 +250,7 @@ in the constraints of the block, the AXI ports are timed against axi_aclk at
 its pin. Their setup and hold arcs and their clock-to-output arcs start at
 axi_aclk, and the arc from core_clk to axi_aclk carries the forwarding
 delay (2.98 ns at slow and 1.24 ns at fast with 20 fF on axi_aclk, on
-build flow16). A timing arc from an output pin is unusual in Liberty, and
+build flow18). A timing arc from an output pin is unusual in Liberty, and
 OpenSTA warns on each of them (STA-1212) while it reads the model, but
 it times them. With axi_aclk defined as shown under Clocks, and the chip's
 AXI delays applied against that clock, the AXI paths need no exception. A

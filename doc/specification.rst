@@ -820,9 +820,26 @@ fast corner in the functional mode and in shift, then at the slow corner in
 scan capture, where setup is repaired again with the hold buffers kept. With
 both corners in one session, the divided AXI clock mixes their latencies and
 shows hold misses that neither corner has. After detailed routing the
-parasitics are extracted, and slew, setup and hold are repaired once more,
-at the slow corner in capture and then slew and hold at the fast corner,
-with the changed nets routed again.
+parasitics are extracted, and three ECO stages repair slew, setup and hold
+on them (slow in the flow's mode, fast in func, then slow again), each
+routing its changed nets again. A buffer that such a repair adds is timed
+with no wire until the next extraction. On build flow16 that left two
+sg13g2_buf_1 on 140 and 82 fF of the scan_en tree and a shift miss of
+0.76 ns.
+
+Two last stages therefore add no buffer on a setup path. The first, at
+slow, sizes cells on the extracted wires and aims 0.15 ns above zero,
+because a resized cell's nets are routed again and on build flow17 that
+cost the scan_en tree 0.09 ns against the estimate. Where sizing leaves a
+path failing, its launch register moves up one level of the clock tree if
+its own inputs have 0.3 ns to spare, and the capture register's leaf gets
+one sg13g2_buf_8 (about 0.1 ns) if every register on that leaf has
+0.15 ns to spare at its output. The second stage repairs hold at the fast
+corner, last, so that no later change undoes it. Both keep hold buffers off
+the nets that rst_n shares with the test-mode bypass, as the hold stages
+before routing do. On build flow17 a delay cell at the rst_n port, put
+there for the synchroniser's removal at fast, cost 3,130 reset pins 0.55 ns
+of recovery in capture.
 
 The fast-corner sessions cannot see setup at slow, so a hold buffer they
 put ahead of a shared net for its scan data input delays the functional

@@ -209,3 +209,33 @@ without ABC buffers, unless the row says placed.
      - 0 router
      - 79,474 standard cells
      - Rebuild after the lost machine
+   * - Sizing and skew stage, fast hold stage
+     - flow16's third ECO stage, 8a6a11d (build flow17)
+     - two more ECO stages, final, sign-off slack, clocks, electrical, routing, antenna
+     - +0.018 func; -0.546 capture (recovery, rst_n delay cell); shift -0.085
+     - 
+     - +0.050 (sign-off)
+     - 0
+     - 0 router
+     - 
+     - Sizing and clock-skew ECO stages
+   * - Sizing margin 0.15 ns, reset nets guarded in ECO hold repair
+     - flow16's third ECO stage, 523acf5 and b028b65 (build flow18)
+     - two more ECO stages, final, make signoff
+     - +0.018 / +0.018 (sign-off); shift +0.161
+     - 0.00 (sign-off)
+     - +0.050 (sign-off)
+     - 0
+     - 0 router
+     - 79,486 standard cells
+     - Sizing and clock-skew ECO stages
+   * - Three ECO stages instead of five
+     - flow16's detailed route; an uncommitted worktree with one eco.tcl stage and the eco_size.tcl stages of b028b65
+     - three ECO stages, final, flow reports
+     - -0.01 / -0.01 (flow report); shift +0.18
+     - -0.02 (flow report)
+     - +0.05 (flow report)
+     - 0
+     - 0 router
+     - 
+     - Sizing and clock-skew ECO stages

@@ -9,13 +9,13 @@ sca,bench_shift_to_ns,31263
 sca,cell_area_um2,1.30268e+06
 sca,core_area_um2,3.46329e+06
 sca,die_area_um2,3.58425e+06
-sca,excepted_endpoints,184
+sca,excepted_endpoints,192
 sca,exceptions,13
-sca,hold_slack_ns,-0.773296
+sca,hold_slack_ns,0.05005
 sca,max_delays_ns,7
 sca,period_ns,7
-sca,power_mw,127.98
-sca,setup_slack_ns,-2.4268
-sca,synth_cells,112610
+sca,power_mw,133.793
+sca,setup_slack_ns,0.017821
+sca,synth_cells,114970
 sca,timed_endpoints,107477
-sca,wire_length_um,5.20864e+06
+sca,wire_length_um,4.81646e+06

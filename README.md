@@ -12,124 +12,106 @@ a JTAG TDR segment and full scan.
 
 ![routed layout](doc/images/sca_routed.png)
 
-The picture is build flow16 (ECO stages and finish of commit 347742c),
-written by flow/images.tcl and reduced to 1000 pixels: the ten macros stand
-along the north edge in facing pairs, and the data path runs west to east
-below them.
+The picture is build flow18 (finish of commit b028b65), written by
+flow/images.tcl and reduced to 1000 pixels: the ten macros stand along the
+north edge in facing pairs, and the data path runs west to east below
+them.
 
 ## State
 
-The design is not signed off. RTL freeze was declared at commit ec8705c.
-The RTL changed once since, at commit d92c921, for review finding F2: each
-store macro got its own write data and mask registers, with the same cycle
-behaviour (Kopernik-SCA design review, Closure review). The outline that
-the floorplan script holds is a core of 2632.8 x 1315.44 um in a die of
-2663.52 x 1345.68 um, which is what 53% starting utilisation gave for the
-scan netlist and its ten macros, twice as wide as tall (Kopernik-SCA
-specification, Floorplan); the netlist starts at 53.7%. The block has ten
+The design is not signed off and not released. On build flow18 every
+sign-off check passes except mutants (25 of 30 against 26, open) and the
+record of figures, which that run found stale. A later `--record` run of
+slack, power, routing, exceptions and size renewed all of them but the
+cell area, which none of those checks measures. `make signoff` has not yet run in one piece from a clean
+checkout. RTL freeze was declared at commit ec8705c. The RTL changed once since, at commit d92c921,
+for review finding F2: each store macro got its own write data and mask
+registers, with the same cycle behaviour (Kopernik-SCA design review,
+Closure review). The outline that the floorplan script holds is a core of
+2632.8 x 1315.44 um in a die of 2663.52 x 1345.68 um, which is what 53%
+starting utilisation gave for the scan netlist and its ten macros, twice
+as wide as tall (Kopernik-SCA specification, Floorplan). The block has ten
 macros, not the twelve of the plan, because the taps per branch came out
 at T = 2.
 
-The newest figures come from build flow16 (run record "Rebuild after the
-lost machine"). The machine that held builds flow13d, flow14 and flow15
-was shut down while the previous work was handed in, and their databases
-went with it; their figures stand as the runs recorded them. Build flow16
-rebuilt the block from a clean clone: synthesis to detailed route with the
-flow of commit 1a80192, then the three ECO stages and the finish with the
-flow of commit 347742c, which adds the slow and fast corner extraction to
-the ECO and a repeater at each SRAM input near its slew limit. Sign-off ran
-on it for every check but DRC and the RTL-only ones, with the project's
-own checks. Electrical and clocks pass there, and setup in the
-functional modes is -0.080 ns. A new shift miss of -0.76 ns comes from
-ECO buffers sized without their wire. The other rows still come from
-build flow14 (flow of 31ef223 without its third ECO stage; run record
-"Slew bound, clock rebalancing and the flow-mode ECO"). `make signoff`
-has not run from a clean checkout in one piece, so there is no release.
+The figures come from build flow18 (run record "Sizing and clock-skew ECO
+stages"). It keeps build flow16 up to its third ECO stage (synthesis to
+detailed route with the flow of commit 1a80192 from a clean clone, ECO
+stages with 347742c) and adds two last ECO stages: sizing and clock skew
+at slow with commit 523acf5, and hold at fast with the finish of commit
+b028b65. Sign-off ran as `make -k -j4 signoff -o build/flow/5_6_eco.odb
+SIGNOFF_JOBS=8 FLOW_THREADS=4` in the working checkout of b028b65 (the
+`-o` keeps the sizing stage that ran with 523acf5; the rerun that b028b65
+would ask for changes nothing, since that stage's hold repair found no
+violation). Every timing check passes: setup +0.018 ns at slow in func,
+mbist and capture, +0.161 ns in shift, hold +0.050 ns at fast. Later
+commits move the ECO script's shared steps into one file and complete
+the stage dependencies (0ec5344, 6373902), with the same behaviour, and
+update the documents.
 
 ## Targets and results
 
-Rows that name flow16 come from two runs of `signoff run signoff/sca.toml
--D flow=build/flow` on build flow16 (commit 347742c), one `--only
-lock,design,slack,clocks,electrical,routing,antenna` and one with every
-check but bench, coverage, mutants, faults, drc, rebuilt, levels and
-record and those of the first, from `signoff run signoff/sca-shift.toml
---only power,ir`, and from `make -k own-checks`. Other rows come
-from `signoff run signoff/sca.toml -D flow=build/flow14 -j 6 --only ...`
-(every check but drc, coverage, mutants, faults, rebuilt, levels and
-record), `signoff run signoff/sca-shift.toml -D flow=build/flow14 --only
-power,ir`, and the project's own checks on build flow14, unless the row
-names another run.
+Rows come from that sign-off run on build flow18 and the project's own
+checks in it, unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 7.0 ns, every mode, slow corner with 5% OCV | -0.080 ns in func, mbist and capture (18 of 20,375 endpoints), IFFT butterfly arithmetic (u_synth/u_ifft/turn_difference_q[17]); shift -0.76 ns on 131 scan enables behind ECO-inserted sg13g2_buf_1 fanout buffers; capture recovery met. flow15: -0.28 ns, shift -0.06 ns | sign-off slack, flow16 |
-| Clock, hold | clean at slow and fast | hold clean in every mode; removal -0.034 ns at fast from rst_n to the core reset synchroniser (2 endpoints). flow15: hold +0.001 ns at fast | sign-off slack, flow16 |
-| Port budgets | in 2.8 ns, out 3.5 ns, AXI 7.0 ns, TDR 22 ns, scan 4.0 ns | sdc, constrained and exceptions pass in every mode | sign-off, flow16 |
+| Clock, setup | 7.0 ns, every mode, slow corner with 5% OCV | +0.018 ns in func, mbist and capture (IFFT, u_synth/u_ifft/round_q[2] to turn_difference_q[17]); +0.161 ns in shift (scan_en to the deskew scan enables); recovery met. flow16: -0.080 ns, shift -0.76 ns | sign-off slack, flow18 |
+| Clock, hold | clean at slow and fast | +0.050 ns at fast, +0.182 ns at slow, every mode; removal met. flow16: removal -0.034 ns | sign-off slack, flow18 |
+| Port budgets | in 2.8 ns, out 3.5 ns, AXI 7.0 ns, TDR 22 ns, scan 4.0 ns | sdc, constrained and exceptions pass in every mode | sign-off, flow18 |
 | Throughput | one sample in and out every cycle | 1000 samples per 1000 cycles | bench run test=workload |
 | Latency | L0 at most 64 cycles, plus 32(D + F) | L0 = 48 cycles, F = 2 frames at T = 2 | bench run test=latency |
-| Size | about 34,000 placed cells (estimate), T from 2 to 4 | T = 2; 57,078 logic cells, 79,474 placed cells | sign-off size, flow16 |
-| Starting utilisation | 53% | 53.7% at the start of placement | scripts/check_utilisation.py and check_floorplan.py, flow16 |
-| SRAM clock leads | 1.13 to 3.44 ns at slow (specification, Clock tree) | 1.18 to 1.98 ns, all ten inside | scripts/check_clock_tree.tcl on flow16's final database |
-| Clock-pin slew | 150 ps at typical | 82.70 ps | sign-off clocks, flow16 |
-| Port skew | port registers within 500 ps of the mean | passes in every mode; 0.438 ns in shift (u_analysis/u_filter/coefficient_q[1][8]) | sign-off clocks, flow16 (flow15: 0.528 ns in shift) |
-| Clock tree spread | own bound: core_clk p1-p99 at most 1.0 ns at slow | 0.676 ns | scripts/check_clock_tree.tcl, flow16 (flow14: 0.562 ns) |
-| Power | no target; the IR drop's load | 133.6 mW on the functional workload at typical, 50.0 mW in shift | sign-off power of sca and sca-shift, flow16 |
-| IR drop | 2% per rail at 1.25 times either workload (limit 1.6% at the workload's power) | 1.11% (13.32 mV) functional at 133.6 mW, 0.34% (4.11 mV) shift at 50.0 mW, worst rail, five TopMetal1 feed points per rail; drop maps in doc/images/ir_flow16_*.png | sign-off ir of sca and sca-shift, flow16 |
-| Grid, macros, LVS | every SRAM supply on the grid, VDD and VSS in one piece, every pin on its net | pass | sign-off grid, macros and lvs, flow16 |
-| Routing, antenna | no router violation, no antenna | pass, pass | sign-off routing and antenna, flow16 and flow14 |
-| DRC | kit decks clean | pass on flow13d (862 rules, no marker, NW.b1 included), the same placement, rows and grid; on flow14 three of nine deck parts had finished, each with no marker, when the session ended the run | sign-off drc, flow13d |
-| Electrical | Liberty and SDC slew, capacitance, fanout | pass; worst SRAM input 0.548 ns against 0.5952 ns at slow (flow15: 13 pins over) | sign-off electrical, flow16 |
-| Bench on the final netlist | every run passes, MBIST on every macro | 22 of 22 on the synthesised and final netlists | sign-off gatesim, flow16 |
-| Shift and four-state on the final netlist | every chain flushes; no control output unknown after reset | pass, pass | scripts/shift_sim.sh and four_state.sh, flow16 and flow14 |
-| Scan | groups at most 27%, chains within 2% | 25.00% each group, chains 282 to 283 (0.30%) | scripts/check_scan.py, flow16 |
-| Hold buffers | under 8% of cell area | 1.09% (897 buffers) | scripts/check_hold_share.py, flow16 |
-| Coverage | 90% of lines and branches | pass; 99.8% of lines and 99.7% of branches on the same RTL (d92c921) | sign-off coverage, CI run of a clean clone of 55d3223 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 16 of 20 | sign-off mutants, CI run of a clean clone of 55d3223 and build/helper-mut |
+| Size | about 34,000 placed cells (estimate), T from 2 to 4 | T = 2; 57,078 logic cells (synthesis as flow16), 79,486 placed standard cells | sign-off size, flow18 |
+| Starting utilisation | 53% | 53.7% at the start of placement | scripts/check_utilisation.py and check_floorplan.py, flow18 |
+| SRAM clock leads | 1.13 to 3.44 ns at slow (specification, Clock tree) | 1.18 to 1.99 ns, all ten inside | scripts/check_clock_tree.tcl on flow18's final database |
+| Clock-pin slew, port skew | 150 ps at typical; port registers within 500 ps of the mean | pass in every mode | sign-off clocks, flow18 |
+| Clock tree spread | own bound: core_clk p1-p99 at most 1.0 ns at slow | 0.714 ns | scripts/check_clock_tree.tcl, flow18 |
+| Power | no target; the IR drop's load | 133.8 mW on the functional workload at typical (sum of sign-off's per-instance table), 50.1 mW in shift | sign-off power of sca and sca-shift, flow18 |
+| IR drop | 2% per rail at 1.25 times either workload (limit 1.6% at the workload's power) | 1.11% (13.32 mV) functional, 0.34% (4.11 mV) in shift, worst rail, five TopMetal1 feed points per rail; drop maps in doc/images/ir_flow18_*.png | sign-off ir of sca and sca-shift, flow18 |
+| Grid, macros, LVS | every SRAM supply on the grid, VDD and VSS in one piece, every pin on its net | pass | sign-off grid, macros and lvs, flow18 |
+| Routing, antenna | no router violation, no antenna | pass, pass | sign-off routing and antenna, flow18 |
+| DRC | kit decks clean | pass, no marker in any part of the kit's decks (9 parts, 97 minutes) | sign-off drc, flow18 |
+| Electrical | Liberty and SDC slew, capacitance, fanout | pass, SRAM inputs included | sign-off electrical, flow18 |
+| Bench on the final netlist | every run passes, MBIST on every macro | 22 of 22 on the synthesised and final netlists | sign-off gatesim, flow18 |
+| Shift and four-state on the final netlist | every chain flushes; no control output unknown after reset | pass, pass | scripts/shift_sim.sh and four_state.sh, flow18 |
+| Scan | groups at most 27%, chains within 2% | 25.00% each group, chains 282 to 283 (0.30%) | scripts/check_scan.py, flow18 |
+| Hold buffers | under 8% of cell area | 1.09% (900 buffers) | scripts/check_hold_share.py, flow18 |
+| Coverage | 90% of lines and branches | pass | sign-off coverage, flow18 run |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open) | sign-off mutants, flow18 run |
 
 ## Closed and open
 
 Closed:
 - Specification, interface, integration notes and the design review table.
+- Timing in every mode and corner, with recovery and removal (flow18).
 - Bench on the RTL and on the synthesised and final netlists, with MBIST on
-  every macro (flow16, 22 of 22); coverage; four-state run on the RTL and
-  the final netlist; shift simulation through every chain.
+  every macro (22 of 22); coverage; four-state run on the RTL and the
+  final netlist; shift simulation through every chain.
 - Scan stitching in the flow, with the chain description and the checks of
   group share and chain balance.
-- Grid, macros, LVS, routing, antenna, gatesim (22 of 22) and IR of both
-  workloads pass on flow16, with drop maps.
-- DRC passes on flow13d, NW.b1 at the SRAM edges included.
-- On flow16: electrical (slew, capacitance and fanout, SRAM inputs
-  included); clock-pin slew and port skew in every mode; hold in every
-  mode; capture recovery; SRAM leads inside the derived window; core_clk
-  spread 0.676 ns; routing and antenna.
-- The store read-select fan-in of flow13d (-0.93 ns): met on flow14.
+- Electrical, clocks, grid, macros, LVS, routing, antenna, gatesim and IR
+  of both workloads pass on flow18, with drop maps.
 - Equivalence, structure, crossings, placement, corners, parasitics, sdc,
-  constrained, exceptions, size, power and rtl pass on flow16; goals on
-  flow14 (on flow16 they were not judged, as the bench was not in that
-  run).
-- Hand-off views written and read back on flow16 (`make views`; axi_aclk
-  forwarding 2.98 ns at slow and 1.24 ns at fast).
-- Faults: the bench catches all three planted faults (sign-off faults 3 of 3
-  at 203c213).
+  constrained, exceptions, size, power and rtl pass on flow18.
+- Hand-off views written and read back on flow18 (`make views`; axi_aclk
+  forwarding 2.977 ns at slow and 1.240 ns at fast).
+- DRC passes on flow18, the kit's decks with no marker; faults 3 of 3;
+  goals 4 of 4.
 
 Open (each is in signoff/pending with its figure and cause):
-- Setup -0.080 ns at slow in func, mbist and capture on 18 IFFT endpoints
-  (flow16). Shift -0.76 ns on 131 scan enables: the ECO stages time the
-  nets that their repairs create without wire, and left sg13g2_buf_1
-  fanout buffers on the scan_en tree that drive up to 140 fF once routed.
-  Removal -0.034 ns at fast from rst_n to the core reset synchroniser.
-- Not run on flow16: DRC (last pass on flow13d, same placement, rows and
-  grid).
 - Mutants: 25 of 30 against 26. The five survivors change no port while the
   macros are fault-free; a second comparison of every port over four
   stimulus scenarios found no difference.
-- Clock tree spread: met (0.676 ns on flow16), kept open until a
+- Clock tree spread: met (0.714 ns on flow18), kept open until a
   clean-checkout `make signoff` runs the check.
 - Tie cells: 5,512 in the closure netlist, one per constant pin.
 - The timing models' output hold is optimistic (write_timing_model keeps
   one delay an arc); the integration notes send output hold to the
   netlist and SPEF.
-- Release 1.0: no `make signoff` from a clean checkout yet, so no tag.
+- Release 1.0: no `make signoff` from a clean checkout yet, so no tag. A
+  full rebuild with the present flow takes about 4.7 hours before
+  sign-off (the five ECO stages alone about 3 hours), and sign-off 1.6
+  hours more, 97 minutes of it DRC.
 
 ## Building and testing
 
@@ -148,9 +130,9 @@ lock,design,bench,coverage,mutants`, runs the four-state simulation on the
 RTL, builds the flow through scan stitching and detailed placement, checks
 the chain description against the stitched netlist, runs `signoff run
 --early` on the placed database in every mode, and holds the placed design
-to the floorplan targets. A clean clone of commit 347742c passed all eight steps in 39
-minutes with 2 threads (SIGNOFF_JOBS=2 FLOW_THREADS=2) while the machine
-routed build flow16; e8fecae passed in 23 minutes with 8. `build/` may be a link to a folder elsewhere;
+to the floorplan targets. A clean clone of commit 6373902 passed all eight
+steps in 26 minutes with 4 threads (SIGNOFF_JOBS=4 FLOW_THREADS=4) while the
+machine ran sign-off on build flow18. `build/` may be a link to a folder elsewhere;
 every stage reruns when the content of its inputs changes.
 
 `make -k signoff` rebuilds the block from a clean checkout to GDS, runs the
