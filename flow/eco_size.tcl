@@ -1,5 +1,5 @@
-# Last timing ECO on the routed block: sizing on the extracted wires, then
-# hold
+# Last timing ECO stages on the routed block: sizing on the extracted
+# wires, then hold, and a last look at each corner
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/open.tcl
@@ -15,10 +15,23 @@ source $flow_dir/reset_tree.tcl
 # skew at the few registers of the paths that sizing leaves. The fast
 # corner repairs hold last, in a session of its own since the divided AXI
 # clock mixes the corners' latencies.
+#
+# The last two stages look once more at each corner on the routed result
+# of those before, and leave the database as it is when it is clean. On
+# the release rehearsal (flow18's design) sign-off read -0.003 ns in
+# front of two multiplier registers after the sizing stage had stopped
+# short of zero (RSZ-0062), and the sg13g2_buf_1 that drives
+# A_BIST_ADDR[2] of store macros 6 and 7 gave them 0.635 ns against the
+# macros' 0.595 ns once its net was routed again. The last
+# look at slow repeats the sizing and clock skew of the first, since a
+# session with extracted wires times a swapped pin or a new buffer with no
+# wire: there 15 pin swaps read +0.053 ns and routed to -0.025 ns.
 set stage $::env(FLOW_STAGE)
 lassign [dict get {
   5_6_eco {slow flow 5_5_eco {setup hold}}
   5_7_eco {fast func 5_6_eco {hold}}
+  5_8_eco {slow flow 5_7_eco {inputs setup last}}
+  5_9_eco {fast func 5_8_eco {hold last}}
 } $stage] corner mode input repairs
 
 # Extraction in a session of its own, as in the ECO stages before
@@ -135,7 +148,94 @@ proc reset_bypass_nets {} {
   utl::error FLW 515 "no test-mode reset multiplexer on rst_n"
 }
 
+# The macros' input slew limit at this corner, from their views
+proc macro_slew_limit {corner} {
+  global sram_dir
+  set limits {}
+  foreach master [macro_masters] {
+    set path $sram_dir/lib/${master}_[dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner].lib
+    set stream [open $path]
+    lappend limits {*}[lmap {match value} [regexp -all -inline {max_transition\s*:\s*"([0-9.]+)"} [read $stream]] { set value }]
+    close $stream
+  }
+  if {![llength $limits]} {
+    utl::error FLW 516 "no max_transition in the SRAM views of the $corner corner"
+  }
+  return [tcl::mathfunc::min {*}$limits]
+}
+
+# Macro inputs whose slew is over the bound
+proc macro_inputs_over {bound} {
+  set pins {}
+  foreach inst [macro_insts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      set pin [get_pins [inst_name $inst]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $bound} { lappend pins $pin }
+    }
+  }
+  return $pins
+}
+
+# A macro input over the bound has its driver sized up while that is a
+# buffer and a larger one brings the input under the bound, since the
+# routed net then stays as it is; otherwise the input gets a buffer of its
+# own at the pin.
+proc size_macro_input_drivers {bound} {
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set count 0
+  foreach pin [macro_inputs_over $bound] {
+    # An input whose net another repair here has already mended
+    set slew [get_property $pin slew_max]
+    if {$slew <= $bound} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    set index [expr {$driver eq "NULL" ? -1 : [lsearch $sizes [[$driver getMaster] getName]]}]
+    while {$index >= 0 && $index < [llength $sizes] - 1 && [get_property $pin slew_max] > $bound} {
+      incr index
+      replace_cell [get_cells [inst_name $driver]] [lindex $sizes $index]
+    }
+    if {[get_property $pin slew_max] > $bound} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_last_input_$count -net_name eco_last_input_net_$count
+    }
+    utl::info FLW 517 [format "macro input %s at %.3f ns, %.3f ns after its repair" \
+      [get_full_name $pin] $slew [get_property $pin slew_max]]
+    incr count
+  }
+  return $count
+}
+
+# The last stages act only on a miss: setup or hold under 0.01 ns, or a
+# macro input over 95% of its limit.
+if {"last" in $repairs} {
+  set misses 0
+  if {"inputs" in $repairs} {
+    set input_bound [expr {0.95 * [macro_slew_limit $corner]}]
+    set count [llength [macro_inputs_over $input_bound]]
+    utl::info FLW 518 [format "macro inputs over %.3f ns: %d" $input_bound $count]
+    incr misses $count
+  }
+  foreach {check kind} {setup max hold min} {
+    if {$check ni $repairs} continue
+    set slack [sta::worst_slack -$kind]
+    utl::info FLW 523 [format "worst %s slack %.3f ns" $check $slack]
+    if {$slack < 0.01} { incr misses }
+  }
+  if {$misses == 0} {
+    utl::info FLW 519 "nothing to repair: the database is written as it came"
+    write_db $build_dir/$stage.odb
+    exit
+  }
+}
+
 eco_begin
+if {"inputs" in $repairs} {
+  utl::info FLW 522 "macro inputs repaired [size_macro_input_drivers $input_bound]"
+}
 if {"setup" in $repairs} {
   # Resized cells move a little and their nets are routed again, which on
   # build flow17 cost the scan_en tree 0.09 ns against the estimate, so
@@ -153,8 +253,10 @@ if {"setup" in $repairs} {
 # shared with the bypass stay untouched, so that hold buffers go on the
 # synchroniser's own branch.
 set reset_nets [reset_bypass_nets]
-foreach net $reset_nets { $net setDoNotTouch 1 }
-repair_timing -hold -hold_margin 0.05
-foreach net $reset_nets { $net setDoNotTouch 0 }
+if {"hold" in $repairs} {
+  foreach net $reset_nets { $net setDoNotTouch 1 }
+  repair_timing -hold -hold_margin 0.05
+  foreach net $reset_nets { $net setDoNotTouch 0 }
+}
 report_stage "$mode mode, $corner corner, repaired"
 eco_finish $stage
