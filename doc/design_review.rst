@@ -258,12 +258,25 @@ Severity is what the finding cost at sign-off.
        sweep write on the edge after which it fell. Found while the
        macro models were written.
      - high
-     - The controller idles one cycle after each start, raises BIST_EN
-       two edges before the first access, drops it two edges after the
-       last sweep write, and holds it high in reset (Kopernik-SCA
-       specification, MBIST).
+     - The controller idles one cycle after each start and leaves one
+       free edge on each side of every change of BIST_EN, which it holds
+       high in reset (Kopernik-SCA specification, MBIST).
      - The macro models' check of the port switch, in every bench run on
        the RTL and, from the next full build, on the netlists.
+   * - F11
+     - A PROTO_COMMIT bit written on the axi_aclk edge at which the
+       earlier commit's copy is reported stays set, but the input stage's
+       record that the swap was sent clears only when the bit falls. Read
+       from the RTL (sca_regs and sca_in), not yet shown in simulation.
+       Depending on the edge within the two-cycle done pulse, the second
+       commit is either dropped or stays pending until reset.
+     - medium
+     - Open. The interface requires software to write a commit bit only
+       while it reads 0 (Kopernik-SCA interface, Requests that meet on one
+       resource). The fix is in the RTL and needs a new layout, with a
+       bench run that writes a commit during the done pulse.
+     - None. The bench writes commit bits only before the first frame
+       start, so it never meets the case.
 
 Routed figures of the closure flow, from build flow14 (run record "Slew
 bound, clock rebalancing and the flow-mode ECO"), against build flow13d:

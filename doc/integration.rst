@@ -72,16 +72,42 @@ elsewhere is not covered by the IR results of the block. In block coordinates
      - 302.86, 802.86, 1352.86, 1852.86, 2402.86
      - 672.84
    * - VSS
-     - 277.86, 827.86, 1327.86, 1872.34, 2377.86
+     - 277.86, 827.86, 1327.86, 1877.86, 2377.86
      - 672.84
 
-The coordinates follow the power grid, so they are taken again from the
-final database whenever the grid changes.
+These are the feed points of the block's sign-off configuration, taken from
+the power grid of build flow13d, which later builds keep. The coordinates
+follow the power grid, so they are taken again whenever the grid changes.
 
-The static drop budget of the block is 2% per rail at 1.25 times the power of
-either workload (all 32 slots carrying full-scale carriers, and scan shift
-at 50% scan-data toggle). The drop in the chip grid down to the taps adds to
-it, and the chip must keep a share of the supply budget for that drop.
+The block's share of the static drop budget is 2% per rail (24 mV) at 1.25
+times the power of either workload (all 32 slots carrying full-scale
+carriers, and scan shift at 50% scan-data toggle). Sign-off checks it at the
+workload's own power against 1.6%, which is the same limit. The drop in the
+chip grid from the supply down to the taps adds to the block's, so the chip
+grid's share is the chip's total budget less the block's 2%. The
+requirements give no chip-level total, so these notes cannot give the chip
+grid's share as a figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power at typical
+     - Worst static drop
+     - At 1.25 times the power
+   * - Functional (build flow18)
+     - 133.8 mW
+     - 13.32 mV (1.11%)
+     - 16.7 mV (1.39%)
+   * - Scan shift (build flow18)
+     - 50.1 mW
+     - 4.11 mV (0.34%)
+     - 5.1 mV (0.43%)
+
+Each figure is the worse rail with the five feed points above, so the
+block uses at most 16.7 mV of its 24 mV. Sign-off writes the drop of every
+node to a voltage file per rail, and ``make signoff`` draws them as drop
+maps (one picture a rail and workload, with the feed points marked).
 
 Clocks
 ------
@@ -91,8 +117,12 @@ scan capture, and at 10.0 ns in scan shift. The block generates the AXI clock
 by dividing core_clk by two behind a clock gate, and forwards it on
 ``axi_aclk``. Clock the chip's AXI master for this block from axi_aclk, or
 from a clock balanced to it. The AXI budgets of 7.0 ns each way count from
-axi_aclk at the port. axi_aclk stays low while rst_n is asserted, so the
-master sees no clock edge until the block's reset has been released.
+axi_aclk at the port. On build flow18 axi_aclk rose 2.98 ns after core_clk
+at slow and 1.24 ns at fast, with 20 fF on the port, and the timing models
+carry that delay as an arc from core_clk to axi_aclk. axi_aclk stays low
+from two core_clk cycles after rst_n falls until two cycles after it
+rises, so the master sees no clock edge until the block's reset has been
+released.
 
 At chip level axi_aclk is a generated clock on the pin of the block,
 divided by two from core_clk at the block's core_clk pin, for example:
@@ -105,8 +135,9 @@ divided by two from core_clk at the block's core_clk pin, for example:
 Only the rising edge of axi_aclk is used. The gate passes every second
 core_clk pulse, so axi_aclk is in fact high for half a core_clk period
 (``-edges {1 2 5}`` describes that waveform, and times the AXI ports the same
-way). In the test modes the gate is held open, so axi_aclk then carries
-every core_clk edge.
+way). In scan capture the gate is held open, so axi_aclk then carries
+every core_clk edge. In scan shift it opens with scan group 3, so axi_aclk
+carries every fourth core_clk edge.
 
 tck comes from the chip's TAP at 20 MHz and is asynchronous to core_clk. The
 block's TDR segment shifts on its rising edge. In scan modes the TDR flops run
@@ -119,7 +150,9 @@ rst_n resets the core and the AXI slave, and tdr_rst_n resets the TDR
 segment. Either can be asserted alone at any time. Assertion is
 asynchronous, and release is synchronised inside the block. After rst_n is
 released the block sweeps its memories for 256 core cycles, and the STATUS
-register shows it. Configuration can be written during the sweep.
+register shows it. Configuration can be written during the sweep. With
+test_mode high the reset synchronisers are bypassed, and rst_n and
+tdr_rst_n reach the flops directly.
 
 Sample streams
 --------------
@@ -163,9 +196,10 @@ core_clk edges where the block's shift-phase counter equals g. The counter
 is cleared while scan_en is low, so after scan_en rises group 0 takes the
 first edge, then groups 1, 2 and 3. One shift of all chains therefore takes
 four core_clk edges, and each edge clocks about a quarter of the scan
-flops. For example, loading chains of 277 flops takes 4 x 277 = 1108 edges
-at 10.0 ns. The tester must lower scan_en for capture and raise it again
-for the next load, which restarts the counter at group 0.
+flops. For example, the chains of build flow18 hold 282 or 283 flops, so
+a load takes 4 x 283 = 1132 edges, 11.32 us at 10.0 ns. The tester must
+lower scan_en for capture and raise it again for the next load, which
+restarts the counter at group 0.
 
 To leave test mode, hold rst_n and tdr_rst_n low while test_mode falls, and
 release tdr_rst_n before rst_n. Shift leaves pattern data in all scan flops,
@@ -177,14 +211,20 @@ aborted bit.
 The scan ports, scan_en, test_mode and rst_n have a budget of 4.0 ns
 against core_clk. In shift every port is timed at 4.0 ns, and scan_en is
 timed to every scan enable and clock-gate test enable in the block within
-the 10.0 ns shift period. In capture scan_en is held low.
+the 10.0 ns shift period. In capture scan_en is held low. The change of
+scan_en before and after the capture cycles is timed only by the shift
+constraints, so scan_en must settle within 4.0 ns of a core_clk edge and
+the next edge must come at least one shift period (10.0 ns) later. The
+capture pulses themselves may then run at 7.0 ns.
 
-``sca.chains`` describes the chains. Each chain starts with a header line
-naming the chain, its group, its scan input and output and its length (for
-example ``chain 8 group 1 in scan_in[8] out scan_out[8] length 276``),
-followed by its flops, one instance name per line, in shift order from
-scan_in. The pattern generator reads the chain order from this file and the
-cells from the final netlist.
+``sca.chains`` describes the chains. After a comment line, each chain
+starts with a header line naming the chain, its group, its scan input and
+output and its length (for example ``chain 8 group 1 in scan_in[8] out
+scan_out[8] length 283``), followed by its flops, one instance name per
+line, in shift order from scan_in. The first flop in the list is the one
+nearest scan_in, so the bit shifted in first ends in the last flop. The
+pattern generator reads the chain order from this file and the cells from
+the final netlist.
 
 MBIST is started through AXI or through the TDR segment. The chip's JTAG
 path reaches it through the TDR, with the result read back by a capture.
@@ -231,13 +271,22 @@ fails the target.
      - The same parasitics with the kit's maximum and minimum wire
        capacitance, 12% over and under the nominal extraction, for the slow
        and fast corners
-     - 
+     - Not read back by ``make views``. The sessions that write the two
+       timing models read the same files from the build.
    * - ``sca.chains``
      - Chain description, as described under Scan
-     - 
+     - Not read back by ``make views``. The chain check against the
+       stitched netlist and the shift simulation on the final netlist read
+       the same file from the build.
 
 Every object that a constraints file names must be found in the netlist,
 since OpenSTA would otherwise only warn.
+
+``make signoff`` builds the views as well, and adds the IR results of both
+workloads: the drop of every node per rail in each sign-off run's IR
+folder (``build/signoff/sca/ir`` and ``build/signoff/sca-shift/ir``), the
+power that each run used in its report, and one drop map per rail and
+workload in ``build/ir-maps``.
 
 Each timing model is written in a session that holds only its corner,
 so that the fast model carries the fast clock-to-output delays and shows the
@@ -249,10 +298,9 @@ Use the models to place and time the four copies in the functional mode. As
 in the constraints of the block, the AXI ports are timed against axi_aclk at
 its pin. Their setup and hold arcs and their clock-to-output arcs start at
 axi_aclk, and the arc from core_clk to axi_aclk carries the forwarding
-delay (2.98 ns at slow and 1.24 ns at fast with 20 fF on axi_aclk, on
-build flow18). A timing arc from an output pin is unusual in Liberty, and
-OpenSTA warns on each of them (STA-1212) while it reads the model, but
-it times them. With axi_aclk defined as shown under Clocks, and the chip's
+delay given under Clocks. A timing arc from an output pin is unusual in
+Liberty, and OpenSTA warns on each of them (STA-1212) while it reads the
+model, but it times them. With axi_aclk defined as shown under Clocks, and the chip's
 AXI delays applied against that clock, the AXI paths need no exception. A
 timing tool that drops arcs from an output pin cannot use the models for
 the AXI ports, and should time the block from ``sca.v``, ``sca.spef`` and
@@ -260,14 +308,18 @@ the AXI ports, and should time the block from ``sca.v``, ``sca.spef`` and
 
 Note that each model arc has one delay, the late one. Hold at an output
 through a model is therefore optimistic by the spread between early and
-late paths in the block, up to about 0.55 ns on the AXI outputs of the
-current layout. Check hold at the block's outputs with the netlist and the
+late paths in the block, which the run records do not give for the final
+layout. Check hold at the block's outputs with the netlist and the
 parasitics, as described below for the test modes.
 
 For the test modes and MBIST there are no models. Time them at chip level
 with ``sca.v``, ``sca.spef`` and the block's constraints of the mode
 (``sca_mbist.sdc``, ``sca_capture.sdc`` or ``sca_shift.sdc``), which keep
-the scan group gates and the test clock mux. In capture and shift axi_aclk
-is core_clk passed through the open gate, so the chip's AXI master is then
-clocked at the core_clk rate. Timing the copies flat in this way also keeps
-axi_clk as the block defines it.
+the scan group gates and the test clock mux. In capture axi_aclk is
+core_clk passed through the open gate, so the chip's AXI master is then
+clocked at the core_clk rate, and the TDR ports are timed against
+core_clk. The port budgets of each mode are given in Kopernik-SCA
+interface, Timing at the ports. Timing the copies flat in
+this way also keeps axi_clk as the block defines it. The MBIST mode is
+timed like the functional one, at 7.0 ns with the macros' BIST ports
+selected.

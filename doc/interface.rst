@@ -105,13 +105,110 @@ Ports
      - 1
      - south
      - 
-     - AXI clock for the chip's master, core_clk divided by 2.
-   * - axi_*
-     - 
-     - 
+     - AXI clock for the chip's master, core_clk divided by 2. In scan
+       capture it carries every core_clk edge, and in shift every fourth.
+   * - axi_awaddr
+     - in
+     - 12
      - south
      - axi_aclk
-     - AXI4-Lite slave, 12-bit address, 32-bit data (below).
+     - Write address, byte offset of the register.
+   * - axi_awvalid
+     - in
+     - 1
+     - south
+     - axi_aclk
+     - Write address valid.
+   * - axi_awready
+     - out
+     - 1
+     - south
+     - axi_aclk
+     - Ready for a write address.
+   * - axi_wdata
+     - in
+     - 32
+     - south
+     - axi_aclk
+     - Write data.
+   * - axi_wstrb
+     - in
+     - 4
+     - south
+     - axi_aclk
+     - Byte strobes of the write data.
+   * - axi_wvalid
+     - in
+     - 1
+     - south
+     - axi_aclk
+     - Write data valid.
+   * - axi_wready
+     - out
+     - 1
+     - south
+     - axi_aclk
+     - Ready for write data.
+   * - axi_bresp
+     - out
+     - 2
+     - south
+     - axi_aclk
+     - Write response, OKAY (00) or SLVERR (10).
+   * - axi_bvalid
+     - out
+     - 1
+     - south
+     - axi_aclk
+     - Write response valid.
+   * - axi_bready
+     - in
+     - 1
+     - south
+     - axi_aclk
+     - Write response taken.
+   * - axi_araddr
+     - in
+     - 12
+     - south
+     - axi_aclk
+     - Read address, byte offset of the register.
+   * - axi_arvalid
+     - in
+     - 1
+     - south
+     - axi_aclk
+     - Read address valid.
+   * - axi_arready
+     - out
+     - 1
+     - south
+     - axi_aclk
+     - Ready for a read address.
+   * - axi_rdata
+     - out
+     - 32
+     - south
+     - axi_aclk
+     - Read data.
+   * - axi_rresp
+     - out
+     - 2
+     - south
+     - axi_aclk
+     - Read response, OKAY (00) or SLVERR (10).
+   * - axi_rvalid
+     - out
+     - 1
+     - south
+     - axi_aclk
+     - Read data valid.
+   * - axi_rready
+     - in
+     - 1
+     - south
+     - axi_aclk
+     - Read data taken.
    * - tck
      - in
      - 1
@@ -143,10 +240,8 @@ Ports
      - tck
      - Serial data out, bit 0 of the TDR shift register.
 
-The AXI4-Lite ports are axi_awaddr[11:0], axi_awvalid, axi_awready,
-axi_wdata[31:0], axi_wstrb[3:0], axi_wvalid, axi_wready, axi_bresp[1:0],
-axi_bvalid, axi_bready, axi_araddr[11:0], axi_arvalid, axi_arready,
-axi_rdata[31:0], axi_rresp[1:0], axi_rvalid and axi_rready.
+The AXI4-Lite slave has no AxPROT ports. axi_awaddr[1:0] and axi_araddr[1:0]
+are ignored, so every access addresses a whole 32-bit register.
 
 Sample stream
 -------------
@@ -162,6 +257,11 @@ other outputs while out_valid is low.
 Timing at the ports
 -------------------
 
+The delays of the sample, scan, control and TDR ports count from the mean
+arrival of their clock at the block's registers, and those of the AXI ports
+from axi_aclk at its port. They apply in the functional and MBIST modes
+unless the row says otherwise.
+
 .. list-table::
    :header-rows: 1
 
@@ -174,18 +274,24 @@ Timing at the ports
    * - Output delay, out_*
      - 3.5 ns
    * - AXI inputs and outputs, against axi_aclk
-     - 7.0 ns
+     - 7.0 ns (3.5 ns in scan capture, where axi_aclk runs at 7.0 ns)
    * - TDR inputs and outputs, against tck
-     - 22 ns
-   * - Scan ports, and every port in shift
+     - 22 ns (3.08 ns against core_clk in scan capture)
+   * - Scan ports, rst_n, test_mode and scan_en
+     - 4.0 ns
+   * - Every port in scan shift, against core_clk at 10.0 ns
      - 4.0 ns
 
 Register map
 ------------
 
 Addresses are byte offsets. Each register is one 32-bit word and honours
-the byte strobes. Unused bits read 0. An access to an address that is not
-listed gets SLVERR, and a read of it returns 0.
+the byte strobes. Unused bits read 0. A write to a read-only register gets
+OKAY and changes nothing. An access to an address that is not listed
+(0x01C to 0x03C, 0x050 to 0x07C, 0x280 to 0x2FC, 0x300 + 32T to 0x37C,
+0x380 + 32T to 0x3FC, and 0x400 up) gets SLVERR. Such a write changes
+nothing, and such a read returns 0. The STATUS reset value shows the
+initialisation sweep that follows every reset.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +305,7 @@ listed gets SLVERR, and a read of it returns 0.
      - ID
      - RO
      - 0x5CA1_0002
-     - [7:0] taps per branch T
+     - [31:16] 0x5CA1, [7:0] taps per branch T
    * - 0x004
      - WINDOW_ENABLE
      - RW
@@ -208,7 +314,7 @@ listed gets SLVERR, and a read of it returns 0.
    * - 0x008
      - STATUS
      - RO
-     - 
+     - 0x0000_0002
      - [0] locked, [1] sweep in progress, [2] MBIST run in progress,
        [3] MBIST done, [4] MBIST pass, [5] last TDR request aborted,
        [11:8] window valid
@@ -216,8 +322,9 @@ listed gets SLVERR, and a read of it returns 0.
      - FRAME_ERRORS
      - RO, write clears
      - 0
-     - [7:0] early, [15:8] late, [23:16] duplicate slot, [31:24] valid gap.
-       A write clears each counter whose byte strobe is set.
+     - [7:0] early, [15:8] late, [23:16] duplicate slot, [31:24] valid gap,
+       each saturating at 255. A write clears each counter whose byte
+       strobe is set, whatever the data.
    * - 0x010
      - PROTO_COMMIT
      - RW
@@ -228,7 +335,8 @@ listed gets SLVERR, and a read of it returns 0.
      - MBIST_CONTROL
      - RW
      - 0x0000_03FF
-     - [9:0] macro mask, [16] start (write 1, reads 0)
+     - [9:0] macro mask, [16] start (write 1, reads 0). The mask is taken
+       when a run starts.
    * - 0x018
      - MBIST_FAIL
      - RO
@@ -278,12 +386,17 @@ Macros are numbered as in Kopernik-SCA specification, Memories. Macros 0 to
 AXI4-Lite behaviour
 -------------------
 
-The slave takes one write and one read at a time. It accepts the write
-address and the write data independently, in either order, and holds each
-until the other has arrived. The write is then made, and the response stays
-valid until axi_bready. A read returns its data one or two axi_aclk cycles
-after the address, and holds it until axi_rready. Responses are OKAY, or
-SLVERR for an address that is not listed.
+The slave takes one write and one read at a time, and the two channels are
+independent. It accepts the write address and the write data independently,
+in either order, and holds each until the other has arrived. With both held
+at axi_aclk edge ``n``, the registers are written on edge ``n + 1`` and
+axi_bvalid rises with it. The response stays valid until axi_bready. A new
+address or data beat can be accepted while the response waits, but it is
+written only after the response has been taken. A read address taken on edge
+``n`` gives axi_rvalid and axi_rdata from edge ``n + 1``, read from the
+registers as they stood just before that edge, and holds them until
+axi_rready. axi_arready stays low from the address until the data has been
+taken. Responses are OKAY, or SLVERR for an address that is not listed.
 
 While rst_n is low, and until the reset release has passed its synchroniser,
 axi_awready, axi_wready, axi_arready, axi_bvalid and axi_rvalid are low. The
@@ -298,8 +411,18 @@ Requests that meet on one resource
 
    * - Case
      - Outcome
-   * - AXI read and write of one register in the same cycle
-     - The read returns the old value, then the write takes effect.
+   * - AXI read and write of one register at about the same time
+     - The read returns the value before any write made on the edge that
+       loads its data, and the value after a write made on an earlier edge.
+   * - A FRAME_ERRORS clear and a framing error in the same core cycle
+     - The clear wins. The clear lasts one axi_aclk cycle (two core
+       cycles), and errors in those two cycles are not counted.
+   * - A commit bit written while it still reads 1
+     - The pending commit is kept and no second copy is queued. A write
+       that lands on the axi_aclk edge at which the earlier copy is
+       reported keeps the bit at 1 and is never copied, so the bit then
+       reads 1 until rst_n. Software must write a commit bit only while it
+       reads 0.
    * - A write to WINDOW_ENABLE, OFFSET or PROTO_COMMIT near a frame start
      - A write whose response completes at least 4 core cycles before the
        input frame starts applies from that frame, a later one from that
@@ -309,12 +432,23 @@ Requests that meet on one resource
      - Takes effect at an unspecified cycle. Disable the window first.
    * - A write to a shadow prototype between a commit and its copy
      - The copy may or may not include it.
-   * - MBIST start while a run is in progress
-     - An AXI start is ignored. A TDR request waits for the run to end.
-   * - MBIST start during the initialisation sweep
+   * - MBIST start while a run is in progress (STATUS bit 2 set)
+     - An AXI start is ignored. A TDR request waits for the run and its
+       sweep to end.
+   * - MBIST start during a sweep, after reset or after a run
      - The run begins when the sweep ends.
    * - AXI start and TDR request in the same cycle, both idle
      - The AXI start runs first, the TDR request waits for it.
+   * - MBIST_CONTROL mask written during a run
+     - The run keeps the mask it started with. A write that sets the mask
+       and the start bit together runs with the new mask.
+   * - TDR capture and shift on the same tck edge
+     - Capture wins, and the bits do not shift on that edge.
+   * - TDR update with the start bit while a request or its acknowledge is
+       up
+     - The start is ignored and the mask is not loaded.
+   * - TDR update with the start bit while the core is in reset
+     - The start is refused and capture bit [16] is set.
    * - MBIST run versus traffic
      - From the cycle the run starts, no window is valid, and the store and
        history are not written by the data path. After the run and its sweep,
@@ -350,8 +484,13 @@ TDR segment
 
 The segment is a 24-bit shift register on tck. On a rising tck edge with
 tdr_sel high, tdr_capture loads the capture word, tdr_shift shifts one bit
-in from tdr_tdi at bit 23 and out at bit 0, and tdr_update copies the
-shift register to the update fields. tdr_tdo is bit 0 of the shift register.
+in from tdr_tdi at bit 23 and out at bit 0, and tdr_update acts on the
+shift register as it stood before that edge. An update with bit [12] set
+is a start, which raises the request to the core with the mask of bits
+[9:0]. tdr_tdo is bit 0 of the shift register. For example, a run on
+macros 0 and 8 is a capture, 24 shifts of the word 0x001101 (bit 0 first)
+and an update. Once the run and its sweep have ended, a capture returns
+bit [12] low, bit [13] high, and the pass bit and fail bits of that run.
 
 .. list-table::
    :header-rows: 1

@@ -398,19 +398,27 @@ store and history are not written by the data path.
 
 The macros' datasheet allows no read or write on the clock edge before
 ``BIST_EN`` changes, nor on the edge after, because the port and clock
-selection switch there. The controller therefore spends one idle cycle
-after a start before its first command, raises ``BIST_EN`` two edges
-before the first BIST access, and drops it two edges after the last sweep
-write, with the sweep flag held until then. Reset holds ``BIST_EN`` high,
-so the sweep after a reset release begins with no switch. For example,
-with a start taken at edge ``L`` the data path makes its last access at
-``L + 1``, ``BIST_EN`` rises after ``L + 2`` and the first March write is
-at ``L + 4``. The testbench's macro models flag any access next to a
-change of ``BIST_EN`` while rst_n is high.
+selection switch there. The controller therefore leaves one free edge on
+each side of every change. It spends one idle cycle after a start before
+its first command, so that ``BIST_EN`` can rise two edges before the first
+BIST access, and it lowers ``BIST_EN`` on the first edge after the last
+sweep write, with the sweep flag held high until then. Reset holds
+``BIST_EN`` high, so the sweep after a reset release begins with no
+switch. For example, with a start taken at edge ``L`` the data path makes
+its last access at ``L + 1``, ``BIST_EN`` rises after ``L + 2`` and the
+first March write is at ``L + 4``. At the end, with the last sweep write
+at edge ``E``, ``BIST_EN`` and the sweep flag fall after ``E + 1`` and the
+data path makes its first access at ``E + 3``. The testbench's macro
+models flag any access next to a change of ``BIST_EN`` while rst_n is
+high.
 
 A run is started through AXI (``MBIST_CONTROL``) or through the TDR, with a
-mask of the macros to test. The result is the fail bit of each macro, a done
-bit and a pass bit (done with no fail among the selected macros).
+mask of the macros to test. The mask is taken when the run starts, and the
+fail bits are cleared then. The result is the fail bit of each macro, a done
+bit and a pass bit (done with no fail among the selected macros). An AXI
+start that arrives during a run is ignored, and one that arrives during a
+sweep waits for the sweep to end. When an AXI start and a TDR request are
+both waiting, the AXI start runs first.
 
 Clocks and resets
 -----------------
@@ -443,7 +451,9 @@ master would take as a clock edge. axi_aclk therefore stays low from two
 core cycles after rst_n falls until two cycles after it rises. In scan
 capture the gate is open and axi_clk equals core_clk. In scan shift the gate
 opens with its scan group (see Test), so the AXI flops shift on the edges of
-their group like all other scan flops.
+their group like all other scan flops. The gate that drives the axi_aclk
+port belongs to group 3, so in shift axi_aclk carries every fourth core_clk
+edge.
 
 rst_n resets the core and AXI domains, with asynchronous assertion and release
 synchronised on core_clk. tdr_rst_n resets the tck domain, with release
@@ -514,8 +524,17 @@ gate opens on the edges where a 2-bit shift-phase counter equals the group
 number. The counter is cleared while scan_en is 0, so group 0 always takes the
 first shift edge, group 1 the second, and so on. Each group holds 25% of the
 scan flops against the limit of 27%, and the groups interleave across the die
-to spread shift current. Functional clock gates are sg13g2_slgcp_1 with the
-test enable on scan_en.
+to spread shift current. The scan stage cuts the scan flops, sorted by x,
+into 16 stripes of equal count, and the groups take the stripes in turn
+from west to east, so every shift edge draws its current from the whole
+width of the die. Each group's flops are then cut into eight bands from
+south to north, one chain a band, and each chain runs west to east through
+its group's stripes in 20 um columns. Chains 0 to 7 form group 0, 8 to 15
+group 1, and so on. A functional clock gate, the AXI gate or the TDR clock
+mux that serves flops of several groups is copied once for each further
+group. The scan check of build flow18 found 25.00% of the scan flops in
+each group and 282 to 283 flops in each chain, 0.30% apart.
+Functional clock gates are sg13g2_slgcp_1 with the test enable on scan_en.
 
 The test enables of the 411 functional clock gates take scan_en on a branch
 from the port, apart from the tree that feeds the SCE pins of the scan
@@ -525,7 +544,9 @@ runs ``a`` ahead of the mean therefore leaves its test enable
 10 - 4.0 - a - 0.21 ns less the gate's setup, for example 3.6 ns for a gate
 2.2 ns ahead, where an SE pin at the mean has 5.8 ns. Through the shared
 tree, which is built for 9,000 pins, scan_en reached the gates 1.30 ns late
-on the first routed block.
+on the first routed block. With the separate branch, shift setup on build
+flow18 was +0.161 ns at slow, worst from scan_en to the scan enables of the
+deskew store.
 
 Sizing
 ------
@@ -540,8 +561,12 @@ records.
 The measured size at ``T = 2`` replaces the estimate. Synthesis of the RTL
 of the closure build gives 57,090 cells after scan replacement (abc's
 buffers left out), and the block has 79,299 placed cells once the clock
-tree, the reset tree and hold repair are in. By kind, on the hold stage's
-database of build flow10 (scripts/area_by_kind.py):
+tree, the reset tree and hold repair are in. The final block of build
+flow18 has 79,486 standard cells from 57,078 logic cells, and that of the
+release rehearsal 79,497 standard cells with 1.3478e6 um2 of standard-cell
+area (sign-off size and record). The split by kind below was measured on
+the hold stage's database of build flow10 (scripts/area_by_kind.py). It has
+not been measured on a final block:
 
 .. list-table::
    :header-rows: 1
@@ -602,8 +627,9 @@ Floorplan
 
 The outline is fixed at RTL freeze. The scan netlist and its ties take
 1,076,435 um2 and the ten macros 759,332 um2, so a starting utilisation of
-53% gives a core of 3,463,290 um2. At twice as wide as tall, in whole sites
-(0.48 um) and rows (3.78 um), that is 5486 sites by 348 rows:
+53% gives a core of 3,463,711 um2. At twice as wide as tall that is about
+1316 um by 2632 um. In whole rows (3.78 um) the height is 348 rows, and the
+width that then holds the area is 5486 sites (0.48 um):
 
 .. list-table::
    :header-rows: 1
@@ -630,6 +656,39 @@ is captured beside the DOUT pins. Each capture flop is fixed at the end of the
 row next to its pin, and a soft blockage keeps other logic out of the
 channel. The data
 path runs west to east below the strips, in a band 610 um to 720 um tall.
+
+Turned upright, a single-port macro is 118.78 um wide and 596.48 um tall,
+and a two-port macro 136.97 um by 702.83 um. The row of strips is
+therefore 8 x 118.78 + 2 x 136.97 + 5 x 100 + 4 x 20 = 1804.18 um wide,
+and it is centred in the core with about 415 um of logic to the west and
+east.
+
+The channel width follows from what a pair of store macros needs there.
+Each macro's 48 read capture flops and its write copies (25 flops) stand
+in the rows beside their pins, at the row's end against the macro and two
+sites apart where a row holds more than one, each macro keeping to its
+half of the channel. With the 3 um halos, a column of sg13g2_sdfrbpq_1
+(16.8 um wide) on each side takes about 40 um. The rest is left to the
+repeaters at the macro inputs, hold cells, and the north-south routes
+between the pins and the logic below. Per store macro about 98 nets make
+that trip: 48 captured read data, 24 write data and the odd flag, 8
+address bits, 3 enables, the clock, and the BIST port's 8 address bits, 3
+enables, data bit and BIST_EN. The 48 DIN and 48 BM pins are fed by the
+copies inside the channel, and the constant pins by ties there. A pair
+thus sends about 196 nets along a channel whose Metal2 and Metal4 offer
+416 tracks at the 0.48 um pitch, about 47% of them before the cells' own
+pin access. The plan's channels of 60 um were found about 90% full
+(Kopernik-SCA design review, finding R12). At 100 um the first global
+route of the ``T = 2`` netlist (commit 397b1e5, before the write copies)
+read 72 to 78% mean and 94 to 100% peak usage in the channels with no
+overflow (run record "First floorplan and placement"). Later overflow
+(291 on build flow5) lay over the end macros on Metal5, from tie cells
+placed on the far side of a macro, not in the channels, and every build
+from flow10 on routed with none (run record "Closure build"). The 20 um
+corridors between back-to-back macros carry no pins and are kept free of
+cells for north-south routes.
+Their width has no derivation in the run records. Their rows are removed,
+since row fragments there broke the power grid's channel repair.
 
 The sample input and scan_in are on the west edge, the sample output and
 scan_out on the east edge, and the clocks, resets, AXI4-Lite and TDR ports on
@@ -725,8 +784,37 @@ current east-west like the rest of the core, the worst would be about
 The limit is 2% of 1.2 V (24 mV) per rail at 1.25 times a workload's
 power, which the functional workload meets with 7 mV to spare on VSS. The
 shift workload drops 1.25 times its power in mW times 0.106 mV, and it meets
-the limit up to 181 mW. Sign-off measured 4.12 mV (0.34%) for it at 50.0 mW
-on build flow14.
+the limit up to 181 mW. Sign-off runs its IR check at the workload's own
+power against 1.6%, which is the same limit because a static drop scales
+with the current.
+
+The mesh compares with sign-off's IR check (five TopMetal1 feed points per
+rail) as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload and build
+     - Power (mW)
+     - Mesh, VDD / VSS (mV)
+     - Sign-off, VDD / VSS (mV)
+   * - Functional, build flow18
+     - 133.8
+     - 13.2 / 14.2
+     - 13.32 (1.11%) on the worse rail
+   * - Functional, release rehearsal
+     - 133.8
+     - 13.2 / 14.2
+     - 13.3 (1.11%) / 11.8 (0.98%)
+   * - Shift, build flow18
+     - 50.1
+     - 5.0 / 5.3
+     - 4.11 (0.34%) on the worse rail
+
+On VDD the mesh is within 1% of sign-off, and on VSS it reads 2.4 mV
+high, on the pessimistic side. Sign-off placed the worst VDD drop at the
+analysis history macro (build flow13d), where the mesh puts it too. At 1.25 times the functional power, flow18's
+13.32 mV becomes 16.7 mV (1.39%) against the limit of 24 mV.
 
 Most of the drop is on TopMetal1, so that is the layer to widen. Straps of
 8 um instead of 4 um bring the worst drop at 160 mW to 10.9 mV (VDD) and
@@ -825,7 +913,8 @@ below the middle of the window, which leaves 0.87 ns to the hold bound and
 because the input paths cross the strips from the logic, while a hold miss
 is mended with a buffer. A lead below 1.13 ns still works, but hold buffers
 on the SRAM inputs must make up the difference. At a lead of zero the
-shortest input path needs about 1.2 ns.
+shortest input path needs about 1.2 ns. On the final block of build flow18
+the ten leads were 1.18 to 1.99 ns at slow, all inside the window.
 
 Hold is repaired after the tree in one session for each corner, first at the
 fast corner in the functional mode and in shift, then at the slow corner in
@@ -839,7 +928,7 @@ with no wire until the next extraction. On build flow16 that left two
 sg13g2_buf_1 on 140 and 82 fF of the scan_en tree and a shift miss of
 0.76 ns.
 
-Two last stages therefore add no buffer on a setup path. The first, at
+Two further stages therefore add no buffer on a setup path. The first, at
 slow, sizes cells on the extracted wires and aims 0.15 ns above zero,
 because a resized cell's nets are routed again and on build flow17 that
 cost the scan_en tree 0.09 ns against the estimate. Where sizing leaves a
@@ -847,11 +936,64 @@ path failing, its launch register moves up one level of the clock tree if
 its own inputs have 0.3 ns to spare, and the capture register's leaf gets
 one sg13g2_buf_8 (about 0.1 ns) if every register on that leaf has
 0.15 ns to spare at its output. The second stage repairs hold at the fast
-corner, last, so that no later change undoes it. Both keep hold buffers off
-the nets that rst_n shares with the test-mode bypass, as the hold stages
-before routing do. On build flow17 a delay cell at the rst_n port, put
-there for the synchroniser's removal at fast, cost 3,130 reset pins 0.55 ns
-of recovery in capture.
+corner. Both keep hold buffers off the nets that rst_n shares with the
+test-mode bypass, as the hold stages before routing do. On build flow17 a
+delay cell at the rst_n port, put there for the synchroniser's removal at
+fast, cost 3,130 reset pins 0.55 ns of recovery in capture.
+
+The stages after the sizing stage reroute the nets they change, and on the
+release rehearsal that left 3.4 ps of setup at slow on two endpoints and
+two SRAM BIST address pins at 0.635 ns of slew against the macro's
+0.595 ns. Two last stages therefore look once more at each corner on the
+extracted result of the stages before. The one at slow counts a miss when
+setup slack is under 0.01 ns or a macro input is over 95% of the macros'
+slew limit at that corner. It sizes up the buffer that drives each such
+input, or gives the input a sg13g2_buf_4 of its own at the pin where no
+size is enough, and then repeats the sizing and clock-skew repair of the
+first sizing stage. The one at fast repairs hold when hold slack is under
+0.01 ns. Each writes the database unchanged when it finds no miss. These
+two stages have been in the flow since commit 4b6b962. No build has run
+them yet, so this specification has no figures for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Corner
+     - Mode
+     - Repairs
+   * - 5_3_eco
+     - slow
+     - flow (capture, scan_en free)
+     - clock delay chains and clock fanout, antennas, slew, capacitance
+       and fanout with repeaters at macro inputs over 90% of their limit,
+       setup, hold
+   * - 5_4_eco
+     - fast
+     - func
+     - antennas, slew, capacitance and fanout with macro input repeaters,
+       hold
+   * - 5_5_eco
+     - slow
+     - flow
+     - antennas, slew, capacitance and fanout with macro input repeaters,
+       setup, hold
+   * - 5_6_eco
+     - slow
+     - flow
+     - sizing and clock skew for setup, hold
+   * - 5_7_eco
+     - fast
+     - func
+     - hold
+   * - 5_8_eco
+     - slow
+     - flow
+     - macro input slew, sizing and clock skew for setup, only on a miss
+   * - 5_9_eco
+     - fast
+     - func
+     - hold, only on a miss
 
 The fast-corner sessions cannot see setup at slow, so a hold buffer they
 put ahead of a shared net for its scan data input delays the functional
@@ -900,6 +1042,7 @@ sg13g2_buf_8 at each cluster's centre, and then groups the buffers the same
 way level by level with sg13g2_buf_16, up to one buffer beside the
 multiplexer. That gives five levels, 1.9 ns at placement parasitics, and
 +0.06 ns of slack on the database where repair's tree missed by 0.88 ns.
+Recovery and removal both passed at sign-off on build flow18.
 
 Only register reset pins hang on this tree. The few logic inputs that read
 the reset below the bypass (clock-gate enables held open during reset, a
