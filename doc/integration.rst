@@ -271,13 +271,13 @@ fails the target.
      - The same parasitics with the kit's maximum and minimum wire
        capacitance, 12% over and under the nominal extraction, for the slow
        and fast corners
-     - Not read back by ``make views``. The sessions that write the two
-       timing models read the same files from the build.
+     - OpenSTA (read_spef), each file in a session of its own. Every
+       driver whose net has a load must be annotated.
    * - ``sca.chains``
      - Chain description, as described under Scan
-     - Not read back by ``make views``. The chain check against the
-       stitched netlist and the shift simulation on the final netlist read
-       the same file from the build.
+     - The project's scan check (scripts/check_scan.py) against ``sca.v``,
+       which traces each flop's clock through the tree to its group's gate
+       and each chain's links through buffers.
 
 Every object that a constraints file names must be found in the netlist,
 since OpenSTA would otherwise only warn.

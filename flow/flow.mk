@@ -187,6 +187,10 @@ views: $(addprefix $(flow_views)/sca,.lef .sdc _slow.lib _fast.lib .v .spef _slo
 	@echo "flow: views check"
 	@env VIEWS_VIEW=check $(views_run) > $(flow_views)/check.log 2>&1 \
 	  || { tail -n 20 $(flow_views)/check.log; exit 1; }
+	@for corner in slow fast; do \
+	  env VIEWS_VIEW=check VIEWS_SPEF=sca_$$corner.spef $(views_run) > $(flow_views)/check_$$corner.log 2>&1 \
+	    || { tail -n 20 $(flow_views)/check_$$corner.log; exit 1; }; \
+	done
 
 $(flow_views)/sca.sha256: $(FLOW_BUILD)/6_final.odb flow/views.tcl flow/tree.tcl $(flow_common) flow-force
 	$(flow_checksum)
@@ -222,6 +226,9 @@ $(flow_views)/sca.gds: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(flow_views)/sca.chains: $(FLOW_BUILD)/3_stitch.odb
+# The chain description is checked against the final netlist it ships with.
+$(flow_views)/sca.chains: $(FLOW_BUILD)/3_stitch.odb $(flow_views)/sca.v
 	@mkdir -p $(@D)
+	python3 scripts/check_scan.py $(FLOW_BUILD)/sca.chains $(flow_views)/sca.v > $(flow_views)/chains.log \
+	  || { grep -v '^PASS' $(flow_views)/chains.log; exit 1; }
 	cp $(FLOW_BUILD)/sca.chains $@

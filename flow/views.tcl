@@ -63,7 +63,33 @@ if {$view eq "check"} {
   if {$clocks ne {axi_aclk axi_clk core_clk tck}} {
     utl::error FLW 608 "sca.sdc defines the clocks $clocks"
   }
-  read_spef $views_dir/sca.spef
+  # Parasitics of one file, read alone: every driver whose net has a load
+  # must be annotated, and none partially. The nominal file goes on to the
+  # checks below, and each corner's file is read in a session of its own,
+  # since read_spef keeps what an earlier file annotated.
+  set dangling 0
+  foreach net [get_nets *] {
+    if {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        && ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+      incr dangling
+    }
+  }
+  set spef [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : "sca.spef"}]
+  read_spef $views_dir/$spef
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set summary [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $summary match missing]
+      || ![regexp {Found (\d+) partially unannotated drivers} $summary match partial]} {
+    utl::error FLW 632 "no annotation summary after reading $spef"
+  }
+  if {$missing != $dangling || $partial != 0} {
+    utl::error FLW 633 "$spef leaves $missing drivers unannotated ($dangling nets have no load) and $partial partially"
+  }
+  utl::info FLW 634 "$spef annotates every driver with a load: $missing unannotated, all on nets with no load"
+  if {$spef ne "sca.spef"} {
+    exit
+  }
   report_parasitic_annotation -report_unannotated
   report_wns -max
   report_worst_slack -min

@@ -111,7 +111,7 @@ def scan_source(net, cells, drivers, alias):
 def enable_group(name, cells, drivers, alias, enables):
     """The group whose enable reaches a gate's GATE pin within a few cells."""
     nets = [cells[name][1]["GATE"]]
-    for _ in range(4):
+    for _ in range(8):
         inputs = []
         for net in nets:
             while net in alias:
@@ -127,26 +127,24 @@ def enable_group(name, cells, drivers, alias, enables):
 
 def clock_group(name, cells, drivers, alias, enables):
     """The scan group whose gate clocks a flop. Test mode selects A1 of a
-    clock mux, and a gate fed straight from core_clk (the AXI gate and its
-    copies) belongs to the group whose enable it takes."""
+    clock mux, and a gate fed from core_clk with no group gate above it (the
+    AXI gate and its copies) belongs to the group whose enable it takes. In
+    a netlist with a clock tree, buffers stand between every two of these."""
     net = cells[name][1]["CLK"]
-    for _ in range(64):
+    last_gate = None
+    for _ in range(256):
         while net in alias:
             net = alias[net]
         if net not in drivers:
-            return None
+            return enable_group(last_gate, cells, drivers, alias, enables) if last_gate else None
         driver = drivers[net][0]
         gate = GROUP_GATE.search(driver)
         if gate:
             return int(gate.group(1))
         master, pins = cells[driver]
         if master.startswith("sg13g2_slgcp"):
-            source = pins["CLK"]
-            while source in alias:
-                source = alias[source]
-            if source not in drivers:
-                return enable_group(driver, cells, drivers, alias, enables)
-            net = source
+            last_gate = driver
+            net = pins["CLK"]
         elif master.startswith("sg13g2_mux2"):
             net = pins["A1"]
         elif any(pattern.match(master) for pattern, _ in LINK_CELLS):
@@ -205,9 +203,23 @@ def main():
             if chain["cells"] and FIRST_STAGE.search(chain["cells"][-1])])
 
     # Clocks in the netlist
-    enables = {pins["GATE"]: int(GROUP_GATE.search(name).group(1))
-               for name, (master, pins) in cells.items() if GROUP_GATE.search(name)}
-    check("a gate for every group", len(enables) == GROUPS, f"{len(enables)} of {GROUPS} found")
+    gates = {name: int(GROUP_GATE.search(name).group(1)) for name in cells if GROUP_GATE.search(name)}
+    check("a gate for every group", len(gates) == GROUPS, f"{len(gates)} of {GROUPS} found")
+
+    # A group's enable net, and the nets that buffer it to the gate
+    enables = {}
+    for name, group in gates.items():
+        net = cells[name][1]["GATE"]
+        for _ in range(64):
+            while net in alias:
+                net = alias[net]
+            enables[net] = group
+            if net not in drivers:
+                break
+            master, pins = cells[drivers[net][0]]
+            if not LINK_CELLS[0][0].match(master):
+                break
+            net = pins["A"]
     misplaced = []
     for chain in chains:
         for cell in chain["cells"]:
