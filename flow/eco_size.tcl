@@ -26,12 +26,16 @@ source $flow_dir/reset_tree.tcl
 # look at slow repeats the sizing and clock skew of the first, since a
 # session with extracted wires times a swapped pin or a new buffer with no
 # wire: there 15 pin swaps read +0.053 ns and routed to -0.025 ns.
+# Shift gets a look of its own at fast: on build flow19 the sizing stages
+# sped up the scan_en tree, and scan_en then reached the shift-phase
+# counter 0.083 ns inside its hold time.
 set stage $::env(FLOW_STAGE)
 lassign [dict get {
   5_6_eco {slow flow 5_5_eco {setup hold}}
   5_7_eco {fast func 5_6_eco {hold}}
   5_8_eco {slow flow 5_7_eco {inputs setup last}}
   5_9_eco {fast func 5_8_eco {hold last}}
+  5_10_eco {fast shift 5_9_eco {hold last}}
 } $stage] corner mode input repairs
 
 # Extraction in a session of its own, as in the ECO stages before

@@ -1,7 +1,7 @@
 # Final database, DEF, netlist and extracted parasitics
 
 source [file dirname [file normalize [info script]]]/open.tcl
-read_db $build_dir/5_9_eco.odb
+read_db $build_dir/5_10_eco.odb
 
 global_connect
 write_db $build_dir/6_final.odb

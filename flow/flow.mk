@@ -91,7 +91,8 @@ $(eval $(call flow_stage,5_6_eco,eco_size,$(FLOW_BUILD)/5_5_eco.odb flow/eco_rou
 $(eval $(call flow_stage,5_7_eco,eco_size,$(FLOW_BUILD)/5_6_eco.odb flow/eco_route.tcl flow/reset_tree.tcl flow/tree.tcl flow/extract.tcl flow/spef_corners.tcl))
 $(eval $(call flow_stage,5_8_eco,eco_size,$(FLOW_BUILD)/5_7_eco.odb flow/eco_route.tcl flow/reset_tree.tcl flow/tree.tcl flow/extract.tcl flow/spef_corners.tcl))
 $(eval $(call flow_stage,5_9_eco,eco_size,$(FLOW_BUILD)/5_8_eco.odb flow/eco_route.tcl flow/reset_tree.tcl flow/tree.tcl flow/extract.tcl flow/spef_corners.tcl))
-$(eval $(call flow_stage,6_final,finish,$(FLOW_BUILD)/5_9_eco.odb flow/spef_corners.tcl))
+$(eval $(call flow_stage,5_10_eco,eco_size,$(FLOW_BUILD)/5_9_eco.odb flow/eco_route.tcl flow/reset_tree.tcl flow/tree.tcl flow/extract.tcl flow/spef_corners.tcl))
+$(eval $(call flow_stage,6_final,finish,$(FLOW_BUILD)/5_10_eco.odb flow/spef_corners.tcl))
 
 # Chain description against the stitched netlist, and a flush of every
 # chain on the final netlist
