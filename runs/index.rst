@@ -259,3 +259,33 @@ without ABC buffers, unless the row says placed.
      - 0 router, DRC clean (main deck)
      - 79,497 standard cells
      - ECO routing without the tree's rules, and the release rehearsal
+   * - Last look at slow with pin swaps, on the rehearsal's 5_7_eco.odb
+     - uncommitted eco_size.tcl before 4b6b962, scratch folder
+     - 5_8 and 5_9, finish, ``signoff run --only slack,electrical``
+     - -0.025 / -0.025 (sign-off)
+     - -0.062 (sign-off)
+     - +0.049 (sign-off)
+     - 0
+     - 0 router
+     - 
+     - Last look at each corner, and the fixed RTL's clean build
+   * - Last look at slow with sizing and clock skew, on the rehearsal's 5_7_eco.odb
+     - 4b6b962, scratch folder
+     - 5_8 and 5_9, finish, ``signoff run --only slack,electrical``
+     - +0.014 / +0.014 (sign-off)
+     - 0
+     - +0.0485 (sign-off)
+     - 0
+     - 0 router
+     - 
+     - Last look at each corner, and the fixed RTL's clean build
+   * - Build flow19, first sign-off (RTL of 2bf450b)
+     - clean clone from 2bf450b, moved to f26708e, 4b6b962 and 2c566a7 between stages; empty build folder
+     - final, ``make -k -j4 signoff SIGNOFF_FLAGS=--record``, stopped during DRC
+     - +0.0009 / +0.0009 (sign-off); shift hold -0.083 at fast
+     - 0
+     - +0.032 capture, +0.050 func (sign-off)
+     - 0
+     - 0 router
+     - 79,036 standard cells
+     - Last look at each corner, and the fixed RTL's clean build
