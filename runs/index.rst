@@ -289,3 +289,13 @@ without ABC buffers, unless the row says placed.
      - 0 router
      - 79,036 standard cells
      - Last look at each corner, and the fixed RTL's clean build
+   * - Build flow20, clean build with --record
+     - clean clone of dd52907, empty build folder, FLOW_THREADS=12
+     - final, ``make -k -j4 signoff SIGNOFF_FLAGS=--record``
+     - -0.055 / -0.184 (sign-off, 5 endpoints)
+     - 0
+     - +0.0495 (sign-off)
+     - 0
+     - DRC clean
+     - cell area 1.34821e6 um2
+     - Build flow20: clean build of dd52907 with a --record sign-off

@@ -19,31 +19,16 @@ them.
 
 ## State
 
-The design is not signed off and not released. On build flow18 every
-sign-off check passed except mutants (25 of 30 against 26) and the record
-of figures. Since then:
-
-- The testbench's macro models plant stuck cells in chosen macros, and
-  mutants pass on the RTL, 27 of 30 and 18 of 20 in control (commit
-  d8fd93e, `signoff run --only lock,design,bench,coverage,mutants,faults`).
-- Writing those models showed that MBIST accessed the macros on the clock
-  edges next to a change of BIST_EN, which the macros' datasheet forbids
-  (review finding F10). Commit 2bf450b fixes the controller, and the
-  models now flag such an access in every bench run. This is the second
-  RTL change since the freeze at ec8705c, after d92c921 for review finding
-  F2 (Kopernik-SCA design review, Closure review). The fixed RTL passes the
-  bench, coverage, mutants, faults and the four-state run, and its
-  synthesised netlist passes `signoff run --early`; it has not yet been
-  laid out and signed off.
-- The ECO stages take the clock tree's non-default rules off before they
-  route (commit a27820e), which removes about 11 minutes of rerouting per
-  detailed route (run record "ECO routing without the tree's rules, and
-  the release rehearsal").
-- `make signoff` runs the shift workload's configuration whole, and takes
-  `SIGNOFF_FLAGS`: `--record` writes runs/signoff.csv, and `--release`
-  makes a release run, which compares its figures with that file. The
-  command refuses the two together (commits a27820e, 896d583 and
-  3a60d2f).
+The design is not signed off and not released. Build flow20, a clean
+clone of dd52907 built from an empty folder with `make -k -j4 signoff
+FLOW_THREADS=12 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`, passed every
+sign-off check but slack: setup misses by 0.055 ns on 5 endpoints at slow
+in func, mbist and capture (run record "Build flow20"). DRC, LVS, gatesim
+(24 of 24), IR, electrical, clocks and mutants pass on it, and
+runs/signoff.csv now holds its figures. The rows below that name flow18
+are older figures. Review finding F11 (a PROTO_COMMIT write during the
+done pulse) stays open as a rule for software. Release 1.0 has not been
+made.
 
 The outline that the floorplan script holds is a core of 2632.8 x 1315.44
 um in a die of 2663.52 x 1345.68 um, which is what 53% starting
