@@ -130,6 +130,63 @@ proc delay_capture_leaves {} {
   utl::info FLW 514 "capture leaves delayed $added"
 }
 
+# Drivers on paths under the margin that sizing cannot make stronger,
+# since the kit has one size of them (sg13g2_o21ai_1, xnor2_1, a221oi_1,
+# a22oi_1 and others), get an sg13g2_buf_4 beside them that takes over
+# their loads when their output slews slower than 0.35 ns. On build flow20
+# an sg13g2_o21ai_1 drove 53.6 fF of routed wire at 0.84 ns of slew into
+# one buffer, 0.71 ns of the path that missed by 0.055 ns at sign-off,
+# and the sizing stage before had nothing left to size (RSZ-0062). The
+# session keeps the extracted wire on the driver's net and times the new
+# buffer's net with none; once routed, the wire lies behind the buffer,
+# so the driver's delay here is the routed one or worse.
+proc buffer_single_size_drivers {margin} {
+  set sizes [dict create]
+  foreach cell [get_lib_cells */sg13g2_*] {
+    if {[regexp {^(sg13g2_.+)_([0-9]+)$} [get_property $cell name] -> family size]} {
+      dict lappend sizes $family $size
+    }
+  }
+  # The paths' pins are read out before any other query, since a query
+  # that searches again frees the paths (a crash in PathExpanded).
+  set pins [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path_end points] { dict set pins [get_property $point pin] 1 }
+  }
+  set drivers [dict create]
+  foreach pin [dict keys $pins] {
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.35} continue
+    if {[llength [get_property $pin clocks]]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(sg13g2_.+)_([0-9]+)$} $master -> family size]} continue
+    if {[regexp {dlygate|gcp|tie} $family]} continue
+    if {[tcl::mathfunc::max {*}[dict get $sizes $family]] > $size} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    dict set drivers [get_full_name $pin] $iterm
+  }
+  set added 0
+  dict for {name iterm} $drivers {
+    set net [$iterm getNet]
+    set loads [lmap load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      get_pins [inst_name [$load getInst]]/[[$load getMTerm] getName]
+    }]
+    if {![llength $loads] || [llength [$net getBTerms]]} continue
+    set slew [get_property [get_pins $name] slew_max]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_drive_$added -net_name eco_drive_net_$added
+    utl::info FLW 524 [format "driver %s at %.3f ns buffered: %d loads, %.3f ns after" \
+      $name $slew [llength $loads] [get_property [get_pins $name] slew_max]]
+    incr added
+  }
+  utl::info FLW 525 "single-size drivers buffered $added"
+}
+
 # Nets from rst_n through its buffers to the test-mode multiplexer, and
 # the reset tree below it
 proc reset_bypass_nets {} {
@@ -246,6 +303,7 @@ if {"setup" in $repairs} {
   # sizing aims 0.15 ns above zero.
   set sizing {-setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal}
   repair_timing {*}$sizing
+  buffer_single_size_drivers 0.15
   advance_launch_clocks
   delay_capture_leaves
   repair_timing {*}$sizing
