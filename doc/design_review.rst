@@ -2,8 +2,8 @@ Kopernik-SCA design review
 ==========================
 
 The specification was reviewed independently before any design work, with only
-the requirements and the specification to go on, and a second time later by
-reading it against the requirements. Each row below is a fault that was shown
+the requirements and the specification to go on. It was reviewed a second time
+later by reading it against the requirements. Each row below is a fault that was shown
 with a concrete case, the fix that the specification now carries, and the test
 or run that covers it. Bench runs are named by their plusargs.
 
@@ -17,8 +17,9 @@ or run that covers it. Bench runs are named by their plusargs.
      - Fix, or reason for none
      - Covered by
    * - R1
-     - The divider starts on either core_clk edge after reset, so in half
-       the releases the AXI master launches 7.0 ns off the block's edge.
+     - The divider starts on either core_clk edge after reset, and in half
+       the releases the AXI master launches 7.0 ns off the edge of the
+       block.
      - high
      - axi_aclk is an output carrying axi_clk as a forwarded clock, and the
        AXI budgets count from it.
@@ -43,7 +44,7 @@ or run that covers it. Bench runs are named by their plusargs.
      - high
      - A zero sweep of each macro through the BIST ports after each reset
        release and each MBIST run, with no window valid meanwhile.
-     - Sign-off gatesim from random starts; test=resets.
+     - Sign-off gatesim from random starts, and test=resets.
    * - R5
      - A prototype reload takes several frames of AXI writes, and carriers
        are filtered with mixed taps meanwhile.
@@ -70,7 +71,7 @@ or run that covers it. Bench runs are named by their plusargs.
      - medium
      - The specification states the window rule (Frames and positions), and
        the reference model rejects a configuration that breaks it.
-     - Model test of the window rule; test=carriers inside the rule.
+     - Model test of the window rule, and test=carriers inside the rule.
    * - R9
      - With one staging register, D reached 127 samples, not 128.
      - high
@@ -85,8 +86,8 @@ or run that covers it. Bench runs are named by their plusargs.
        straps run over the macros.
      - Sign-off grid and ir.
    * - R11
-     - The outline was sized before scan replacement, so starting
-       utilisation came out near 56%.
+     - The outline was sized before scan replacement, which put the
+       starting utilisation near 56%.
      - medium
      - The core is sized from the cell area after scan replacement.
      - The floorplan check at the start of placement.
@@ -102,9 +103,9 @@ or run that covers it. Bench runs are named by their plusargs.
      - The shift-phase counter is cleared while scan_en is 0.
      - Scan shift simulation through every chain.
    * - S1
-     - A re-enabled window was marked valid after ``D + 1 + T - 1`` frames,
-       which counts only one bank's history, so remains of the old carrier
-       left as valid samples for two frames at T = 3.
+     - A re-enabled window was marked valid after ``D + 1 + T - 1`` frames.
+       That count covers the history of one bank only, and remains of the
+       old carrier left as valid samples for two frames at T = 3.
      - high
      - The hold-off is ``Dmax + 1 + 2(T - 1)`` frames, with Dmax the largest
        depth in the window.
@@ -129,7 +130,8 @@ or run that covers it. Bench runs are named by their plusargs.
        a short pulse on axi_aclk.
      - high
      - The divider is cleared synchronously from a synchroniser of rst_n.
-     - test=resets (axi_aclk during and after reset); sign-off crossings.
+     - test=resets (axi_aclk during and after reset), and sign-off
+       crossings.
    * - S5
      - A core reset during a TDR-started run left the request up for ever,
        since reset release is never taken as a request.
@@ -142,11 +144,11 @@ or run that covers it. Bench runs are named by their plusargs.
        twice the estimate of 34,000, and ``T = 2`` gave 66,276.
      - medium
      - ``T = 2``, the allowed value nearest the estimate. The banks keep one
-       history macro each, so the block has 10 macros, and the two history
-       macros face each other across one pin channel. The multipliers
+       history macro each, which gives the block 10 macros, and the two
+       history macros face each other across one pin channel. The multipliers
        and transforms of the data path were then restructured for area with
        bit-identical results.
-     - Synthesis cell counts in the run records; all bench runs.
+     - Synthesis cell counts in the run records, and all bench runs.
 
 Closure review
 --------------
@@ -168,15 +170,15 @@ Severity is what the finding cost at sign-off.
      - The SRAM clocks were not a designed branch. The clock of store macro
        3 led its flops by 1.4 ns (setup -2.43 ns at its inputs), and that
        of macro 4 lagged by 0.6 ns (hold -0.77 ns). The selection by arrival
-       that followed read arrivals that had not been updated, so it chose
-       by distance alone.
+       that followed read arrivals that had not been updated. It therefore
+       chose by distance alone.
      - high
      - The lead window (1.13 to 3.44 ns at slow) is derived in the
        specification from the SRAM and flop Liberty tables. Each SRAM clock
        pin gets a buffer beside the driver of the tree net that gives it the
-       2.0 ns target and a second beside the pin, measured at the pin with
-       both in place, and the clock report lists each lead against the
-       window.
+       2.0 ns target, and a second beside the pin. The lead is measured at
+       the pin with both in place, and the clock report lists each lead
+       against the window.
      - scripts/sram_window.py, and the clock reports of the tree and the
        final block (run record "Closure build").
    * - F2
@@ -184,12 +186,12 @@ Severity is what the finding cost at sign-off.
        a sg13g2_buf_1 chain into 0.47 pF across about 1,100 um.
      - high
      - Write data and mask registers are copied per store macro in the
-       RTL and placed beside that macro's DIN and BM pins.
-     - All bench runs; sign-off slack (run record "Closure build").
+       RTL and placed beside the DIN and BM pins of that macro.
+     - All bench runs, and sign-off slack (run record "Closure build").
    * - F3
      - Read data crossed the strips unbuffered, with 188 slew and 31
-       capacitance pins over at slow, since repair before routing saw
-       placement's lengths.
+       capacitance pins over at slow, because repair before routing
+       worked from the wire lengths of placement.
      - high
      - repair_design runs on global-route parasitics, and the post-route
        ECO repairs slew at slow and, for the SRAMs' 0.38 ns input limit,
@@ -197,18 +199,18 @@ Severity is what the finding cost at sign-off.
        held back until the routed figures need it.
      - Sign-off electrical (run record "Closure build").
    * - F4
-     - scan_en reached the functional clock gates' test enables 1.30 ns
-       late in shift, through the tree that feeds every SE pin.
+     - scan_en reached the test enables of the functional clock gates
+       1.30 ns late in shift, through the tree that feeds every SE pin.
      - medium
      - The test enables of the clock gates get a separate branch from the
        port.
      - Sign-off slack in shift.
    * - F5
-     - rst_n's test-mode tree missed recovery by 0.20 ns in capture at a
+     - The test-mode tree of rst_n missed recovery by 0.20 ns in capture at a
        flop clocked 1.0 ns ahead of the mean.
      - medium
      - Leaf clock nets more than 0.3 ns ahead of the mean get delay
-       buffers, so the recovery budget, which counts from the mean, holds
+       buffers. The recovery budget, which counts from the mean, then holds
        at every flop. Hold buffers stay off the reset nets.
      - Sign-off slack in capture.
    * - F6
@@ -217,27 +219,27 @@ Severity is what the finding cost at sign-off.
        0.70 ns.
      - medium
      - A register that an input port reaches stays on the leaves, where
-       the tree builder balances it, so the counter needs no change of the
-       shift protocol. The leaf balancing of F5 takes in the early port
+       the tree builder balances it. The counter then needs no change of
+       the shift protocol. The leaf balancing of F5 takes in the early port
        registers.
      - Sign-off clocks, port skew in every mode.
    * - F7
-     - The grid's east-west spreading rests on Metal5 and the rails, with
+     - East-west spreading in the grid rests on Metal5 and the rails, with
        no derivation of the drop.
      - medium
      - The specification derives the drop from the taps (15.9 mV VDD, 17.0
-       mV VSS at 1.25 x 128 mW against 24 mV, most of it on TopMetal1), so
-       no strap changes.
-     - scripts/grid_drop.py; sign-off ir for both workloads.
+       mV VSS at 1.25 x 128 mW against 24 mV, most of it on TopMetal1), and
+       the straps stay as they are.
+     - scripts/grid_drop.py, and sign-off ir for both workloads.
    * - F8
      - Mutants 25 of 30 against 26. No run checked which macros a masked
        TDR run covered, and none planted a fault in one macro.
      - medium
-     - The testbench's models of the two macro types wrap the kit's
-       behavioural cores and can hold one bit of one word stuck in chosen
+     - The testbench models of the two macro types wrap the behavioural
+       cores of the kit and can hold one bit of one word stuck in chosen
        macros. test=mbist_tdr plants such a cell in every macro and expects
-       exactly the masked macros to report, and test=mbist_faults plants
-       one macro at a time and expects exactly that macro to fail. The
+       the masked macros, and only those, to report. test=mbist_faults
+       plants one macro at a time and expects only that macro to fail. The
        two-port model returns undefined data (the inverted word) where its
        ports meet on one word at one edge, which the datasheet leaves
        unhandled.
@@ -247,13 +249,13 @@ Severity is what the finding cost at sign-off.
      - The timing models timed the AXI ports against core_clk.
      - medium
      - The model session moves each AXI arc to axi_aclk with the forwarding
-       delay of the port. Output hold from the model is optimistic, and
-       Kopernik-SCA integration notes, Hand-off views, have it checked on
+       delay of the port. Output hold from the model is optimistic.
+       Kopernik-SCA integration notes (Hand-off views) have it checked on
        the netlist and SPEF.
      - make views and its read-back.
    * - F10
      - MBIST accessed the macros on the edges next to a change of
-       BIST_EN, which the macros' datasheet forbids. The first sweep and
+       BIST_EN, which the datasheet of the macros forbids. The first sweep and
        March access came on the edge after BIST_EN rose, and the last
        sweep write on the edge after which it fell. Found while the
        macro models were written.
@@ -265,9 +267,10 @@ Severity is what the finding cost at sign-off.
        the RTL and, from the next full build, on the netlists.
    * - F11
      - A PROTO_COMMIT bit written on the axi_aclk edge at which the
-       earlier commit's copy is reported stays set, but the input stage's
-       record that the swap was sent clears only when the bit falls. Read
-       from the RTL (sca_regs and sca_in), not yet shown in simulation.
+       earlier commit's copy is reported stays set, but the record in the input
+       stage that the swap was sent clears only when the bit falls. This
+       was found by reading the RTL (sca_regs and sca_in) and has not yet
+       been shown in simulation.
        Depending on the edge within the two-cycle done pulse, the second
        commit is either dropped or stays pending until reset.
      - medium
@@ -276,7 +279,7 @@ Severity is what the finding cost at sign-off.
        resource). The fix is in the RTL and needs a new layout, with a
        bench run that writes a commit during the done pulse.
      - None. The bench writes commit bits only before the first frame
-       start, so it never meets the case.
+       start and does not meet the case.
 
 Routed figures of the closure flow, from build flow14 (run record "Slew
 bound, clock rebalancing and the flow-mode ECO"), against build flow13d:
@@ -291,9 +294,9 @@ bound, clock rebalancing and the flow-mode ECO"), against build flow13d:
   Open.
 * F4: shift setup -0.05 ns from scan_en to 9 clock-gate test enables
   (flow13d -0.15 ns, first routed block -1.30 ns). Open.
-* F5: rst_n recovery in capture misses by 0.47 ns at the analysis
-  filter's active registers, whose branches the ECO's clock rebalancing
-  moved earlier. Open.
+* F5: rst_n recovery in capture misses by 0.47 ns at the active
+  registers of the analysis filter, whose branches the clock rebalancing of
+  the ECO moved earlier. Open.
 * F6: port skew passes in func, mbist and capture. Shift has 0.534 ns on
   10 coefficient registers (flow13d 0.672 ns on 29). Open.
 * F7: the IR drop of both workloads, 1.11% and 0.34%, with drop maps, in
@@ -306,7 +309,7 @@ which rebuilt the block from a clean clone and ran sign-off for slack,
 clocks, electrical, routing and antenna:
 
 * F1: SRAM leads 1.18 to 1.98 ns at slow, all inside the window.
-* F2 and F3: electrical passes, the SRAM inputs included (worst 0.548 ns
+* F2 and F3: electrical passes with the SRAM inputs included (worst 0.548 ns
   against 0.5952 ns at slow), after the ECO's repeaters at the SRAM pins.
   Setup in the functional modes is -0.080 ns on 18 IFFT endpoints. Open.
 * F4: shift setup -0.76 ns on 131 scan enables, through sg13g2_buf_1
@@ -328,22 +331,22 @@ stage at slow and a hold stage at fast, with ``make -k signoff``:
   delay buffer. Electrical passes. Closed.
 * F4: shift setup +0.161 ns, scan_en to the deskew scan enables, after
   the last ECO stage sized the tree on its extracted wires. Closed.
-* F5: capture recovery and the removal at fast both pass, now that the
-  ECO's hold repair leaves the nets shared with the test-mode bypass
+* F5: capture recovery and the removal at fast both pass, now that hold
+  repair in the ECO leaves the nets shared with the test-mode bypass
   alone. Closed.
 * F6: port skew passes in every mode. Closed.
 * F7: IR drop 1.11% functional and 0.34% in shift, with drop maps.
 * F8: unchanged at 25 of 30. Open.
-* DRC passes on the final layout of flow18, with no marker from the kit's decks.
+* DRC passes on the final layout of flow18, with no marker from the decks of the kit.
 
 Figures of the release rehearsal (run record "ECO routing without the
-tree's rules, and the release rehearsal"), flow18's design built from an
+tree's rules, and the release rehearsal"), the design of flow18 built from an
 empty folder with the flow of a27820e and signed off with ``--release``:
 
-* F1: SRAM clock leads inside the window; clocks passes.
+* F1: SRAM clock leads inside the window, and clocks passes.
 * F2 and F3: setup -0.003 ns at slow on two synthesis filter product
   registers, and two SRAM BIST address pins at 0.635 ns of slew against
-  0.595 ns. Both come after the third ECO stage's last look at them.
+  0.595 ns. Both arise after the last look that the third ECO stage takes at them.
   Open.
 * F4 to F6: shift setup, recovery, removal and port skew pass.
 * F7: IR drop 1.11% functional and 0.34% in shift.

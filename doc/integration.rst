@@ -45,21 +45,21 @@ Keep-outs
 ---------
 
 The abstract obstructs Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1
-over the whole outline, so the chip must route nothing on those layers over
-the block. Signals reach the pins from outside the outline on the layer of
-the pin. TopMetal2 is not obstructed and is left for the chip's power grid
+over the whole outline, and the chip must route nothing on those layers
+over the block. Signals reach the pins from outside the outline on the layer of
+the pin. TopMetal2 is not obstructed and is left for the chip power grid
 and for chip signals that cross the block.
 
 Power
 -----
 
-The supply pins VDD and VSS are the block's TopMetal1 straps, which run
-north-south over the whole block. The chip's TopMetal2 grid must feed each
+The supply pins VDD and VSS are the TopMetal1 straps of the block, which run
+north-south over the whole block. The TopMetal2 grid of the chip must feed each
 rail through five taps spread along the long axis. Each tap lands on the
 rail's TopMetal1 strap nearest to x = W(1, 3, 5, 7, 9)/10 at the core's
 mid-height, where W is the width of the core. These are the feed points at
-which the sign-off IR analysis applies the supply, and a tap placed
-elsewhere is not covered by the IR results of the block. In block coordinates
+which the sign-off IR analysis applies the supply. A tap placed elsewhere is
+not covered by the IR results of the block. In block coordinates
 (um, origin at the south-west corner of the outline) the taps are:
 
 .. list-table::
@@ -75,18 +75,19 @@ elsewhere is not covered by the IR results of the block. In block coordinates
      - 277.86, 827.86, 1327.86, 1877.86, 2377.86
      - 672.84
 
-These are the feed points of the block's sign-off configuration, taken from
-the power grid of build flow13d, which later builds keep. The coordinates
-follow the power grid, so they are taken again whenever the grid changes.
+These are the feed points of the sign-off configuration of the block, taken
+from the power grid of build flow13d, which later builds keep. The
+coordinates follow the power grid and are taken again whenever the grid
+changes.
 
-The block's share of the static drop budget is 2% per rail (24 mV) at 1.25
+The block is allotted 2% per rail (24 mV) of the static drop budget at 1.25
 times the power of either workload (all 32 slots carrying full-scale
-carriers, and scan shift at 50% scan-data toggle). Sign-off checks it at the
-workload's own power against 1.6%, which is the same limit. The drop in the
-chip grid from the supply down to the taps adds to the block's, so the chip
-grid's share is the chip's total budget less the block's 2%. The
-requirements give no chip-level total, so these notes cannot give the chip
-grid's share as a figure.
+carriers, and scan shift at 50% scan-data toggle). Sign-off checks it against
+1.6% at the power of the workload itself, which is the same limit. The drop
+in the chip grid from the supply down to the taps adds to the drop in the
+block. The share of the chip grid is therefore the total budget of the chip
+less the 2% of the block. The requirements give no chip-level total, and
+these notes cannot give the share of the chip grid as a figure.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +105,7 @@ grid's share as a figure.
      - 4.11 mV (0.34%)
      - 5.1 mV (0.43%)
 
-Each figure is the worse rail with the five feed points above, so the
+Each figure is for the worse rail with the five feed points above. The
 block uses at most 16.7 mV of its 24 mV. Sign-off writes the drop of every
 node to a voltage file per rail, and ``make signoff`` draws them as drop
 maps (one picture a rail and workload, with the feed points marked).
@@ -115,13 +116,13 @@ Clocks
 Drive core_clk at 7.0 ns (142.86 MHz) in functional and MBIST modes and in
 scan capture, and at 10.0 ns in scan shift. The block generates the AXI clock
 by dividing core_clk by two behind a clock gate, and forwards it on
-``axi_aclk``. Clock the chip's AXI master for this block from axi_aclk, or
-from a clock balanced to it. The AXI budgets of 7.0 ns each way count from
+``axi_aclk``. Clock the AXI master of the chip for this block from axi_aclk,
+or from a clock balanced to it. The AXI budgets of 7.0 ns each way count from
 axi_aclk at the port. On build flow18 axi_aclk rose 2.98 ns after core_clk
-at slow and 1.24 ns at fast, with 20 fF on the port, and the timing models
-carry that delay as an arc from core_clk to axi_aclk. axi_aclk stays low
-from two core_clk cycles after rst_n falls until two cycles after it
-rises, so the master sees no clock edge until the block's reset has been
+at slow and 1.24 ns at fast, with 20 fF on the port. The timing models carry
+that delay as an arc from core_clk to axi_aclk. axi_aclk stays low from two
+core_clk cycles after rst_n falls until two cycles after it rises. The
+master therefore sees no clock edge until the reset of the block has been
 released.
 
 At chip level axi_aclk is a generated clock on the pin of the block,
@@ -132,15 +133,15 @@ divided by two from core_clk at the block's core_clk pin, for example:
    create_generated_clock -name sca0_aclk -source [get_pins u_sca0/core_clk] \
      -divide_by 2 [get_pins u_sca0/axi_aclk]
 
-Only the rising edge of axi_aclk is used. The gate passes every second
-core_clk pulse, so axi_aclk is in fact high for half a core_clk period
-(``-edges {1 2 5}`` describes that waveform, and times the AXI ports the same
-way). In scan capture the gate is held open, so axi_aclk then carries
-every core_clk edge. In scan shift it opens with scan group 3, so axi_aclk
-carries every fourth core_clk edge.
+Only the rising edge of axi_aclk is used. Because the gate passes every
+second core_clk pulse, axi_aclk is in fact high for half a core_clk period.
+The option ``-edges {1 2 5}`` describes that waveform and times the AXI ports
+the same way. In scan capture the gate is held open and axi_aclk carries
+every core_clk edge. In scan shift the gate opens with scan group 3, and
+axi_aclk carries every fourth core_clk edge.
 
-tck comes from the chip's TAP at 20 MHz and is asynchronous to core_clk. The
-block's TDR segment shifts on its rising edge. In scan modes the TDR flops run
+tck comes from the TAP of the chip at 20 MHz and is asynchronous to core_clk. The
+TDR segment of the block shifts on its rising edge. In scan modes the TDR flops run
 on core_clk.
 
 Resets
@@ -187,7 +188,7 @@ Scan
 ----
 
 The block has 32 scan chains from scan_in on the west edge to scan_out on
-the east edge, in four groups of eight: chains 0 to 7 form group 0, chains
+the east edge, in four groups of eight. Chains 0 to 7 form group 0, chains
 8 to 15 group 1, chains 16 to 23 group 2 and chains 24 to 31 group 3. Scan
 compression stays at chip top.
 
@@ -196,25 +197,25 @@ core_clk edges where the block's shift-phase counter equals g. The counter
 is cleared while scan_en is low, so after scan_en rises group 0 takes the
 first edge, then groups 1, 2 and 3. One shift of all chains therefore takes
 four core_clk edges, and each edge clocks about a quarter of the scan
-flops. For example, the chains of build flow18 hold 282 or 283 flops, so
-a load takes 4 x 283 = 1132 edges, 11.32 us at 10.0 ns. The tester must
+flops. For example, the chains of build flow18 hold 282 or 283 flops, and
+a load takes 4 x 283 = 1132 edges, which is 11.32 us at 10.0 ns. The tester must
 lower scan_en for capture and raise it again for the next load, which
 restarts the counter at group 0.
 
 To leave test mode, hold rst_n and tdr_rst_n low while test_mode falls, and
 release tdr_rst_n before rst_n. Shift leaves pattern data in all scan flops,
 including the MBIST request flop of the TDR. A request that
-is still up when the core leaves reset is acknowledged as aborted, so with
-tdr_rst_n left high the first STATUS read after the return can show the
-aborted bit.
+is still up when the core leaves reset is acknowledged as aborted. If
+tdr_rst_n is left high, the first STATUS read after the return can therefore
+show the aborted bit.
 
 The scan ports, scan_en, test_mode and rst_n have a budget of 4.0 ns
 against core_clk. In shift every port is timed at 4.0 ns, and scan_en is
 timed to every scan enable and clock-gate test enable in the block within
 the 10.0 ns shift period. In capture scan_en is held low. The change of
 scan_en before and after the capture cycles is timed only by the shift
-constraints, so scan_en must settle within 4.0 ns of a core_clk edge and
-the next edge must come at least one shift period (10.0 ns) later. The
+constraints. For that reason scan_en must settle within 4.0 ns of a core_clk
+edge, and the next edge must come at least one shift period (10.0 ns) later. The
 capture pulses themselves may then run at 7.0 ns.
 
 ``sca.chains`` describes the chains. After a comment line, each chain
@@ -222,7 +223,7 @@ starts with a header line naming the chain, its group, its scan input and
 output and its length (for example ``chain 8 group 1 in scan_in[8] out
 scan_out[8] length 283``), followed by its flops, one instance name per
 line, in shift order from scan_in. The first flop in the list is the one
-nearest scan_in, so the bit shifted in first ends in the last flop. The
+nearest scan_in, and the bit shifted in first ends in the last flop. The
 pattern generator reads the chain order from this file and the cells from
 the final netlist.
 
@@ -271,20 +272,20 @@ fails the target.
      - The same parasitics with the kit's maximum and minimum wire
        capacitance, 12% over and under the nominal extraction, for the slow
        and fast corners
-     - OpenSTA (read_spef), each file in a session of its own. Every
+     - OpenSTA (read_spef), each file in a separate session. Every
        driver whose net has a load must be annotated.
    * - ``sca.chains``
      - Chain description, as described under Scan
-     - The project's scan check (scripts/check_scan.py) against ``sca.v``,
-       which traces each flop's clock through the tree to its group's gate
-       and each chain's links through buffers.
+     - The scan check (scripts/check_scan.py) against ``sca.v``, which
+       traces the clock of each flop through the tree to the gate of its
+       group, and the links of each chain through buffers.
 
 Every object that a constraints file names must be found in the netlist,
 since OpenSTA would otherwise only warn.
 
 ``make signoff`` builds the views as well, and adds the IR results of both
-workloads: the drop of every node per rail in each sign-off run's IR
-folder (``build/signoff/sca/ir`` and ``build/signoff/sca-shift/ir``), the
+workloads: the drop of every node per rail in the IR folder of each
+sign-off run (``build/signoff/sca/ir`` and ``build/signoff/sca-shift/ir``), the
 power that each run used in its report, and one drop map per rail and
 workload in ``build/ir-maps``.
 
@@ -299,9 +300,10 @@ in the constraints of the block, the AXI ports are timed against axi_aclk at
 its pin. Their setup and hold arcs and their clock-to-output arcs start at
 axi_aclk, and the arc from core_clk to axi_aclk carries the forwarding
 delay given under Clocks. A timing arc from an output pin is unusual in
-Liberty, and OpenSTA warns on each of them (STA-1212) while it reads the
-model, but it times them. With axi_aclk defined as shown under Clocks, and the chip's
-AXI delays applied against that clock, the AXI paths need no exception. A
+Liberty. OpenSTA warns on each such arc (STA-1212) while it reads the model,
+but it times them. With axi_aclk defined as shown under Clocks, and the AXI
+delays of the chip applied against that clock, the AXI paths need no
+exception. A
 timing tool that drops arcs from an output pin cannot use the models for
 the AXI ports, and should time the block from ``sca.v``, ``sca.spef`` and
 ``sca.sdc`` instead.
@@ -316,10 +318,10 @@ For the test modes and MBIST there are no models. Time them at chip level
 with ``sca.v``, ``sca.spef`` and the block's constraints of the mode
 (``sca_mbist.sdc``, ``sca_capture.sdc`` or ``sca_shift.sdc``), which keep
 the scan group gates and the test clock mux. In capture axi_aclk is
-core_clk passed through the open gate, so the chip's AXI master is then
+core_clk passed through the open gate. The AXI master of the chip is then
 clocked at the core_clk rate, and the TDR ports are timed against
 core_clk. The port budgets of each mode are given in Kopernik-SCA
-interface, Timing at the ports. Timing the copies flat in
-this way also keeps axi_clk as the block defines it. The MBIST mode is
+interface, Timing at the ports. Timing the copies flat in this
+way also keeps axi_clk as the block defines it. The MBIST mode is
 timed like the functional one, at 7.0 ns with the macros' BIST ports
 selected.

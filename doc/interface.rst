@@ -1,7 +1,7 @@
 Kopernik-SCA interface
 ======================
 
-This is what the chip sees of ``sca`` at its ports and registers. The
+The chip sees ``sca`` through the ports and registers described here. The
 processing behind them is given in Kopernik-SCA specification.
 
 Ports
@@ -241,7 +241,7 @@ Ports
      - Serial data out, bit 0 of the TDR shift register.
 
 The AXI4-Lite slave has no AxPROT ports. axi_awaddr[1:0] and axi_araddr[1:0]
-are ignored, so every access addresses a whole 32-bit register.
+are ignored, and each access addresses a whole 32-bit register.
 
 Sample stream
 -------------
@@ -249,8 +249,8 @@ Sample stream
 Both streams carry one sample per cycle. A frame is 32 cycles, and
 ``in_frame`` marks its first cycle even when that cycle has no valid sample.
 The channelizer sends each of the 32 slots once per frame in any order. The
-output leaves in position order, so ``out_slot`` follows the output map, and
-positions that the map disables, or whose window is not valid, have
+output leaves in position order, with ``out_slot`` taken from the output map.
+Positions that the map disables, or whose window is not valid, have
 out_valid low. A router must align to ``out_frame`` and may ignore all
 other outputs while out_valid is low.
 
@@ -420,13 +420,13 @@ Requests that meet on one resource
    * - A commit bit written while it still reads 1
      - The pending commit is kept and no second copy is queued. A write
        that lands on the axi_aclk edge at which the earlier copy is
-       reported keeps the bit at 1 and is never copied, so the bit then
+       reported keeps the bit at 1 but is not copied, and the bit then
        reads 1 until rst_n. Software must write a commit bit only while it
        reads 0.
    * - A write to WINDOW_ENABLE, OFFSET or PROTO_COMMIT near a frame start
      - A write whose response completes at least 4 core cycles before the
-       input frame starts applies from that frame, a later one from that
-       frame or the next.
+       input frame starts applies from that frame. A later one applies from
+       that frame or the next.
    * - A write to the slot map, depth, correction or output map of an
        enabled window
      - Takes effect at an unspecified cycle. Disable the window first.
@@ -438,7 +438,7 @@ Requests that meet on one resource
    * - MBIST start during a sweep, after reset or after a run
      - The run begins when the sweep ends.
    * - AXI start and TDR request in the same cycle, both idle
-     - The AXI start runs first, the TDR request waits for it.
+     - The AXI start runs first, and the TDR request waits for it.
    * - MBIST_CONTROL mask written during a run
      - The run keeps the mask it started with. A write that sets the mask
        and the start bit together runs with the new mask.

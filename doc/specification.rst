@@ -28,14 +28,15 @@ windows, the block aggregates up to four carriers. The slot map gives each
 input slot a position, and the output map gives each position a destination
 slot.
 
-A carrier's occupied band plus its fractional offset must stay inside its
-window's eight bins, because the 8-point transforms alias anything beyond.
+The occupied band of a carrier plus its fractional offset must stay inside
+the eight bins of its window, because the 8-point transforms alias anything
+beyond.
 The reference model flags a configuration that breaks this rule.
 
 The taps per polyphase branch ``T`` (2 to 4) sizes the block. It is set by
 the localparam ``TAPS`` in ``sca_pkg``, and is 2 in this design (see
-Sizing). Each bank keeps ``T - 1`` past frames in history macros, so the block
-has ``8 + 2(T - 1)`` macros.
+Sizing). Each bank keeps ``T - 1`` past frames in history macros, which gives the
+block ``8 + 2(T - 1)`` macros.
 
 Data path
 ---------
@@ -143,12 +144,12 @@ reads position ``p`` from macro ``b = p mod 8`` at sample index
 frame ``j - 1`` of the same position into the same macro at index
 ``(j - 1) mod 128``. Because reads walk the macros in turn, a read and a
 write do not meet on one macro. Each ring entry is read before it is
-overwritten, so
-``D_p = 128`` reads the entry that is rewritten in the next cycle. With
+overwritten. With ``D_p = 128`` the read takes the entry that is rewritten in
+the next cycle. With
 ``D_p = 0`` the sample comes from the staging register.
 
 After an off-time frame start the store begins a new schedule at position 0.
-The write that was due in that cycle is dropped, so the read wins. Positions
+The read wins, and the write that was due in that cycle is dropped. Positions
 not visited in the cut frame keep stale ring entries, which the hold-off
 below keeps away from the output. The cut frame itself is invalid in all
 windows, because its transforms were left with part of a window.
@@ -160,8 +161,8 @@ and ``write_odd_q`` in ``g_bin[b]``), and the floorplan places them in the pin
 channel of that macro beside its DIN and BM pins. In the first layout one
 register drove the bit masks of all eight macros over about 1,100 um
 through a chain of small buffers, and setup failed at the macro pins. With
-a copy per macro each net reaches one macro only. The copies load the same
-value in the same cycle, so the store behaves as before, and a keep
+a copy per macro each net reaches one macro only. Because the copies load
+the same value in the same cycle, the store behaves as before. A keep
 attribute stops synthesis from merging them again.
 
 Phase aligner
@@ -215,8 +216,8 @@ frames::
 
 The history macros keep ``v`` of the past ``T - 1`` frames. Macro ``h``
 (``h = 0`` to ``T - 2``) holds ``v_(j-1-h)``. Each is written on port A at
-address ``{frame parity, p}`` and read on port B at the other parity, so no
-word is read and written in the same cycle. Macro ``h + 1`` is written with
+address ``{frame parity, p}`` and read on port B at the other parity. No word
+is therefore read and written in the same cycle. Macro ``h + 1`` is written with
 the word that macro ``h`` gave out.
 
 Carrier mixer
@@ -241,8 +242,8 @@ hold-off of a window is loaded (see Hold-off), the first sample of the window
 in that frame is mixed with phase 0, and the phase advances from there. Each
 valid output therefore has a known phase.
 
-OFFSET is read as a two's complement number, so the shift runs from -4 bins
-(0x800000) to just under +4 bins. Bin ``k`` of a window spans ``k - 0.5``
+OFFSET is read as a two's complement number. The shift therefore runs from
+-4 bins (0x800000) to just under +4 bins. Bin ``k`` of a window spans ``k - 0.5``
 to ``k + 0.5``, and the window rule requires the shifted band to stay within
 -0.5 to 7.5.
 
@@ -271,7 +272,7 @@ Position ``p`` of output frame ``j`` leaves in cycle ``p`` of that frame::
 window is valid in frame ``j`` (see Hold-off). ``out_slot`` carries the
 position's destination slot. While ``out_valid`` is low, ``out_slot``,
 ``out_i`` and ``out_q`` are zero. ``out_frame`` marks cycle 0 of every output
-frame, whatever ``out_valid`` is, ``L0`` cycles after the
+frame, whatever ``out_valid`` is. It comes ``L0`` cycles after the
 ``in_frame`` (or counter wrap) that started input frame ``j``.
 
 Configuration timing
@@ -285,9 +286,9 @@ cycles before an input frame starts applies from that frame. One that
 completes later applies from that frame or the next.
 
 The slot map, depths, corrections and output map of a window must be changed
-only while the window is disabled, from three frames after the frame start
-at which the disable applies, since the frames before it are still in the
-pipeline. Otherwise the change takes effect at an unspecified cycle.
+only while the window is disabled. The change must wait until three frames
+after the frame start at which the disable applies, because the frames before
+it are still in the pipeline. Otherwise the change takes effect at an unspecified cycle.
 
 The prototype of each bank has an active and a shadow set. Writes and reads go
 to the shadow set. A commit bit copies the shadow set to the active set at the
@@ -298,15 +299,16 @@ the block locks is taken at the lock frame.
 Hold-off
 ~~~~~~~~
 
-Each window has a hold-off counter ``H_w``. At the start of each input frame
-``G`` it is loaded with::
+Each window has a hold-off counter ``H_w``. At the start of input frame ``G``
+it is loaded with::
 
     K_w = Dmax_w + 1 + 2(T - 1)
 
-where ``Dmax_w`` is the largest depth among the window's eight positions, on
-any of these events: the window's enable rises (as sampled), the block locks
-to its first frame start, an off-time frame start begins ``G``, or an MBIST
-run or initialisation sweep ended before ``G`` started. Otherwise ``H_w``
+where ``Dmax_w`` is the largest depth among the eight positions of the
+window. The load takes place on any of these events: the enable of the window
+rises (as sampled), the block locks to its first frame start, an off-time
+frame start begins ``G``, or an MBIST run or initialisation sweep ended
+before ``G`` started. Otherwise ``H_w``
 counts down to 0. The window is valid in frame ``G`` when its enable is set
 and ``H_w`` is 0 after this update. While the block is unlocked, and for each
 frame that starts while a sweep or an MBIST run is in progress, no window is
@@ -315,8 +317,8 @@ leave invalid too, since they may have read macros under test.
 
 This count covers both banks. Output frame ``j`` reads store frames ``j`` to
 ``j - 2(T - 1)``, and those read input frames down to
-``j - 1 - Dmax - 2(T - 1)``, so it holds only samples that arrived from the
-event frame on when ``j >= G + K_w``. With ``T = 3`` and ``D = 0`` a
+``j - 1 - Dmax - 2(T - 1)``. Output frame ``j`` therefore holds only samples
+that arrived from the event frame on when ``j >= G + K_w``. With ``T = 3`` and ``D = 0`` a
 re-enabled window is valid from the fifth frame after the event.
 
 Latency and throughput
@@ -332,12 +334,11 @@ port, the same for every slot map and depth. It must be at most 64. The
 design value is given in Kopernik-SCA interface, Timing at the ports.
 
 ``F`` is the frame delay of the banks. It is the gather frame of the store
-plus the frames by which the main taps of the prototypes lag. A matched pair
-of prototypes, in which the analysis prototype is the synthesis prototype
-with the taps of each branch in reverse order
-(``ha[8t + n] = hs[8(T-1-t) + n]``), puts the main response ``T - 1`` frames
-after the gather, which gives ``F = T`` (2, 3 and 4 frames for ``T`` = 2, 3
-and 4). The reset prototypes form such a pair, with ``hs`` 16384 at
+plus the frames by which the main taps of the prototypes lag. In a matched
+pair of prototypes, the analysis prototype is the synthesis prototype with
+the taps of each branch in reverse order (``ha[8t + n] = hs[8(T-1-t) + n]``).
+Such a pair puts the main response ``T - 1`` frames after the gather, which
+gives ``F = T`` (2, 3 and 4 frames for ``T`` = 2, 3 and 4). The reset prototypes form such a pair, with ``hs`` 16384 at
 ``t = 0``, ``ha`` 16384 at ``t = T - 1`` and both zero elsewhere. With the
 reset configuration and all windows enabled, the block therefore passes each
 sample through with a delay of ``F`` frames and a rounding error of at most
@@ -350,8 +351,8 @@ samples.
 Memories
 --------
 
-SRAM clock to read data at the slow corner is 5.26 to 5.50 ns of the 7.0 ns
-period. The read data of each macro is therefore captured by flops next to
+At the slow corner the SRAM clock-to-read-data delay is 5.26 to 5.50 ns of
+the 7.0 ns period. The read data of each macro is therefore captured by flops next to
 its DOUT pins, with no logic in between, and only then crosses the strips. The
 macro clock may lead its capture flops. ``A_DLY`` and ``B_DLY`` are tied to 1.
 MBIST drives the BIST ports of the macros, selected by ``BIST_EN``.
@@ -391,25 +392,25 @@ core_clk::
 
 Data backgrounds are all zeros and all ones, with the bit mask all ones. A
 two-port macro is written through port A and read through port B. A read
-that differs from the expected word sets the macro's fail bit. A run takes
+that differs from the expected word sets the fail bit of that macro. A run takes
 ``10 * 256`` accesses plus a few cycles of pipeline, and is followed by the
 initialisation sweep of all macros. While a run or a sweep is in progress the
 store and history are not written by the data path.
 
-The macros' datasheet allows no read or write on the clock edge before
+The datasheet of the macros allows no read or write on the clock edge before
 ``BIST_EN`` changes, nor on the edge after, because the port and clock
 selection switch there. The controller therefore leaves one free edge on
 each side of every change. It spends one idle cycle after a start before
 its first command, so that ``BIST_EN`` can rise two edges before the first
-BIST access, and it lowers ``BIST_EN`` on the first edge after the last
-sweep write, with the sweep flag held high until then. Reset holds
+BIST access. At the end it lowers ``BIST_EN`` on the first edge after the
+last sweep write and holds the sweep flag high until then. Reset holds
 ``BIST_EN`` high, so the sweep after a reset release begins with no
 switch. For example, with a start taken at edge ``L`` the data path makes
 its last access at ``L + 1``, ``BIST_EN`` rises after ``L + 2`` and the
 first March write is at ``L + 4``. At the end, with the last sweep write
 at edge ``E``, ``BIST_EN`` and the sweep flag fall after ``E + 1`` and the
-data path makes its first access at ``E + 3``. The testbench's macro
-models flag any access next to a change of ``BIST_EN`` while rst_n is
+data path makes its first access at ``E + 3``. The macro models of the
+testbench flag any access next to a change of ``BIST_EN`` while rst_n is
 high.
 
 A run is started through AXI (``MBIST_CONTROL``) or through the TDR, with a
@@ -452,8 +453,8 @@ core cycles after rst_n falls until two cycles after it rises. In scan
 capture the gate is open and axi_clk equals core_clk. In scan shift the gate
 opens with its scan group (see Test), so the AXI flops shift on the edges of
 their group like all other scan flops. The gate that drives the axi_aclk
-port belongs to group 3, so in shift axi_aclk carries every fourth core_clk
-edge.
+port belongs to group 3, and in shift axi_aclk therefore carries every
+fourth core_clk edge.
 
 rst_n resets the core and AXI domains, with asynchronous assertion and release
 synchronised on core_clk. tdr_rst_n resets the tck domain, with release
@@ -477,8 +478,8 @@ uses a level request with acknowledge:
 
 Reset release is never taken as a request. When the core finds a request
 already up in its first synchronised sample after a reset, it acknowledges it
-at once with the aborted bit set and starts no run, so the TDR can drop the
-request and start again. When the TDR's request falls during a run (a
+at once with the aborted bit set and starts no run. The TDR can then drop
+the request and start again. When the TDR's request falls during a run (a
 tdr_rst_n alone), the run completes, its result is visible through AXI, and
 no acknowledge is raised.
 
@@ -526,23 +527,23 @@ first shift edge, group 1 the second, and so on. Each group holds 25% of the
 scan flops against the limit of 27%, and the groups interleave across the die
 to spread shift current. The scan stage cuts the scan flops, sorted by x,
 into 16 stripes of equal count, and the groups take the stripes in turn
-from west to east, so every shift edge draws its current from the whole
-width of the die. Each group's flops are then cut into eight bands from
-south to north, one chain a band, and each chain runs west to east through
-its group's stripes in 20 um columns. Chains 0 to 7 form group 0, 8 to 15
+from west to east. Each shift edge thus draws its current from the whole
+width of the die. The flops of each group are then cut into eight bands
+from south to north, one chain a band. Each chain runs west to east through
+the stripes of its group in 20 um columns. Chains 0 to 7 form group 0, 8 to 15
 group 1, and so on. A functional clock gate, the AXI gate or the TDR clock
 mux that serves flops of several groups is copied once for each further
 group. The scan check of build flow18 found 25.00% of the scan flops in
 each group and 282 to 283 flops in each chain, 0.30% apart.
 Functional clock gates are sg13g2_slgcp_1 with the test enable on scan_en.
 
-The test enables of the 411 functional clock gates take scan_en on a branch
-from the port, apart from the tree that feeds the SCE pins of the scan
-flops. The gates sit part way down the tree, ahead of their flops,
+The test enables of the 411 functional clock gates take scan_en on a
+separate branch from the port, not from the tree that feeds the SCE pins of
+the scan flops. The gates sit part way down the tree, ahead of their flops,
 and in shift scan_en arrives 4.0 ns after the mean clock. A gate whose clock
 runs ``a`` ahead of the mean therefore leaves its test enable
-10 - 4.0 - a - 0.21 ns less the gate's setup, for example 3.6 ns for a gate
-2.2 ns ahead, where an SE pin at the mean has 5.8 ns. Through the shared
+10 - 4.0 - a - 0.21 ns less the setup of the gate. For example, a gate
+2.2 ns ahead leaves 3.6 ns, where an SE pin at the mean has 5.8 ns. Through the shared
 tree, which is built for 9,000 pins, scan_en reached the gates 1.30 ns late
 on the first routed block. With the separate branch, shift setup on build
 flow18 was +0.161 ns at slow, worst from scan_en to the scan enables of the
@@ -554,18 +555,18 @@ Sizing
 The taps per branch ``T`` is set from the first synthesis to come nearest
 the estimate of 34,000 placed cells. The first synthesis of the full RTL gave
 79,441 logic cells at ``T = 3`` and 66,276 at ``T = 2`` (buffers left out),
-so ``T = 2``. The block then has 10 macros: the eight store macros and one
+which sets ``T = 2``. The block then has 10 macros: the eight store macros and one
 history macro per bank. The counts and the runs that gave them are in the run
 records.
 
 The measured size at ``T = 2`` replaces the estimate. Synthesis of the RTL
-of the closure build gives 57,090 cells after scan replacement (abc's
-buffers left out), and the block has 79,299 placed cells once the clock
+of the closure build gives 57,090 cells after scan replacement (buffers
+from abc left out), and the block has 79,299 placed cells once the clock
 tree, the reset tree and hold repair are in. The final block of build
 flow18 has 79,486 standard cells from 57,078 logic cells, and that of the
 release rehearsal 79,497 standard cells with 1.3478e6 um2 of standard-cell
 area (sign-off size and record). The split by kind below was measured on
-the hold stage's database of build flow10 (scripts/area_by_kind.py). It has
+the database of the hold stage of build flow10 (scripts/area_by_kind.py). It has
 not been measured on a final block:
 
 .. list-table::
@@ -616,18 +617,18 @@ not been measured on a final block:
      - 2,104,050
      - 100%
 
-The flops are the largest share after the macros, because every register
-carries a reset pin and a scan multiplexer (a sg13g2_sdfrbpq_1 is 16.8 x 3.78 um, 63.5 um2)
-and the data path keeps its samples, products and transform words in
-registers. Each flop without a reset has its reset pin held by a separate tie
+The flops are the largest share after the macros, because each register
+carries a reset pin and a scan multiplexer (a sg13g2_sdfrbpq_1 is 16.8 x
+3.78 um, 63.5 um2). The data path also keeps its samples, products and
+transform words in registers. Each flop without a reset has its reset pin held by a separate tie
 cell.
 
 Floorplan
 ---------
 
 The outline is fixed at RTL freeze. The scan netlist and its ties take
-1,076,435 um2 and the ten macros 759,332 um2, so a starting utilisation of
-53% gives a core of 3,463,711 um2. At twice as wide as tall that is about
+1,076,435 um2 and the ten macros 759,332 um2. At a starting utilisation of
+53% the core is 3,463,711 um2. With the width twice the height, that is about
 1316 um by 2632 um. In whole rows (3.78 um) the height is 348 rows, and the
 width that then holds the area is 5486 sites (0.48 um):
 
@@ -651,11 +652,11 @@ The macros stand upright in one row along the north edge. From west to east
 they are the eight store macros by bin, then the synthesis and the analysis
 history. They form facing pairs. The west macro of a pair is turned R90 and
 the east one MXR90, so that their pin edges face each other across a 100 um
-channel, and pairs stand back to back across 20 um corridors. The read data
+channel. The pairs stand back to back across 20 um corridors. The read data
 is captured beside the DOUT pins. Each capture flop is fixed at the end of the
 row next to its pin, and a soft blockage keeps other logic out of the
-channel. The data
-path runs west to east below the strips, in a band 610 um to 720 um tall.
+channel. The data path runs west to east below the strips, in a band 610 um
+to 720 um tall.
 
 Turned upright, a single-port macro is 118.78 um wide and 596.48 um tall,
 and a two-port macro 136.97 um by 702.83 um. The row of strips is
@@ -664,31 +665,30 @@ and it is centred in the core with about 415 um of logic to the west and
 east.
 
 The channel width follows from what a pair of store macros needs there.
-Each macro's 48 read capture flops and its write copies (25 flops) stand
-in the rows beside their pins, at the row's end against the macro and two
-sites apart where a row holds more than one, each macro keeping to its
-half of the channel. With the 3 um halos, a column of sg13g2_sdfrbpq_1
+The 48 read capture flops of each macro and its write copies (25 flops)
+stand in the rows beside their pins. They sit at the end of the row against
+the macro, two sites apart where a row holds more than one, and each macro
+keeps to its half of the channel. With the 3 um halos, a column of sg13g2_sdfrbpq_1
 (16.8 um wide) on each side takes about 40 um. The rest is left to the
 repeaters at the macro inputs, hold cells, and the north-south routes
 between the pins and the logic below. Per store macro about 98 nets make
-that trip: 48 captured read data, 24 write data and the odd flag, 8
-address bits, 3 enables, the clock, and the BIST port's 8 address bits, 3
-enables, data bit and BIST_EN. The 48 DIN and 48 BM pins are fed by the
+that trip: 48 captured read data, 24 write data and the odd flag, 8 address bits, 3 enables, the clock, and on the BIST port 8 address bits,
+3 enables, the data bit and BIST_EN. The 48 DIN and 48 BM pins are fed by the
 copies inside the channel, and the constant pins by ties there. A pair
 thus sends about 196 nets along a channel whose Metal2 and Metal4 offer
-416 tracks at the 0.48 um pitch, about 47% of them before the cells' own
-pin access. The plan's channels of 60 um were found about 90% full
+416 tracks at the 0.48 um pitch, about 47% of them before the pin access of
+the cells. Channels of 60 um, as first specified, were found about 90% full
 (Kopernik-SCA design review, finding R12). At 100 um the first global
 route of the ``T = 2`` netlist (commit 397b1e5, before the write copies)
 read 72 to 78% mean and 94 to 100% peak usage in the channels with no
 overflow (run record "First floorplan and placement"). Later overflow
-(291 on build flow5) lay over the end macros on Metal5, from tie cells
-placed on the far side of a macro, not in the channels, and every build
-from flow10 on routed with none (run record "Closure build"). The 20 um
+(291 on build flow5) lay on Metal5 over the end macros, not in the channels,
+and came from tie cells placed on the far side of a macro. Every build from
+flow10 on routed with none (run record "Closure build"). The 20 um
 corridors between back-to-back macros carry no pins and are kept free of
 cells for north-south routes.
-Their width has no derivation in the run records. Their rows are removed,
-since row fragments there broke the power grid's channel repair.
+The run records give no derivation of their width. Their rows are removed,
+because row fragments there broke the channel repair of the power grid.
 
 The sample input and scan_in are on the west edge, the sample output and
 scan_out on the east edge, and the clocks, resets, AXI4-Lite and TDR ports on
@@ -699,8 +699,8 @@ Signals and clocks route on Metal2 to TopMetal1. The grid has Metal1 rails,
 Metal5 straps running east-west over the logic (2.2 um wide, 37.8 um pitch)
 and TopMetal1 straps running north-south over the whole core (4.0 um wide,
 50 um pitch), which are the supply pins of the block. Metal5 stays off the
-macros so that signals can cross the strips there. The macros' Metal4 supply
-stripes run east-west under the TopMetal1 straps, which feed them through
+macros so that signals can cross the strips there. The Metal4 supply stripes of
+the macros run east-west under the TopMetal1 straps, which feed them through
 stacked vias at every crossing.
 
 The chip's TopMetal2 grid feeds each rail at five taps along the long axis.
@@ -715,10 +715,10 @@ Power grid
 The static drop runs from the five taps on TopMetal1 to the farthest supply
 pin. We estimate it with a resistor mesh of the grid described under
 Floorplan (scripts/grid_drop.py). It uses the sheet and via resistances of
-the platform's tech LEF, which is the higher of the kit's two sets (Metal1
-0.135, Metal5 0.103 and TopMetal1 0.021 ohm per square, 20 ohm per cut of
-Via1 to Via4 and 4 ohm per cut of TopVia1), and the cuts that pdngen places:
-10 of each of Via1 to Via4 and 4 of TopVia1 in every rail stack, and 8 of
+the tech LEF of the platform, which is the higher of the two sets in the kit
+(Metal1 0.135, Metal5 0.103 and TopMetal1 0.021 ohm per square, 20 ohm per
+cut of Via1 to Via4 and 4 ohm per cut of TopVia1). The via counts are those
+that pdngen places: 10 of each of Via1 to Via4 and 4 of TopVia1 in every rail stack, and 8 of
 TopVia1 where a Metal5 strap meets a TopMetal1 strap. The load is spread
 evenly over the core, SRAMs included. The rails, each lumped per Metal5
 pitch, draw it where there are rows, and the TopMetal1 straps draw it
@@ -773,23 +773,23 @@ At 1.25 times that (160 mW, 133 mA at 1.2 V) the mesh gives:
      - 181 mW
      -
 
-A path's share is its resistance times the current through it times the
-current that a load at the worst point alone would draw through it, so the
-shares add up to the total exactly. The worst point of both rails is at
+The share of a path is its resistance times the current through it times
+the current that a load at the worst point alone would draw through it. The
+shares therefore add up to the total exactly. The worst point of both rails is at
 the north edge over the history SRAMs (x about 2040 to 2060 um), between
 the taps at 7W/10 and 9W/10, where no Metal5 crosses. If the strips carried
 current east-west like the rest of the core, the worst would be about
 9.2 mV at the north-west corner.
 
-The limit is 2% of 1.2 V (24 mV) per rail at 1.25 times a workload's
-power, which the functional workload meets with 7 mV to spare on VSS. The
+The limit is 2% of 1.2 V (24 mV) per rail at 1.25 times the power of a
+workload, which the functional workload meets with 7 mV to spare on VSS. The
 shift workload drops 1.25 times its power in mW times 0.106 mV, and it meets
-the limit up to 181 mW. Sign-off runs its IR check at the workload's own
-power against 1.6%, which is the same limit because a static drop scales
-with the current.
+the limit up to 181 mW. Sign-off runs its IR check against 1.6% at
+the power of the workload itself. This is the same limit, because a static
+drop scales with the current.
 
-The mesh compares with sign-off's IR check (five TopMetal1 feed points per
-rail) as follows:
+The mesh compares with the IR check of sign-off (five TopMetal1 feed points
+per rail) as follows:
 
 .. list-table::
    :header-rows: 1
@@ -813,10 +813,11 @@ rail) as follows:
 
 On VDD the mesh is within 1% of sign-off, and on VSS it reads 2.4 mV
 high, on the pessimistic side. Sign-off placed the worst VDD drop at the
-analysis history macro (build flow13d), where the mesh puts it too. At 1.25 times the functional power, flow18's
-13.32 mV becomes 16.7 mV (1.39%) against the limit of 24 mV.
+analysis history macro (build flow13d), where the mesh puts it too.
+At 1.25 times the functional power, the 13.32 mV of flow18 becomes 16.7 mV
+(1.39%) against the limit of 24 mV.
 
-Most of the drop is on TopMetal1, so that is the layer to widen. Straps of
+Most of the drop is on TopMetal1, which makes it the layer to widen. Straps of
 8 um instead of 4 um bring the worst drop at 160 mW to 10.9 mV (VDD) and
 11.8 mV (VSS), about 30% less. Metal5 of 4.4 um gains only 14%, and Metal5
 at half the pitch 20%, at the cost of signal tracks that cross the strips.
@@ -833,25 +834,25 @@ the leaves they would launch each enable about 3 ns after the gate's clock.
 Below the root gates the tree uses sg13g2_buf_8 alone, with at most eight
 loads per buffer, as the fanout limit of the kit requires.
 
-Each SRAM's clock pin is taken off before the tree is built. Afterwards each
-SRAM gets two sg13g2_buf_8 of its own. The first stands beside the driver of
-the net of the SRAM's gated clock that gives the pin the target lead below
-over the mean clock of its read capture flops, so that the tree net gains no
-long wire. It drives the wire to the second, beside the SRAM's clock pin,
-because with the first buffer alone the pins saw up to 480 ps of slew at
-slow. The flow
-picks the four nearest nets whose estimate lies within 0.3 ns of the best,
-connects each in turn and measures the arrival at the SRAM pin itself, so
-that the wire and the pin's load are in the figure. Port budgets count from
-the mean arrival at the registers, so the constraints are read again once
+The clock pin of each SRAM is taken off before the tree is built. Afterwards
+each SRAM gets two dedicated sg13g2_buf_8. The first stands beside the driver
+of a net of the gated clock of that SRAM, the net that gives the pin the
+target lead below over the mean clock of its read capture flops. Placed
+there, it adds no long wire to the tree net. It drives the wire to the
+second, which stands beside the SRAM clock pin, because with the first buffer
+alone the pins saw up to 480 ps of slew at slow. The flow picks the four
+nearest nets whose estimate lies within 0.3 ns of the best, connects each in
+turn and measures the arrival at the SRAM pin itself. The figure then
+includes the wire and the load of the pin. Port budgets count from the mean
+arrival at the registers, and the constraints are therefore read again once
 the tree exists. The clock report of the tree and of the final block gives
 the lead of each SRAM against the window.
 
-The lead ``L`` is the capture flops' clock arrival minus the SRAM clock
-pin's arrival. Three checks bound it. The read data must reach the capture
+The lead ``L`` is the clock arrival at the capture flops minus the arrival
+at the SRAM clock pin. Three checks bound it. The read data must reach the capture
 flops within ``T + L``. The inputs (address, enables, DIN and BM, and their
 BIST ports) leave flops in the logic and must meet the SRAM's setup within
-``T - L``. They must also still be stable for the SRAM's hold time after its
+``T - L``. They must also still be stable for the hold time of the SRAM after its
 clock, and a lead moves that clock earlier. With the derate ``d`` (5%), the
 uncertainties ``us`` and ``uh``, the tree's insertion delay ``M``, the input
 logic and wire budget ``B`` and the shortest input path ``P``::
@@ -860,11 +861,11 @@ logic and wire budget ``B`` and the shortest input path ``P``::
     input setup   (1 - d) L <= T - us - tsu_sram - (1 + d)(tcq_flop + B) - 2 d M
     input hold    (1 + d) L >= th_sram + uh + 2 d M - (1 - d)(tcq_flop_min + P)
 
-The capture flops hang below the SRAM's own clock net, so only the lead
-itself is derated on the read path. The input flops are taken to share
-nothing but the root with the SRAM, so the whole insertion delay is derated
-on both sides (``M`` is 3.9 ns at slow and 1.8 ns at fast in the first
-tree). The figures come from the kit's Liberty tables (scripts/sram_window.py)
+Because the capture flops hang below the clock net of the SRAM itself,
+only the lead is derated on the read path. The input flops are taken to
+share nothing but the root with the SRAM, and the whole insertion delay is
+therefore derated on both sides (``M`` is 3.9 ns at slow and 1.8 ns at fast in the first
+tree). The figures come from the Liberty tables of the kit (scripts/sram_window.py)
 at these conditions: clock slew 0.15 ns at slow and 0.10 ns at fast at
 every clock pin, SRAM input slew 0.30 ns (slow) and 0.15 ns (fast) for
 setup and 0.05 ns for hold, 0.010 pF on DOUT, and 0.020 pF (0.005 pF for the
@@ -905,9 +906,9 @@ sg13g2_buf_8 delays.
 The window at the slow corner is therefore 1.13 to 3.44 ns for the
 single-port macros and 1.08 to 3.44 ns for the two-port ones.
 Note that the read data does not need the lead at all. Captured beside the
-pins, it meets setup with the SRAM clock up to 0.9 ns after the flops' clock.
-What sets the lower bound is the SRAM's hold time, which at slow is longer
-than a flop's clock to Q (0.36 ns). The target lead is 2.0 ns, a little
+pins, it meets setup with the SRAM clock up to 0.9 ns after the clock of the
+flops. The lower bound is set by the hold time of the SRAM, which at slow is
+longer than the clock-to-Q delay of a flop (0.36 ns). The target lead is 2.0 ns, a little
 below the middle of the window, which leaves 0.87 ns to the hold bound and
 1.44 ns to the input setup bound. We keep more room on the setup side
 because the input paths cross the strips from the logic, while a hold miss
@@ -922,38 +923,38 @@ scan capture, where setup is repaired again with the hold buffers kept. With
 both corners in one session, the divided AXI clock mixes their latencies and
 shows hold misses that neither corner has. After detailed routing the
 parasitics are extracted, and three ECO stages repair slew, setup and hold
-on them (slow in the flow's mode, fast in func, then slow again), each
-routing its changed nets again. A buffer that such a repair adds is timed
+on them (slow in the mode of the flow, fast in func, then slow again). Each
+stage routes its changed nets again. A buffer that such a repair adds is timed
 with no wire until the next extraction. On build flow16 that left two
 sg13g2_buf_1 on 140 and 82 fF of the scan_en tree and a shift miss of
 0.76 ns.
 
 Two further stages therefore add no buffer on a setup path. The first, at
-slow, sizes cells on the extracted wires and aims 0.15 ns above zero,
-because a resized cell's nets are routed again and on build flow17 that
-cost the scan_en tree 0.09 ns against the estimate. Where sizing leaves a
-path failing, its launch register moves up one level of the clock tree if
-its own inputs have 0.3 ns to spare, and the capture register's leaf gets
-one sg13g2_buf_8 (about 0.1 ns) if every register on that leaf has
-0.15 ns to spare at its output. The second stage repairs hold at the fast
+slow, sizes cells on the extracted wires and aims 0.15 ns above zero. The
+margin is there because the nets of a resized cell are routed again, which
+on build flow17 cost the scan_en tree 0.09 ns against the estimate. Where
+sizing leaves a path failing, its launch register moves up one level of the
+clock tree if the inputs of that register have 0.3 ns to spare. The leaf of
+the capture register gets one sg13g2_buf_8 (about 0.1 ns) if each register on
+that leaf has 0.15 ns to spare at its output. The second stage repairs hold at the fast
 corner. Both keep hold buffers off the nets that rst_n shares with the
 test-mode bypass, as the hold stages before routing do. On build flow17 a
-delay cell at the rst_n port, put there for the synchroniser's removal at
+delay cell at the rst_n port, put there for removal at the synchroniser at
 fast, cost 3,130 reset pins 0.55 ns of recovery in capture.
 
-The stages after the sizing stage reroute the nets they change, and on the
-release rehearsal that left 3.4 ps of setup at slow on two endpoints and
-two SRAM BIST address pins at 0.635 ns of slew against the macro's
-0.595 ns. Two last stages therefore look once more at each corner on the
+The stages after the sizing stage reroute the nets they change. On the
+release rehearsal that left 3.4 ps of setup at slow on two endpoints, and
+two SRAM BIST address pins at 0.635 ns of slew against 0.595 ns for the
+macro. Two last stages therefore look once more at each corner on the
 extracted result of the stages before. The one at slow counts a miss when
 setup slack is under 0.01 ns or a macro input is over 95% of the macros'
 slew limit at that corner. It sizes up the buffer that drives each such
-input, or gives the input a sg13g2_buf_4 of its own at the pin where no
-size is enough, and then repeats the sizing and clock-skew repair of the
-first sizing stage. The one at fast repairs hold when hold slack is under
+input, or, where no size is enough, gives the input a separate sg13g2_buf_4
+at the pin. It then repeats the sizing and clock-skew repair of the first
+sizing stage. The one at fast repairs hold when hold slack is under
 0.01 ns. Each writes the database unchanged when it finds no miss. These
 two stages have been in the flow since commit 4b6b962. No build has run
-them yet, so this specification has no figures for them.
+them yet, and this specification has no figures for them.
 
 .. list-table::
    :header-rows: 1
@@ -995,59 +996,63 @@ them yet, so this specification has no figures for them.
      - func
      - hold, only on a miss
 
-The fast-corner sessions cannot see setup at slow, so a hold buffer they
-put ahead of a shared net for its scan data input delays the functional
-loads as well. In the slow session, each hold buffer whose setup slack at
-slow is negative, and which has scan data inputs below it through buffers
-only, leaves the shared net, and a copy of it goes in front of each of
-those scan data inputs. Hold on the functional loads is repaired again
+The fast-corner sessions cannot see setup at slow. A hold buffer that they
+put ahead of a shared net for its scan data input therefore delays the
+functional loads as well. In the slow session, a hold buffer leaves the
+shared net when its setup slack at slow is negative and it has scan data
+inputs below it through buffers only. A copy of it then goes in front of
+each of those scan data inputs. Hold on the functional loads is repaired again
 after routing.
 
-The port budgets, the reset recovery in capture and sign-off's port skew
-(every register on a port path within 500 ps of the mean, with macros) all
+The port budgets, the reset recovery in capture and the port skew of
+sign-off (every register on a port path within 500 ps of the mean, with macros) all
 count from the mean clock arrival at the registers. The tree builder
 balances the gated branches against the free ones only coarsely. After the
 tree, each leaf net whose registers run more than 0.3 ns ahead of the mean
 therefore gets sg13g2_buf_8 delay buffers in series, about 0.1 ns each at slow,
 until it is within 0.15 ns of the mean. Late nets are left as they are. The
-registers that drive the root gates' enables are clocked beside those gates,
-except those that an input port reaches, such as the shift-phase counter,
-which stay on the leaves where the builder balances them.
+registers that drive the enables of the root gates are clocked beside those
+gates. The exceptions are registers that an input port reaches, such as the
+shift-phase counter, which stay on the leaves where the builder balances
+them.
 
 Sign-off holds the slew at every clock pin to 150 ps at the typical corner.
 The builder leaves some upper-level nets of sparse gated branches, and the
 root net that carries the enable registers, on wires of 400 to 700 um, whose
 far pins saw up to 461 ps at slow (build flow11). Before the leaf balancing,
 each clock net with a register, gate or SRAM clock pin over 130 ps at slow
-(placement parasitics) gets a sg13g2_buf_8 for each group of far loads: the
-load farthest from the driver over the limit, and the net's other loads
-within 80 um of it, at most eight. The buffer stands at the group's centre,
-or halfway to it where the group lies more than 160 um from the driver, and
-a later round treats the rest of the wire. A tree buffer's input counts at
-260 ps, since its output slew follows its input's. The margin from 130 ps at
-slow to 150 ps at typical is for the routed wire.
+(placement parasitics) gets a sg13g2_buf_8 for each group of far loads. A group
+is the load farthest from the driver over the limit together with the other
+loads of the net within 80 um of it, at most eight. The buffer stands at the
+centre of the group, or halfway to it where the group lies more than 160 um
+from the driver. A later round treats the rest of the wire. The input of a
+tree buffer counts at 260 ps, because its output slew follows its input
+slew. The margin from 130 ps at slow to 150 ps at typical is left for the
+routed wire.
 
 Reset tree
 ~~~~~~~~~~
 
 In capture rst_n reaches every reset pin through the test-mode bypass, and
-its recovery budget is what remains of the period after the port's 4.0 ns
-input delay. At slow that leaves about 2.3 ns from the port to a reset pin
-clocked at the mean, less 0.21 ns of uncertainty and 0.23 ns of recovery
-time, so the bypass multiplexer and the tree below it get about 1.9 ns. A
+its recovery budget is what remains of the period after the 4.0 ns input
+delay of the port. At slow that leaves about 2.3 ns from the port to a reset
+pin clocked at the mean. Once 0.21 ns of uncertainty and 0.23 ns of
+recovery time are taken off, the bypass multiplexer and the tree below it
+get about 1.9 ns. A
 fanout tree from repair had twelve levels for the 4,315 pins and took
 2.2 ns. The flow builds the tree by halving the pins along the longer side
-of their bounding box until each cluster holds at most eight, with a
-sg13g2_buf_8 at each cluster's centre, and then groups the buffers the same
-way level by level with sg13g2_buf_16, up to one buffer beside the
+of their bounding box until each cluster holds at most eight, and places a
+sg13g2_buf_8 at the centre of each cluster. It then groups the buffers the
+same way, level by level with sg13g2_buf_16, up to one buffer beside the
 multiplexer. That gives five levels, 1.9 ns at placement parasitics, and
-+0.06 ns of slack on the database where repair's tree missed by 0.88 ns.
++0.06 ns of slack on the database where the tree from repair missed by
+0.88 ns.
 Recovery and removal both passed at sign-off on build flow18.
 
 Only register reset pins hang on this tree. The few logic inputs that read
-the reset below the bypass (clock-gate enables held open during reset, a
-synchroniser's input) would otherwise sit five levels down, and one of
-them, the enable of a polyphase filter's clock gate, also meets a gate
-clock about 1.3 ns ahead of the mean, where it missed by 0.45 ns in capture.
-They are fed from a separate buffer beside the multiplexer, on a net that
-timing repair may buffer further.
+the reset below the bypass (clock-gate enables held open during reset, the
+input of a synchroniser) are fed from a separate buffer beside the
+multiplexer, on a net that timing repair may buffer further. On the tree they
+would sit five levels down. One of them, the enable of the clock gate of a
+polyphase filter, also meets a gate clock about 1.3 ns ahead of the mean,
+and there it missed by 0.45 ns in capture.
