@@ -943,7 +943,7 @@ delay cell at the rst_n port, put there for removal at the synchroniser at
 fast, cost 3,130 reset pins 0.55 ns of recovery in capture.
 
 The stages after the sizing stage reroute the nets they change. On the
-release rehearsal that left 3.4 ps of setup at slow on two endpoints, and
+release rehearsal that cost 3.4 ps of setup at slow on two endpoints, and
 two SRAM BIST address pins at 0.635 ns of slew against 0.595 ns for the
 macro. Two last stages therefore look once more at each corner on the
 extracted result of the stages before. The one at slow counts a miss when
@@ -952,9 +952,20 @@ slew limit at that corner. It sizes up the buffer that drives each such
 input, or, where no size is enough, gives the input a separate sg13g2_buf_4
 at the pin. It then repeats the sizing and clock-skew repair of the first
 sizing stage. The one at fast repairs hold when hold slack is under
-0.01 ns. Each writes the database unchanged when it finds no miss. These
-two stages have been in the flow since commit 4b6b962. No build has run
-them yet, and this specification has no figures for them.
+0.01 ns. Each writes the database unchanged when it finds no miss. A
+third last stage repairs hold in shift at fast, because on build flow19
+the sizing stages sped up the scan_en tree and scan_en then reached the
+shift-phase counter 0.083 ns inside its hold time.
+
+Sizing alone cannot help a cell that the kit offers in one size only
+(sg13g2_o21ai_1, xnor2_1, a221oi_1 and a22oi_1, for example). On build
+flow20 an sg13g2_o21ai_1 drove 53.6 fF of routed wire at 0.84 ns of slew,
+and setup missed by 0.055 ns after the last sizing stage had nothing left
+to size. Both setup stages therefore place an sg13g2_buf_4 beside each such
+driver that slews slower than 0.35 ns on a path within the 0.15 ns margin,
+and the buffer takes over all loads of the driver. The session still times
+the extracted wire on the net of the driver and none on the new net, so
+the estimate for that driver is never better than the routed result.
 
 .. list-table::
    :header-rows: 1
@@ -982,7 +993,7 @@ them yet, and this specification has no figures for them.
    * - 5_6_eco
      - slow
      - flow
-     - sizing and clock skew for setup, hold
+     - sizing, single-size driver buffers and clock skew for setup, hold
    * - 5_7_eco
      - fast
      - func
@@ -990,10 +1001,15 @@ them yet, and this specification has no figures for them.
    * - 5_8_eco
      - slow
      - flow
-     - macro input slew, sizing and clock skew for setup, only on a miss
+     - macro input slew, sizing, single-size driver buffers and clock
+       skew for setup, only on a miss
    * - 5_9_eco
      - fast
      - func
+     - hold, only on a miss
+   * - 5_10_eco
+     - fast
+     - shift
      - hold, only on a miss
 
 The fast-corner sessions cannot see setup at slow. A hold buffer that they
