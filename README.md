@@ -30,6 +30,13 @@ are older figures. Review finding F11 (a PROTO_COMMIT write during the
 done pulse) stays open as a rule for software. Release 1.0 has not been
 made.
 
+Commit 33c8542 makes the setup ECO stages buffer the drivers that the kit
+offers in one size only (the sg13g2_o21ai_1 of flow20's worst path). The
+release run of 991bbce, which carries that change, was started from a clean
+clone with an empty build folder. Its pending setup row was taken out
+because a release run allows nothing open. Until that run is recorded
+here, flow20's setup miss of 0.055 ns is the latest sign-off figure.
+
 The outline that the floorplan script holds is a core of 2632.8 x 1315.44
 um in a die of 2663.52 x 1345.68 um, which is what 53% starting
 utilisation gave for the scan netlist and its ten macros, twice as wide as
