@@ -352,3 +352,26 @@ empty folder with the flow of a27820e and signed off with ``--release``:
 * F7: IR drop 1.11% functional and 0.34% in shift.
 * F8: mutants 27 of 30 and 18 of 20, with the macro models. Closed.
 * F10: fixed in the RTL of 2bf450b, which the rehearsal did not build.
+
+Figures of release 1.0 (run record "Release 1.0: release run of 991bbce"),
+a clean clone of 991bbce built from an empty folder and signed off with
+``--release``. Both sca and sca-shift end in SIGNOFF PASS.
+
+* F1: SRAM clock leads 1.52 to 2.29 ns at slow, all ten inside the window,
+  and clocks passes (32 of 32). Closed.
+* F2 and F3: setup +0.0524 ns at slow in func, mbist and capture, and
+  electrical passes (37 of 37) with the SRAM inputs included. The setup
+  stages now also buffer drivers that the kit has in one size only, which
+  took the last routed look at slow from -0.176 ns on flow20 to +0.052 ns.
+  Closed.
+* F4: shift setup +0.1742 ns at slow. Closed.
+* F5: recovery and removal pass in every mode. Closed.
+* F6: port skew passes in every mode. Closed.
+* F7: IR drop 1.19% functional (VDD) and 0.34% in shift (VSS) at the
+  workloads' power, against 1.6%, with drop maps in doc/images. Closed.
+* F8: mutants 27 of 30 and 18 of 20. Closed.
+* F9: views written and read back, with 161 AXI arc sets in each
+  Liberty model. Closed.
+* F10: the release is built from RTL that carries the fix, and its bench
+  runs on the final netlist pass (gatesim 24 of 24). Closed.
+* F11: open, as above.

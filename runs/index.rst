@@ -299,3 +299,13 @@ without ABC buffers, unless the row says placed.
      - DRC clean
      - cell area 1.34821e6 um2
      - Build flow20: clean build of dd52907 with a --record sign-off
+   * - Release run of 1.0 (tag v1.0)
+     - clean clone of 991bbce, empty build folder, FLOW_THREADS=12
+     - final, views and drop maps, ``make -k -j4 signoff SIGNOFF_FLAGS=--release``
+     - +0.0524 / +0.0524 (sign-off)
+     - 0
+     - +0.0497 (sign-off)
+     - 0
+     - DRC clean
+     - 78,996 placed standard cells
+     - Release 1.0: release run of 991bbce
