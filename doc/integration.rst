@@ -96,17 +96,17 @@ these notes cannot give the share of the chip grid as a figure.
      - Power at typical
      - Worst static drop
      - At 1.25 times the power
-   * - Functional (build flow18)
-     - 133.8 mW
-     - 13.32 mV (1.11%)
-     - 16.7 mV (1.39%)
-   * - Scan shift (build flow18)
-     - 50.1 mW
-     - 4.11 mV (0.34%)
+   * - Functional (release 1.0)
+     - 132.6 mW
+     - 14.32 mV (1.19%)
+     - 17.9 mV (1.49%)
+   * - Scan shift (release 1.0)
+     - 49.6 mW
+     - 4.09 mV (0.34%)
      - 5.1 mV (0.43%)
 
 Each figure is for the worse rail with the five feed points above. The
-block uses at most 16.7 mV of its 24 mV. Sign-off writes the drop of every
+block uses at most 17.9 mV of its 24 mV. Sign-off writes the drop of every
 node to a voltage file per rail, and ``make signoff`` draws them as drop
 maps (one picture a rail and workload, with the feed points marked).
 
@@ -118,8 +118,8 @@ scan capture, and at 10.0 ns in scan shift. The block generates the AXI clock
 by dividing core_clk by two behind a clock gate, and forwards it on
 ``axi_aclk``. Clock the AXI master of the chip for this block from axi_aclk,
 or from a clock balanced to it. The AXI budgets of 7.0 ns each way count from
-axi_aclk at the port. On build flow18 axi_aclk rose 2.98 ns after core_clk
-at slow and 1.24 ns at fast, with 20 fF on the port. The timing models carry
+axi_aclk at the port. On release 1.0 axi_aclk rises 2.79 ns after core_clk
+at slow and 1.17 ns at fast, with 20 fF on the port. The timing models carry
 that delay as an arc from core_clk to axi_aclk. axi_aclk stays low from two
 core_clk cycles after rst_n falls until two cycles after it rises. The
 master therefore sees no clock edge until the reset of the block has been
@@ -197,7 +197,7 @@ core_clk edges where the block's shift-phase counter equals g. The counter
 is cleared while scan_en is low, so after scan_en rises group 0 takes the
 first edge, then groups 1, 2 and 3. One shift of all chains therefore takes
 four core_clk edges, and each edge clocks about a quarter of the scan
-flops. For example, the chains of build flow18 hold 282 or 283 flops, and
+flops. For example, the chains of release 1.0 hold 282 or 283 flops, and
 a load takes 4 x 283 = 1132 edges, which is 11.32 us at 10.0 ns. The tester must
 lower scan_en for capture and raise it again for the next load, which
 restarts the counter at group 0.

@@ -533,8 +533,8 @@ from south to north, one chain a band. Each chain runs west to east through
 the stripes of its group in 20 um columns. Chains 0 to 7 form group 0, 8 to 15
 group 1, and so on. A functional clock gate, the AXI gate or the TDR clock
 mux that serves flops of several groups is copied once for each further
-group. The scan check of build flow18 found 25.00% of the scan flops in
-each group and 282 to 283 flops in each chain, 0.30% apart.
+group. The scan check of release 1.0 found 25.00 to 25.01% of the scan
+flops in each group and 282 to 283 flops in each chain, 0.32% from the mean.
 Functional clock gates are sg13g2_slgcp_1 with the test enable on scan_en.
 
 The test enables of the 411 functional clock gates take scan_en on a
@@ -547,7 +547,8 @@ runs ``a`` ahead of the mean therefore leaves its test enable
 tree, which is built for 9,000 pins, scan_en reached the gates 1.30 ns late
 on the first routed block. With the separate branch, shift setup on build
 flow18 was +0.161 ns at slow, worst from scan_en to the scan enables of the
-deskew store.
+deskew store. On release 1.0 it is +0.174 ns, worst from scan_en to the
+test enable of a prototype register clock gate.
 
 Sizing
 ------
@@ -565,7 +566,9 @@ from abc left out), and the block has 79,299 placed cells once the clock
 tree, the reset tree and hold repair are in. The final block of build
 flow18 has 79,486 standard cells from 57,078 logic cells, and that of the
 release rehearsal 79,497 standard cells with 1.3478e6 um2 of standard-cell
-area (sign-off size and record). The split by kind below was measured on
+area (sign-off size and record). Release 1.0 has 78,996 standard cells from
+55,801 logic cells and 9,070 registers, with 1.3482e6 um2 of standard-cell
+area. The split by kind below was measured on
 the database of the hold stage of build flow10 (scripts/area_by_kind.py). It has
 not been measured on a final block:
 
@@ -810,12 +813,21 @@ per rail) as follows:
      - 50.1
      - 5.0 / 5.3
      - 4.11 (0.34%) on the worse rail
+   * - Functional, release 1.0
+     - 132.6
+     - not computed
+     - 14.32 (1.19%) / 11.92 (0.99%)
+   * - Shift, release 1.0
+     - 49.6
+     - not computed
+     - 3.91 (0.33%) / 4.09 (0.34%)
 
 On VDD the mesh is within 1% of sign-off, and on VSS it reads 2.4 mV
 high, on the pessimistic side. Sign-off placed the worst VDD drop at the
 analysis history macro (build flow13d), where the mesh puts it too.
 At 1.25 times the functional power, the 13.32 mV of flow18 becomes 16.7 mV
-(1.39%) against the limit of 24 mV.
+(1.39%) against the limit of 24 mV, and the 14.32 mV of release 1.0 becomes
+17.9 mV (1.49%).
 
 Most of the drop is on TopMetal1, which makes it the layer to widen. Straps of
 8 um instead of 4 um bring the worst drop at 160 mW to 10.9 mV (VDD) and
