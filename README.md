@@ -109,9 +109,9 @@ lock,design,bench,coverage,mutants`, runs the four-state simulation on the
 RTL, builds the flow through scan stitching and detailed placement, checks
 the chain description against the stitched netlist, runs `signoff run
 --early` on the placed database in every mode, and holds the placed design
-to the floorplan targets. A clean clone of commit 6373902 passed all eight
-steps in 26 minutes with 4 threads (SIGNOFF_JOBS=4 FLOW_THREADS=4) while the
-machine ran sign-off on build flow18. `build/` may be a link to a folder elsewhere;
+to the floorplan targets. A clean clone of commit c6101ba passed all eight
+steps in 23 minutes with an empty HOME and an empty build folder, on an
+otherwise idle machine. `build/` may be a link to a folder elsewhere;
 every stage reruns when the content of its inputs changes.
 
 `make -k signoff` rebuilds the block from a clean checkout to GDS, runs the
