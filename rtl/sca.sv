@@ -177,6 +177,7 @@ module sca
     .window_enable   (window_enable),
     .offset          (offset),
     .commit_pending  (commit_pending),
+    .commit_done     ({commit_done_analysis, commit_done_synth}),
     .busy            (busy),
     .error_clear     (error_clear),
     .stage_we        (stage_we),

@@ -22,6 +22,7 @@ module sca_in
   input  logic [3:0]      window_enable,
   input  logic [4*24-1:0] offset,
   input  logic [1:0]      commit_pending,
+  input  logic [1:0]      commit_done,
   input  logic            busy,
   input  logic [3:0]      error_clear,
 
@@ -241,17 +242,24 @@ module sca_in
   // Prototype swaps
   // A pending commit is sent with one frame start only, because the bank
   // reports its copy more than a frame later and the bit would be sent again.
+  // The record of a sent swap clears when the bit falls, or in the cycle after
+  // the copy's report ends: the register bank has then taken the report on
+  // its axi_clk edge, and a bit that still reads 1 was written on that edge
+  // and asks for a copy of its own (review finding F11).
   logic [1:0] swap;
   logic [1:0] swap_sent_q;
+  logic [1:0] done_q;
 
   assign swap = commit_pending & ~swap_sent_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       swap_sent_q <= '0;
+      done_q      <= '0;
     end else begin
+      done_q <= commit_done;
       for (int b = 0; b < 2; b++) begin
-        if (!commit_pending[b]) begin
+        if (!commit_pending[b] || (done_q[b] && !commit_done[b])) begin
           swap_sent_q[b] <= 1'b0;
         end else if (start_now) begin
           swap_sent_q[b] <= 1'b1;

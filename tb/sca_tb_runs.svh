@@ -309,6 +309,97 @@ task automatic same_cycle_access(input logic [11:0] address, input logic [31:0] 
   axi_expect(address, read_back(address, new_value), "value after the same-cycle write");
 endtask
 
+// A commit written near the report of the previous copy (review finding F11).
+// The copy of a pending commit is reported on one axi_aclk edge. A commit bit
+// written before that edge joins the pending commit, and one written on that
+// edge or later asks for a copy of its own. The bench cannot see the edge, so
+// it first times a lone commit from its write to the read that finds the bit
+// clear, then writes a second commit at each core cycle of a window ending
+// just after that time. Every second commit must clear, either with the first
+// copy or at least one frame later with a copy of its own, and the window
+// must hold both outcomes, in that order, so that it contains the edge.
+localparam int COMMIT_FRAME_POSITION = 4;
+localparam int COMMIT_TIMEOUT_CYCLES = 8 * 32;
+localparam int COMMIT_WINDOW_BEFORE = 24;
+localparam int COMMIT_WINDOW_AFTER = 8;
+localparam int COMMIT_JOINED_MARGIN = 12;
+localparam int COMMIT_OWN_MARGIN = 24;
+
+// Waits for the bits of mask to read 0, and gives the cycle of that read.
+task automatic wait_commit_clear(input logic [31:0] mask, input longint since, input string what, output longint cleared);
+  logic [31:0] data;
+  forever begin
+    axi_read(PROTO_COMMIT_ADDRESS, data);
+    if ((data & mask) == 32'h0) begin
+      cleared = read_data_cycle;
+      return;
+    end
+    if (cycle - since > COMMIT_TIMEOUT_CYCLES) begin
+      fail($sformatf("%s: PROTO_COMMIT reads 0x%08h %0d cycles after the first write, bit mask 0x%0h still set",
+                     what, data, cycle - since, mask));
+      return;
+    end
+  end
+endtask
+
+// Starts the first commit write at the same frame position every time, so
+// that the report edge keeps its distance from the write.
+task automatic commit_at_frame_position(input logic [31:0] mask, output longint started);
+  do
+    @(posedge core_clk);
+  while (frame_position != COMMIT_FRAME_POSITION);
+  started = cycle;
+  axi_write(PROTO_COMMIT_ADDRESS, mask);
+endtask
+
+task automatic commit_on_report_sweep(input int commit_bit);
+  logic [31:0] mask;
+  longint started;
+  longint cleared;
+  longint lone;
+  longint taken;
+  int joined;
+  int own;
+  string what;
+  mask = 32'h1 << commit_bit;
+
+  commit_at_frame_position(mask, started);
+  wait_commit_clear(mask, started, $sformatf("lone commit of bit %0d", commit_bit), cleared);
+  lone = cleared - started;
+  note($sformatf("lone commit of bit %0d read clear %0d cycles after its write started", commit_bit, lone));
+  if (lone - COMMIT_WINDOW_BEFORE < 16)
+    fail($sformatf("bench: lone commit of bit %0d cleared after %0d cycles, too soon for the sweep", commit_bit, lone));
+
+  joined = 0;
+  own = 0;
+  for (longint delay = lone - COMMIT_WINDOW_BEFORE; delay <= lone + COMMIT_WINDOW_AFTER; delay++) begin
+    what = $sformatf("commit of bit %0d written %0d cycles after the first", commit_bit, delay);
+    commit_at_frame_position(mask, started);
+    while (cycle < started + delay)
+      @(posedge core_clk);
+    axi_write(PROTO_COMMIT_ADDRESS, mask);
+    wait_commit_clear(mask, started, what, cleared);
+    if (failed)
+      return;
+    taken = cleared - started;
+    if (taken <= lone + COMMIT_JOINED_MARGIN) begin
+      if (own > 0)
+        fail($sformatf("%s: joined the first copy (clear after %0d cycles), after a shorter delay had a copy of its own",
+                       what, taken));
+      joined++;
+    end else if (taken >= lone + COMMIT_OWN_MARGIN) begin
+      own++;
+    end else begin
+      fail($sformatf("%s: read clear after %0d cycles, neither with the first copy (%0d) nor a frame later",
+                     what, taken, lone));
+    end
+  end
+  if (joined == 0 || own == 0)
+    fail($sformatf("commit sweep of bit %0d: %0d joined and %0d with a copy of their own, so the window missed the report edge",
+                   commit_bit, joined, own));
+  note($sformatf("commit sweep of bit %0d: %0d joined the first copy, %0d had a copy of their own", commit_bit, joined, own));
+endtask
+
 task automatic run_registers();
   logic [31:0] data;
   logic [31:0] pattern;
@@ -437,6 +528,10 @@ task automatic run_registers();
   repeat (2 * 32 + 16)
     @(posedge core_clk);
   axi_expect(PROTO_COMMIT_ADDRESS, 32'h0, "PROTO_COMMIT after two frame starts");
+
+  // commits written around the report of the copy
+  commit_on_report_sweep(0);
+  commit_on_report_sweep(1);
 
   // rst_n in traffic restores the whole map
   repeat (40)
