@@ -268,18 +268,24 @@ Severity is what the finding cost at sign-off.
    * - F11
      - A PROTO_COMMIT bit written on the axi_aclk edge at which the
        earlier commit's copy is reported stays set, but the record in the input
-       stage that the swap was sent clears only when the bit falls. This
-       was found by reading the RTL (sca_regs and sca_in) and has not yet
-       been shown in simulation.
-       Depending on the edge within the two-cycle done pulse, the second
-       commit is either dropped or stays pending until reset.
+       stage that the swap was sent clears only when the bit falls, so the
+       bit reads 1 until reset. Found by reading the RTL (sca_regs and
+       sca_in), then shown in simulation: on the RTL of release 1.0, bench
+       run test=registers with the sweep below stops with a commit written
+       47 core cycles after a lone one still set after 264 cycles. With
+       test_mode low, axi_clk samples the two-cycle report once, so the
+       commit hangs; a dropped commit would need two axi_clk edges in the
+       report, which only the test modes give.
      - medium
-     - Open. The interface requires software to write a commit bit only
-       while it reads 0 (Kopernik-SCA interface, Requests that meet on one
-       resource). The fix is in the RTL and needs a new layout, with a
-       bench run that writes a commit during the done pulse.
-     - None. The bench writes commit bits only before the first frame
-       start and does not meet the case.
+     - The input stage clears its record in the core cycle after the
+       report ends, when the register bank has taken it, and a bit that
+       still reads 1 goes with the next frame start (Kopernik-SCA
+       specification, Configuration timing).
+     - test=registers: for each commit bit, a lone commit is timed, then a
+       second commit is written at each of 33 core cycles around its
+       report. Every second commit must clear, 7 joined the first copy and
+       26 had a copy of their own, in that order, so the window holds the
+       report edge.
 
 Routed figures of the closure flow, from build flow14 (run record "Slew
 bound, clock rebalancing and the flow-mode ECO"), against build flow13d:
@@ -374,4 +380,5 @@ a clean clone of 991bbce built from an empty folder and signed off with
   Liberty model. Closed.
 * F10: the release is built from RTL that carries the fix, and its bench
   runs on the final netlist pass (gatesim 24 of 24). Closed.
-* F11: open, as above.
+* F11: fixed in the RTL after release 1.0; the layout figures of the
+  build that carries it are in its run record.

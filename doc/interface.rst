@@ -418,11 +418,11 @@ Requests that meet on one resource
      - The clear wins. The clear lasts one axi_aclk cycle (two core
        cycles), and errors in those two cycles are not counted.
    * - A commit bit written while it still reads 1
-     - The pending commit is kept and no second copy is queued. A write
-       that lands on the axi_aclk edge at which the earlier copy is
-       reported keeps the bit at 1 but is not copied, and the bit then
-       reads 1 until rst_n. Software must write a commit bit only while it
-       reads 0.
+     - A write that lands before the axi_aclk edge at which the pending
+       copy is reported joins that copy, and the bit clears with it. A
+       write that lands on that edge keeps the bit at 1 and gets a copy of
+       its own from a later frame start. Either way the copy holds every
+       shadow write whose response came before the commit's.
    * - A write to WINDOW_ENABLE, OFFSET or PROTO_COMMIT near a frame start
      - A write whose response completes at least 4 core cycles before the
        input frame starts applies from that frame. A later one applies from

@@ -296,6 +296,14 @@ start of the next input frame, and each bank uses the new set from that frame
 on. The commit bit reads 1 until the copy has been made. A commit made before
 the block locks is taken at the lock frame.
 
+The bank reports its copy on one axi_clk edge, and the register bank clears
+the bit there unless a new commit is written on that edge. The input stage
+keeps a record of each commit that it has sent with a frame start, so that a
+pending commit is sent once. That record clears when the bit falls, or in the
+core cycle after the report ends, when the register bank has taken it. A bit
+that still reads 1 then belongs to a commit written on the report edge, and
+the next frame start sends it.
+
 Hold-off
 ~~~~~~~~
 
