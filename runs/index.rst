@@ -309,3 +309,13 @@ without ABC buffers, unless the row says placed.
      - DRC clean
      - 78,996 placed standard cells
      - Release 1.0: release run of 991bbce
+   * - Record of release 1.0, with the kit's extra DRC rules
+     - the release run's clone of 991bbce and its build folder
+     - sign-off only, ``SIGNOFF_FLAGS=--record``
+     - +0.0524 / +0.0524 (sign-off)
+     - 0
+     - +0.0497 (sign-off)
+     - 0
+     - DRC clean, extra rules included (862 rules)
+     - 78,996 placed standard cells
+     - Release 1.0 recorded, with the kit's extra DRC rules
