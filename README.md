@@ -26,6 +26,10 @@ in the same make passed, as did the views and their read-back. The run
 started on 22 December at 20:19 and ended about 00:55 (run record "Release
 1.0: release run of 991bbce"). signoff/pending is empty.
 
+Main has moved on from the release: commit 9c90e59 fixes review finding
+F11 in the RTL. Until a build of that RTL is signed off, the signed-off
+layout is the one of release 1.0, and the figures below are its.
+
 The outline that the floorplan script holds is a core of 2632.8 x 1315.44
 um in a die of 2663.52 x 1345.68 um. That is what 53% starting utilisation
 gave for the scan netlist and its ten macros, twice as wide as tall
@@ -53,7 +57,7 @@ the same make, unless the row names another run.
 | IR drop | 2% per rail at 1.25 times either workload (limit 1.6% at the workload's power) | 1.19% (14.32 mV, VDD) functional, 0.34% (4.09 mV, VSS) in shift, five TopMetal1 feed points per rail; drop maps in doc/images/ir_release_*.png | sign-off ir of sca and sca-shift, release run |
 | Grid, macros, LVS | every SRAM supply on the grid, VDD and VSS in one piece, every pin on its net | pass (grid 7 of 7, macros 11 of 11, lvs 11 of 11) | sign-off, release run |
 | Routing, antenna | no router violation, no antenna | pass, pass | sign-off routing and antenna, release run |
-| DRC | kit decks clean | pass, no marker; the kit's extra rules are not run for a release of over 10,000 cells | sign-off drc, release run |
+| DRC | kit decks clean | pass, no marker (590 rules); with the kit's extra rules, which a release of over 10,000 cells leaves out, 862 rules and no marker | sign-off drc, release run; extra rules in the record run of the same build |
 | Electrical | Liberty and SDC slew, capacitance, fanout | pass (37 of 37), SRAM inputs included | sign-off electrical, release run |
 | Bench on the final netlist | every run passes, MBIST on every macro | 24 of 24 on the synthesised and final netlists, with the macro models that plant faults | sign-off gatesim, release run |
 | Shift and four-state on the final netlist | every chain flushes; no control output unknown after reset | pass, pass | scripts/shift_sim.sh and four_state.sh, release run |
@@ -73,18 +77,22 @@ Closed:
   review, and the release run with its record.
 - Review findings F1 to F10, each with its covering run in the design
   review.
+- The kit's extra DRC rules on the release 1.0 layout: a --record
+  sign-off of the release run's build ran them with no marker (run record
+  "Release 1.0 recorded, with the kit's extra DRC rules"), and
+  runs/signoff.csv holds the release figures.
 
 Open:
-- Review finding F11: a PROTO_COMMIT write during the done pulse is lost or
-  hangs. It is read from the RTL and stays a rule for software in the
-  interface description. A fix in the RTL needs a new layout.
+- Review finding F11 in release 1.0: a PROTO_COMMIT bit written on the
+  axi_aclk edge that reports the previous copy reads 1 until reset. Main
+  carries the fix from commit 9c90e59, with a bench sweep that shows the
+  hang on the RTL of release 1.0 and passes on the fixed RTL; the layout of
+  the fixed RTL is being built (see State).
 - Setup margin at slow is small (+0.052 ns). Build flow20, the same flow on
   dd52907 before the single-size driver buffering, missed by 0.055 ns, and
   flow19 met by 0.0009 ns, so a rebuild on other hardware or another thread
   count can land on either side of zero. The release figures are for
   FLOW_THREADS=12 on one machine, and no second build has repeated them.
-- The kit's extra DRC rules were not run; the sign-off command leaves them
-  out above 10,000 cells.
 
 Not in signoff/pending:
 - Tie cells: one per constant pin.
