@@ -86,6 +86,7 @@ proc advance_launch_clocks {} {
     incr moved
   }
   utl::info FLW 512 "launch registers moved ahead of their leaf $moved"
+  return $moved
 }
 
 # Leaves whose registers capture failing paths, and whose own paths out
@@ -93,6 +94,7 @@ proc advance_launch_clocks {} {
 # about 0.1 ns later. On build flow16 the IFFT turn registers captured 12
 # of the 18 failing paths 0.37 ns before the round counter that launched
 # them, with 0.6 to 1.9 ns spare on their own outputs.
+set capture_delays 0
 proc delay_capture_leaves {} {
   set leaves [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
@@ -120,14 +122,16 @@ proc delay_capture_leaves {} {
     }
     if {$spare < 0.15 || ![llength $loads]} continue
     set location [lmap value [list $x $y] { ord::dbu_to_microns [expr {$value / [llength $loads]}] }]
+    set name [format "%s_%d" $::stage [incr ::capture_delays]]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location $location \
-      -buffer_name eco_capture_delay_$added -net_name eco_capture_delay_net_$added
+      -buffer_name eco_capture_delay_$name -net_name eco_capture_delay_net_$name
     [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
     utl::info FLW 513 [format "leaf %s delayed: %d registers, %.3f ns spare after them" \
       [$net getName] [llength $loads] $spare]
     incr added
   }
   utl::info FLW 514 "capture leaves delayed $added"
+  return $added
 }
 
 # Drivers on paths under the margin that sizing cannot make stronger,
@@ -306,6 +310,18 @@ if {"setup" in $repairs} {
   buffer_single_size_drivers 0.15
   advance_launch_clocks
   delay_capture_leaves
+  # One buffer gives a capture leaf about 0.1 ns. On the build of the F11
+  # fix the IFFT turn registers captured from the round counter 0.48 ns
+  # early after the first pass, with over 1 ns spare on their own
+  # outputs, and the stage ended at -0.39 ns. Further passes add a buffer
+  # again where paths still fail and the spare after the registers allows.
+  for {set pass 2} {$pass <= 5 && [sta::worst_slack -max] < 0} {incr pass} {
+    set changed [advance_launch_clocks]
+    incr changed [delay_capture_leaves]
+    utl::info FLW 526 [format "skew pass %d: %d changes, worst setup slack %.3f ns" \
+      $pass $changed [sta::worst_slack -max]]
+    if {$changed == 0} break
+  }
   repair_timing {*}$sizing
 }
 # The fast corner in func sees rst_n only at the reset synchroniser. On

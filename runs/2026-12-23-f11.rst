@@ -1,0 +1,90 @@
+Builds of the F11 fix: skew passes for the IFFT turn registers
+==============================================================
+
+Commit 9c90e59 fixes review finding F11 in the RTL (two flops and their
+logic in sca_in, one new connection from each bank's copy report). The
+bench's registers run on that RTL passes, with the new commit sweep, and
+so do the other eleven runs, coverage (100% of lines and branches) and
+mutants (27 of 30, 18 of 20 in control), in ``make function`` of
+commit 0fe52dd. A clean clone of 9f41a58 passed the eight CI steps.
+
+Build f11a: the flow of release 1.0 on the fixed RTL
+----------------------------------------------------
+
+A clean clone of 9c90e59 with an empty build folder ran ``make -k -j4
+final FLOW_THREADS=12`` from 02:25. The RTL change moved placement enough
+that the IFFT of the synthesis bank became the worst path, by more than
+on release 1.0. The setup stages of that flow did not close it::
+
+    5_5_eco  repair_timing final           -0.688 ns  u_synth/u_ifft/turn_sum_q[17]
+    5_6_eco  [INFO FLW-0525] single-size drivers buffered 21
+             [INFO FLW-0514] capture leaves delayed 9
+             repair_timing final           -0.388 ns  u_synth/u_ifft/turn_sum_q[18]
+    5_8_eco  [INFO FLW-0523] worst setup slack -0.436 ns    (routed)
+             repair_timing final           -0.297 ns  after one more skew pass
+
+The run was stopped in 5_8_eco, since it could not reach zero.
+
+Cause
+-----
+
+The worst path at slow in func after 5_6_eco, read on its routed
+database (flow/timing.tcl), starts at the IFFT round counter and ends at
+the turn registers::
+
+    Startpoint: u_synth/u_ifft/round_q[2]$_DFF_PN0_
+    Endpoint: u_synth/u_ifft/turn_sum_q[17]$_DFF_P_
+                              4.12    4.12   clock network delay (propagated)
+                                     10.62   data arrival time
+                              3.64   10.64   clock network delay (propagated)
+                                     -0.44   slack (VIOLATED)
+
+The data path is 6.5 ns of 38 cells: the round counter selects the
+butterfly operands, the butterfly adds them, and the turn register adds
+the real and imaginary parts again. Its launch clock arrives 0.48 ns
+after its capture clock, while the turn registers have 1.0 to 1.8 ns
+spare on their own outputs (FLW-0513). The skew step of the setup
+stages takes one leaf level from the launch register and gives about
+0.1 ns to the capture leaf once per stage, which is less than this path
+needs.
+
+Fix
+---
+
+The setup stages repeat the two skew steps, up to five passes, while any
+of them still changes something (flow/eco_size.tcl, FLW-0526). Each pass
+acts only on paths that still fail, and only where the launch register
+has 0.3 ns spare at its inputs and the capture registers 0.15 ns after
+them, as the first pass does.
+
+A weakness of the step as committed: the pass condition reads
+``sta::worst_slack -max``, which in 5_6_eco of build f11b printed
+-4.167 ns after every pass, while the repair that follows began at
++0.002 ns and a fresh session on the same mode read -0.44 ns before the
+passes. The cause of that figure was not looked into. The condition was
+therefore always true, and the passes ran until nothing changed, which
+the spare bounds limit. The printed figure is not the stage's slack.
+
+Build f11b: the skew passes on the same placement
+-------------------------------------------------
+
+A clone of 9f41a58 with the step above took a copy of build f11a's
+folder up to 5_5_eco, whose inputs are unchanged, and ran ``make -k -j4
+final FLOW_THREADS=12`` from 06:29; the flow began again at 5_6_eco::
+
+    5_6_eco  [INFO FLW-0526] skew pass 2: 10 changes
+             [INFO FLW-0526] skew pass 3: 6 changes
+             [INFO FLW-0526] skew pass 4: 3 changes
+             [INFO FLW-0526] skew pass 5: 0 changes
+             repair_timing final           +0.025 ns  u_analysis/u_fft/turn_difference_q[12]
+    5_8_eco  [INFO FLW-0523] worst setup slack -0.104 ns    (routed)
+             repair_timing final           +0.029 ns  u_synth/u_ifft/turn_difference_q[15]
+
+=============================  ===================  ===================
+Figure                         f11a (one pass)      f11b (passes)
+=============================  ===================  ===================
+5_6_eco repair, end            -0.388 ns            +0.025 ns
+Capture leaves delayed, 5_6    9                    24
+5_8_eco on arrival (routed)    -0.436 ns            -0.104 ns
+5_8_eco repair, end            -0.297 ns            +0.029 ns
+=============================  ===================  ===================
