@@ -319,3 +319,23 @@ without ABC buffers, unless the row says placed.
      - DRC clean, extra rules included (862 rules)
      - 78,996 placed standard cells
      - Release 1.0 recorded, with the kit's extra DRC rules
+   * - F11 fix, flow of release 1.0 (f11a)
+     - clean clone of 9c90e59, empty build folder, FLOW_THREADS=12
+     - 5_8_eco, stopped
+     - -0.436 (routed, 5_8_eco arrival), -0.297 after its repair
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - Builds of the F11 fix: skew passes for the IFFT turn registers
+   * - F11 fix, skew passes (f11b)
+     - 9f41a58 with the skew passes (30ef8a5), f11a's stages to 5_5_eco
+     - final
+     - -0.104 (routed, 5_8_eco arrival), +0.029 after its repair
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - Builds of the F11 fix: skew passes for the IFFT turn registers

@@ -27,8 +27,14 @@ started on 22 December at 20:19 and ended about 00:55 (run record "Release
 1.0: release run of 991bbce"). signoff/pending is empty.
 
 Main has moved on from the release: commit 9c90e59 fixes review finding
-F11 in the RTL. Until a build of that RTL is signed off, the signed-off
-layout is the one of release 1.0, and the figures below are its.
+F11 in the RTL, and commit 30ef8a5 repeats the clock-skew steps of the
+setup ECO stages, since the first build of the fixed RTL (f11a) missed
+setup by 0.30 to 0.44 ns in them on the IFFT turn registers. The second
+build (f11b) had reached +0.029 ns in its last setup stage, before routing
+the changes, when this was written; it has no sign-off yet (run record
+"Builds of the F11 fix: skew passes for the IFFT turn registers"). Until
+a build of main is signed off, the signed-off layout is the one of
+release 1.0, and the figures below are its.
 
 The outline that the floorplan script holds is a core of 2632.8 x 1315.44
 um in a die of 2663.52 x 1345.68 um. That is what 53% starting utilisation
@@ -87,7 +93,7 @@ Open:
   axi_aclk edge that reports the previous copy reads 1 until reset. Main
   carries the fix from commit 9c90e59, with a bench sweep that shows the
   hang on the RTL of release 1.0 and passes on the fixed RTL; the layout of
-  the fixed RTL is being built (see State).
+  the fixed RTL has no sign-off yet (see State).
 - Setup margin at slow is small (+0.052 ns). Build flow20, the same flow on
   dd52907 before the single-size driver buffering, missed by 0.055 ns, and
   flow19 met by 0.0009 ns, so a rebuild on other hardware or another thread
