@@ -88,3 +88,45 @@ Capture leaves delayed, 5_6    9                    24
 5_8_eco on arrival (routed)    -0.436 ns            -0.104 ns
 5_8_eco repair, end            -0.297 ns            +0.029 ns
 =============================  ===================  ===================
+
+Result of f11b at final
+-----------------------
+
+The flow reached the final database at 07:31, with 5_9_eco (hold +0.050
+ns) and 5_10_eco (shift hold +0.045 ns) writing the database as it came.
+The flow's own timing of 6_final, which read +0.05 ns on release 1.0 as
+sign-off did, reads::
+
+    func     slow  worst slack max -0.12   worst slack min 0.10
+    mbist    slow  worst slack max -0.12   worst slack min 0.10
+    capture  slow  worst slack max -0.12   worst slack min 0.10
+    shift    slow  worst slack max  0.16   worst slack min 0.10
+    each mode at fast: hold +0.05 ns
+
+Six endpoints are under zero, all turn registers of the synthesis
+bank's IFFT, the worst turn_difference_q[15] at -0.12 ns
+(runs/excerpts/f11b-func-setup-worst-path.txt). Its launch register,
+u_synth/u_ifft/active_q, was moved up the clock tree by two passes and
+now sees a clock slew of 0.26 ns, and its clock-to-output delay grew to
+0.48 ns. Its clock arrives at 4.12 ns, as before the passes, so the
+moves of the launch registers gained nothing once routed, and the
+capture buffers gave less than 5_8_eco estimated on unrouted clock nets
+(+0.029 ns there, -0.12 ns routed).
+
+What follows from the two builds
+--------------------------------
+
+* The IFFT turn path is the block's critical path in every build:
+  -0.055 ns on flow20, +0.052 ns on release 1.0, -0.44 and -0.12 ns on
+  f11a and f11b after the ECO stages. Clock skew at the ECO stages
+  recovers part of it, and the estimate of a skew move before its clock
+  net is routed is optimistic by about 0.15 ns here.
+* Moving a launch register to a higher clock net more than once costs
+  slew that the move does not repay. Later passes should delay capture
+  leaves only.
+* The margin belongs in the RTL: the round counter of sca_dft8 selects
+  the butterfly operands in the same cycle as the butterfly and the turn
+  sum, 38 cells in 7.0 ns. Decoding the selects one cycle earlier into
+  registers, or a register after the butterfly inside the latency bound,
+  takes the counter off the path. That needs a new build and was not
+  started in this session.
