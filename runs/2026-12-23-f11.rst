@@ -130,3 +130,22 @@ What follows from the two builds
   registers, or a register after the butterfly inside the latency bound,
   takes the counter off the path. That needs a new build and was not
   started in this session.
+
+Sign-off of f11b, slack and electrical only
+-------------------------------------------
+
+In a clean clone of 9ff1f13 whose build folder is f11b's, ``signoff run
+signoff/sca.toml --only slack`` and ``--only clocks,electrical`` (each
+with its own --out) read the final database::
+
+    FAIL  slack        81 of 84 items passed, 285 s
+    setup/func/slow_1p08V_125C | -0.11963 ns (at least 0),
+      u_synth/u_ifft/active_q$_DFF_PN0_/Q to u_synth/u_ifft/turn_difference_q[15]$_DFF_P_/D;
+      6 of 20396 endpoints miss, by 0.3783 ns in all
+    (mbist and capture the same)
+    figures: setup_slack_ns=-0.11963 hold_slack_ns=0.045208
+    PASS  electrical   37 of 37 items passed, 394 s
+
+The miss stands in signoff/pending with this figure. No other sign-off
+check was run on f11b: not the bench on its netlists, DRC, LVS, IR or the
+shift workload.

@@ -24,17 +24,22 @@ FLOW_THREADS=12 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`, gave SIGNOFF PASS
 for both sca and sca-shift with the release bars, and every project check
 in the same make passed, as did the views and their read-back. The run
 started on 22 December at 20:19 and ended about 00:55 (run record "Release
-1.0: release run of 991bbce"). signoff/pending is empty.
+1.0: release run of 991bbce"). signoff/pending of that commit is empty.
 
-Main has moved on from the release: commit 9c90e59 fixes review finding
-F11 in the RTL, and commit 30ef8a5 repeats the clock-skew steps of the
-setup ECO stages, since the first build of the fixed RTL (f11a) missed
-setup by 0.30 to 0.44 ns in them on the IFFT turn registers. The second
-build (f11b) had reached +0.029 ns in its last setup stage, before routing
-the changes, when this was written; it has no sign-off yet (run record
-"Builds of the F11 fix: skew passes for the IFFT turn registers"). Until
-a build of main is signed off, the signed-off layout is the one of
-release 1.0, and the figures below are its.
+Main has moved on from the release and is not signed off. Commit 9c90e59
+fixes review finding F11 in the RTL, and commit 30ef8a5 repeats the
+clock-skew steps of the setup ECO stages. The build of main's RTL and flow
+(f11b) misses setup at slow by 0.120 ns on six IFFT turn registers of the
+synthesis bank in func, mbist and capture (`signoff run --only slack` of
+build f11b, -0.11963 ns on 6 of 20396 endpoints); hold passes (+0.045 ns
+at fast). The first build of the fixed RTL, with the flow of release 1.0
+(f11a), had stood at -0.30 ns in its last setup stage. The miss is
+listed in signoff/pending, and its cause, the IFFT round counter's path
+of 38 cells in 7.0 ns, needs an RTL change and a new build (run record
+"Builds of the F11 fix: skew passes for the IFFT turn registers"). The
+other sign-off checks were not run on f11b, except electrical (37 of 37).
+The signed-off layout is that of release 1.0, and the figures below are
+its.
 
 The outline that the floorplan script holds is a core of 2632.8 x 1315.44
 um in a die of 2663.52 x 1345.68 um. That is what 53% starting utilisation
@@ -77,7 +82,8 @@ the same make, unless the row names another run.
 
 Closed:
 - Issue 8 (closure): every sign-off class passes for sca and sca-shift on
-  one `make signoff` from a clean checkout, with the project's checks.
+  one `make signoff` from a clean checkout of release 1.0, with the
+  project's checks.
 - Issue 9 (hand-off and release): views written and read back, final-netlist
   simulations, specification, interface, integration notes and design
   review, and the release run with its record.
@@ -93,12 +99,14 @@ Open:
   axi_aclk edge that reports the previous copy reads 1 until reset. Main
   carries the fix from commit 9c90e59, with a bench sweep that shows the
   hang on the RTL of release 1.0 and passes on the fixed RTL; the layout of
-  the fixed RTL has no sign-off yet (see State).
-- Setup margin at slow is small (+0.052 ns). Build flow20, the same flow on
-  dd52907 before the single-size driver buffering, missed by 0.055 ns, and
-  flow19 met by 0.0009 ns, so a rebuild on other hardware or another thread
-  count can land on either side of zero. The release figures are for
-  FLOW_THREADS=12 on one machine, and no second build has repeated them.
+  the fixed RTL misses setup by 0.120 ns (see State).
+- signoff/pending: `sca*:slack:setup/*/slow_1p08V_125C`, -0.11963 ns on
+  build f11b of main, as above.
+- Setup margin at slow is small, and one path sets it in every build:
+  the IFFT turn registers, at -0.055 ns on flow20, +0.052 ns on release
+  1.0, -0.30 ns on f11a and -0.12 ns on f11b after the ECO stages. The
+  release figures are for FLOW_THREADS=12 on one machine, and no second
+  build of the same RTL has repeated them.
 
 Not in signoff/pending:
 - Tie cells: one per constant pin.
