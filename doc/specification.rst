@@ -956,7 +956,13 @@ on build flow17 cost the scan_en tree 0.09 ns against the estimate. Where
 sizing leaves a path failing, its launch register moves up one level of the
 clock tree if the inputs of that register have 0.3 ns to spare. The leaf of
 the capture register gets one sg13g2_buf_8 (about 0.1 ns) if each register on
-that leaf has 0.15 ns to spare at its output. The second stage repairs hold at the fast
+that leaf has 0.15 ns to spare at its output. The two steps repeat, up to five
+passes, while they change something, since on build f11b of the F11 fix one
+pass left the IFFT turn registers 0.39 ns short. A repeated move of a launch
+register costs clock slew (0.26 ns on f11b) that it does not repay once the
+clock net is routed, and the gain of the capture buffers is estimated on
+unrouted clock nets, 0.15 ns better than routed on f11b (run record "Builds
+of the F11 fix: skew passes for the IFFT turn registers"). The second stage repairs hold at the fast
 corner. Both keep hold buffers off the nets that rst_n shares with the
 test-mode bypass, as the hold stages before routing do. On build flow17 a
 delay cell at the rst_n port, put there for removal at the synchroniser at
