@@ -149,3 +149,17 @@ with its own --out) read the final database::
 The miss stands in signoff/pending with this figure. No other sign-off
 check was run on f11b: not the bench on its netlists, DRC, LVS, IR or the
 shift workload.
+
+The clocks check, run in the same way, fails too::
+
+    FAIL  clocks       26 of 32 items passed, 858 s
+    fail slew/func/typ_1p20V_25C: 173.55 ps (at most 150), u_synth/u_ifft/active_q$_DFF_PN0_/CLK; 1 of 9072 pins over
+    (mbist, capture and shift the same)
+    fail port_skew/capture/slow_1p08V_125C/core_clk: 0.57186 ns (at most 0.5),
+      u_out/result_slot_q[4]$_DFF_PN0_/CLK at 4.282, mean 3.71; 8 of 4434 port registers over
+    (shift the same)
+
+The slew is that of the launch register that the passes moved twice. The
+port registers' leaves were not touched by any ECO stage; the cause of
+their late clock in this build was not analysed. Both stand in
+signoff/pending.
