@@ -37,7 +37,11 @@ at fast). The first build of the fixed RTL, with the flow of release 1.0
 listed in signoff/pending, and its cause, the IFFT round counter's path
 of 38 cells in 7.0 ns, needs an RTL change and a new build (run record
 "Builds of the F11 fix: skew passes for the IFFT turn registers"). The
-other sign-off checks were not run on f11b, except electrical (37 of 37).
+clocks check fails on f11b as well: 173.55 ps of clock slew at typical on
+the launch register that the skew passes moved twice (limit 150 ps), and
+0.572 ns of port skew in capture and shift on eight output port registers
+(limit 0.5 ns). Electrical passes (37 of 37); no other sign-off check was
+run on f11b.
 The signed-off layout is that of release 1.0, and the figures below are
 its.
 
@@ -100,8 +104,10 @@ Open:
   carries the fix from commit 9c90e59, with a bench sweep that shows the
   hang on the RTL of release 1.0 and passes on the fixed RTL; the layout of
   the fixed RTL misses setup by 0.120 ns (see State).
-- signoff/pending: `sca*:slack:setup/*/slow_1p08V_125C`, -0.11963 ns on
-  build f11b of main, as above.
+- signoff/pending, all from build f11b of main, as above:
+  `sca*:slack:setup/*/slow_1p08V_125C` (-0.11963 ns),
+  `sca*:clocks:slew/*/typ_1p20V_25C` (173.55 ps) and
+  `sca*:clocks:port_skew/*/slow_1p08V_125C/core_clk` (0.57186 ns).
 - Setup margin at slow is small, and one path sets it in every build:
   the IFFT turn registers, at -0.055 ns on flow20, +0.052 ns on release
   1.0, -0.30 ns on f11a and -0.12 ns on f11b after the ECO stages. The
