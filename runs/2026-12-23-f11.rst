@@ -131,8 +131,8 @@ What follows from the two builds
   takes the counter off the path. That needs a new build and was not
   started in this session.
 
-Sign-off of f11b, slack and electrical only
--------------------------------------------
+Sign-off of f11b: slack, clocks and electrical only
+---------------------------------------------------
 
 In a clean clone of 9ff1f13 whose build folder is f11b's, ``signoff run
 signoff/sca.toml --only slack`` and ``--only clocks,electrical`` (each
@@ -146,9 +146,7 @@ with its own --out) read the final database::
     figures: setup_slack_ns=-0.11963 hold_slack_ns=0.045208
     PASS  electrical   37 of 37 items passed, 394 s
 
-The miss stands in signoff/pending with this figure. No other sign-off
-check was run on f11b: not the bench on its netlists, DRC, LVS, IR or the
-shift workload.
+The miss stands in signoff/pending with this figure.
 
 The clocks check, run in the same way, fails too::
 
@@ -163,3 +161,6 @@ The slew is that of the launch register that the passes moved twice. The
 port registers' leaves were not touched by any ECO stage; the cause of
 their late clock in this build was not analysed. Both stand in
 signoff/pending.
+
+No other sign-off check was run on f11b: not the bench on its netlists,
+DRC, LVS, IR or the shift workload.
