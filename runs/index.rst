@@ -331,10 +331,10 @@ without ABC buffers, unless the row says placed.
      - Builds of the F11 fix: skew passes for the IFFT turn registers
    * - F11 fix, skew passes (f11b)
      - 9f41a58 with the skew passes (30ef8a5), f11a's stages to 5_5_eco
-     - final
-     - -0.104 (routed, 5_8_eco arrival), +0.029 after its repair
+     - final; sign-off of slack, electrical and clocks only (clocks fail: slew 173.55 ps, port skew 0.572 ns)
+     - -0.120 / -0.120 (sign-off, 6 endpoints)
      - 
-     - 
+     - +0.045 (sign-off)
      - 0
      - 
      - 
