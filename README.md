@@ -137,8 +137,8 @@ lock,design,bench,coverage,mutants`, runs the four-state simulation on the
 RTL, builds the flow through scan stitching and detailed placement, checks
 the chain description against the stitched netlist, runs `signoff run
 --early` on the placed database in every mode, and holds the placed design
-to the floorplan targets. A clean clone of commit c6101ba passed all eight
-steps in 23 minutes with an empty HOME and an empty build folder, on an
+to the floorplan targets. A clean clone of commit 2e0c978 passed all eight
+steps in 26 minutes with an empty HOME and an empty build folder, on an
 otherwise idle machine. `build/` may be a link to a folder elsewhere;
 every stage reruns when the content of its inputs changes.
 
