@@ -68,8 +68,20 @@ proc advance_launch_clocks {} {
     }]]
     if {$spare < 0.3} continue
 
+    # A register whose clock net also feeds buffers sits above the leaves
+    # already, moved there by an earlier stage, and moves no further: on
+    # build f11b the last sizing stage moved the IFFT's round_q[2] a second
+    # time, onto a net with a slower slew.
     set leaf NULL
-    foreach pin [[$clock getNet] getITerms] { if {[$pin isOutputSignal]} { set leaf [$pin getInst] } }
+    set above 0
+    foreach pin [[$clock getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        set leaf [$pin getInst]
+      } elseif {[$pin isInputSignal] && [string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+        set above 1
+      }
+    }
+    if {$above} continue
     if {$leaf eq "NULL" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
     set parent [[$leaf findITerm A] getNet]
     set loads 0
@@ -315,11 +327,14 @@ if {"setup" in $repairs} {
   # early after the first pass, with over 1 ns spare on their own
   # outputs, and the stage ended at -0.39 ns. Further passes add a buffer
   # again where paths still fail and the spare after the registers allows.
-  for {set pass 2} {$pass <= 5 && [sta::worst_slack -max] < 0} {incr pass} {
-    set changed [advance_launch_clocks]
-    incr changed [delay_capture_leaves]
-    utl::info FLW 526 [format "skew pass %d: %d changes, worst setup slack %.3f ns" \
-      $pass $changed [sta::worst_slack -max]]
+  # They delay capture leaves only: on build f11b a second launch move put
+  # the IFFT's active_q on a net above its leaf's parent, where its clock
+  # pin slewed 173.55 ps against the 150 ps bound at typical.
+  for {set pass 2} {$pass <= 5} {incr pass} {
+    set failing [llength [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]]
+    if {$failing == 0} break
+    set changed [delay_capture_leaves]
+    utl::info FLW 526 "skew pass $pass: $failing endpoints under zero, $changed leaves delayed"
     if {$changed == 0} break
   }
   repair_timing {*}$sizing

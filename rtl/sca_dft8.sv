@@ -52,23 +52,36 @@ module sca_dft8 #(
   // short does not spoil the window before it.
   logic [2:0] round_q;
   logic       active_q;
-  logic       pass_two;
+  logic [2:0] round_next;
+  logic       active_next;
   logic       final_pairs;
+
+  assign round_next  = (in_bin == 3'd7) ? 3'd0 : round_q + 3'd1;
+  assign active_next = (in_bin == 3'd7) || (active_q && round_q != 3'd7);
+
+  // The butterfly's operand selects are decoded from the next round and kept
+  // in registers, so that the butterfly and the turn sum after it have the
+  // whole cycle. pass_two_q is set in round cycles 0 to 3 of an active
+  // window, and select_q[k] in round cycle k alone.
+  logic       pass_two_q;
+  logic [3:0] select_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      round_q  <= '0;
-      active_q <= 1'b0;
-    end else if (in_bin == 3'd7) begin
-      round_q  <= '0;
-      active_q <= 1'b1;
+      round_q    <= '0;
+      active_q   <= 1'b0;
+      pass_two_q <= 1'b0;
+      select_q   <= '0;
     end else begin
-      round_q  <= round_q + 3'd1;
-      active_q <= active_q && round_q != 3'd7;
+      round_q    <= round_next;
+      active_q   <= active_next;
+      pass_two_q <= active_next && !round_next[2];
+      for (int k = 0; k < 4; k++) begin
+        select_q[k] <= active_next && !round_next[2] && round_next[1:0] == 2'(k);
+      end
     end
   end
 
-  assign pass_two    = active_q && !round_q[2];
   assign final_pairs = active_q && round_q[2];
 
   // Pass one fills the plus bank with x[k] + x[k+4] and the minus bank with
@@ -86,29 +99,29 @@ module sca_dft8 #(
   logic signed [WIDTH-1:0] second_re;
   logic signed [WIDTH-1:0] second_im;
 
-  assign turned = pass_two && round_q[1];
+  assign turned = select_q[2] || select_q[3];
 
   always_comb begin
-    case ({pass_two, round_q[1:0]})
-      3'b100: begin
+    unique case (1'b1)
+      select_q[0]: begin
         first_re  = plus_re[0];
         first_im  = plus_im[0];
         second_re = plus_re[2];
         second_im = plus_im[2];
       end
-      3'b101: begin
+      select_q[1]: begin
         first_re  = plus_re[1];
         first_im  = plus_im[1];
         second_re = plus_re[3];
         second_im = plus_im[3];
       end
-      3'b110: begin
+      select_q[2]: begin
         first_re  = minus_re[1];
         first_im  = minus_im[1];
         second_re = minus_im[3];
         second_im = minus_re[3];
       end
-      3'b111: begin
+      select_q[3]: begin
         first_re  = minus_re[0];
         first_im  = minus_im[0];
         second_re = minus_im[2];
@@ -150,7 +163,7 @@ module sca_dft8 #(
 
   for (genvar k = 0; k < 4; k++) begin : g_write
     assign pass_one_write[k] = in_bin == 3'(k + 4);
-    assign pass_two_write[k] = pass_two && round_q[1:0] == 2'(k);
+    assign pass_two_write[k] = select_q[k];
   end
 
   assign plus_enable[0]  = pass_one_write[0] || pass_two_write[0];
@@ -187,7 +200,7 @@ module sca_dft8 #(
 
     // U2 and V2 go where a2 and a3 were, U1 where b2 was
     always_ff @(posedge plus_clock) begin
-      if (k >= 2 && pass_two) begin
+      if (k >= 2 && pass_two_q) begin
         plus_word_re <= lower_re;
         plus_word_im <= lower_im;
       end else begin
@@ -197,7 +210,7 @@ module sca_dft8 #(
     end
 
     always_ff @(posedge minus_clock) begin
-      if (k == 2 && pass_two) begin
+      if (k == 2 && pass_two_q) begin
         minus_word_re <= upper_re;
         minus_word_im <= upper_im;
       end else begin
