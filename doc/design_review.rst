@@ -381,4 +381,5 @@ a clean clone of 991bbce built from an empty folder and signed off with
 * F10: the release is built from RTL that carries the fix, and its bench
   runs on the final netlist pass (gatesim 24 of 24). Closed.
 * F11: fixed in the RTL after release 1.0; the layout figures of the
-  build that carries it are in its run record.
+  builds that carry it (f11a, f11b, s13) are in their run records, and
+  none of them is signed off.

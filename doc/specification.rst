@@ -186,6 +186,15 @@ input ``X[k] = a_j[8w + k]`` of an 8-point IFFT::
 ``sqrt(2)/2`` quantised to 23170, and ``Wf(m)`` below is its conjugate.
 The scaling by 2^18 divides the IFFT by 8.
 
+One complex butterfly computes both radix-2 passes of a window, and the
+round counter of the transform chooses its operands. The operand selects are
+decoded from the counter's next value into registers, so that the butterfly
+and the turn sum after it (the parts of V1 added and subtracted for the
+product by 23170) have the whole cycle. On build f11b, with the selects
+decoded in the butterfly's own cycle, that path of 38 cells missed setup
+at slow by 0.120 ns, and the decode took 1.2 ns of it. The analysis bank's
+FFT is the same unit with I and Q swapped.
+
 .. list-table::
    :header-rows: 1
 
@@ -950,19 +959,27 @@ sg13g2_buf_1 on 140 and 82 fF of the scan_en tree and a shift miss of
 0.76 ns.
 
 Two further stages therefore add no buffer on a setup path. The first, at
-slow, sizes cells on the extracted wires and aims 0.15 ns above zero. The
+slow, buffers the clock pins that slew over 140 ps on the extracted wires
+(Clock tree, below), then sizes cells on those wires and aims 0.15 ns above
+zero. The
 margin is there because the nets of a resized cell are routed again, which
 on build flow17 cost the scan_en tree 0.09 ns against the estimate. Where
 sizing leaves a path failing, its launch register moves up one level of the
-clock tree if the inputs of that register have 0.3 ns to spare. The leaf of
-the capture register gets one sg13g2_buf_8 (about 0.1 ns) if each register on
-that leaf has 0.15 ns to spare at its output. The two steps repeat, up to five
-passes, while they change something, since on build f11b of the F11 fix one
-pass left the IFFT turn registers 0.39 ns short. A repeated move of a launch
-register costs clock slew (0.26 ns on f11b) that it does not repay once the
-clock net is routed, and the gain of the capture buffers is estimated on
-unrouted clock nets, 0.15 ns better than routed on f11b (run record "Builds
-of the F11 fix: skew passes for the IFFT turn registers"). The second stage repairs hold at the fast
+clock tree if the inputs of that register have 0.3 ns to spare and it still
+sits on a leaf. The leaf of the capture register gets one sg13g2_buf_8 (about
+0.1 ns) if each register on that leaf has 0.15 ns to spare at its output.
+Up to four further passes delay capture leaves again while endpoints stay
+under zero, since on build f11a of the F11 fix one pass left the IFFT turn
+registers 0.39 ns short. They move no launch register: on build f11b a second
+move put the IFFT's active_q on a clock net with 173.55 ps of slew at typical
+(bound 150 ps), and the registers that the moves added to one upper net of
+the analysis tree delayed its other leaves, so that eight output port
+registers clocked 0.572 ns after the mean in capture and shift (bound
+0.5 ns). The gain of the capture buffers is estimated on unrouted clock nets,
+0.15 ns better than routed on f11b (run record "Builds of the F11 fix: skew
+passes for the IFFT turn registers"). Skew is the last resort here: the IFFT
+path that needed it was shortened in the RTL (Data path, Synthesis bank).
+The second stage repairs hold at the fast
 corner. Both keep hold buffers off the nets that rst_n shares with the
 test-mode bypass, as the hold stages before routing do. On build flow17 a
 delay cell at the rst_n port, put there for removal at the synchroniser at
@@ -1071,6 +1088,16 @@ from the driver. A later round treats the rest of the wire. The input of a
 tree buffer counts at 260 ps, because its output slew follows its input
 slew. The margin from 130 ps at slow to 150 ps at typical is left for the
 routed wire.
+
+That margin did not hold on build s13. The builder had hung a write
+register in store macro 3's pin channel, and a register of the phase stage,
+straight on an upper net of the analysis tree, 385 um from its driver. The
+placement estimate passed it, but the routed wire slewed at 297.7 ps at slow
+and 184.5 ps at fast. The first sizing stage after routing therefore reads
+every clock pin on the extracted wires and treats the pins over 140 ps at
+slow the same way, in groups within 80 um, with the buffer beside the group
+or halfway from the driver past 160 um. The buffer's net is routed with the
+stage's other edits, and the stages after it time it on extracted wires.
 
 Reset tree
 ~~~~~~~~~~

@@ -31,7 +31,7 @@ source $flow_dir/reset_tree.tcl
 # counter 0.083 ns inside its hold time.
 set stage $::env(FLOW_STAGE)
 lassign [dict get {
-  5_6_eco {slow flow 5_5_eco {setup hold}}
+  5_6_eco {slow flow 5_5_eco {clocks setup hold}}
   5_7_eco {fast func 5_6_eco {hold}}
   5_8_eco {slow flow 5_7_eco {inputs setup last}}
   5_9_eco {fast func 5_8_eco {hold last}}
@@ -143,6 +143,81 @@ proc delay_capture_leaves {} {
     incr added
   }
   utl::info FLW 514 "capture leaves delayed $added"
+  return $added
+}
+
+# Clock pins over the bound on the extracted wires. The tree stage bounds
+# clock-pin slew on placement estimates (clock_slew.tcl), and on build s13
+# the builder had hung a write register of store macro 3's pin channel
+# straight on an upper tree net, 385 um from its driver, which the
+# estimate passed and the routed wire slewed at 297.7 ps at slow (184.5 at
+# fast, against 150 ps at typical in sign-off). Each group of such pins
+# within 80 um of each other, read before any edit, gets an sg13g2_buf_8
+# of its own: beside them, or halfway to them from the net's driver where
+# they lie over 160 um off, so that neither half of the wire is long. Its
+# net is a clock net and is routed with the stage's other edits.
+proc repair_routed_clock_slew {bound_ps} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [lrange [$iterm getAvgXY] 1 2] }
+    }
+    if {![llength $driver]} continue
+    set over {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+      set pin [get_pins [inst_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] * 1e3 > $bound_ps} { lappend over $iterm }
+    }
+    while {[llength $over]} {
+      lassign [lrange [[lindex $over 0] getAvgXY] 1 2] x0 y0
+      set group {}
+      set rest {}
+      foreach iterm $over {
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
+        if {[llength $group] < 8 && [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]] <= 80} {
+          lappend group $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set over $rest
+      set worst [tcl::mathfunc::max {*}[lmap iterm $group {
+        expr {[get_property [get_pins [inst_name [$iterm getInst]]/[[$iterm getMTerm] getName]] slew_max] * 1e3}
+      }]]
+      lappend groups [list $net $driver $group $worst]
+    }
+  }
+  set added 0
+  foreach entry $groups {
+    lassign $entry net driver group worst
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [lrange [$iterm getAvgXY] 1 2] load_x load_y
+      set x [expr {$x + $load_x / double([llength $group])}]
+      set y [expr {$y + $load_y / double([llength $group])}]
+    }
+    lassign $driver driver_x driver_y
+    set distance [ord::dbu_to_microns [expr {round(abs($x - $driver_x) + abs($y - $driver_y))}]]
+    if {$distance > 160} {
+      set x [expr {($x + $driver_x) / 2.0}]
+      set y [expr {($y + $driver_y) / 2.0}]
+    }
+    set loads [lmap iterm $group { get_pins [inst_name [$iterm getInst]]/[[$iterm getMTerm] getName] }]
+    set name [format "%s_%d" $::stage [incr added]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+      -buffer_name eco_clock_slew_$name -net_name eco_clock_slew_net_$name
+    [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+    utl::info FLW 527 [format "clock net %s: %d pins up to %.1f ps, %.0f um from the driver, buffered" \
+      [$net getName] [llength $group] $worst $distance]
+  }
+  utl::info FLW 528 "clock-pin groups over $bound_ps ps buffered: $added"
   return $added
 }
 
@@ -310,6 +385,10 @@ if {"last" in $repairs} {
 }
 
 eco_begin
+if {"clocks" in $repairs} {
+  # 140 ps at slow leaves room under 150 ps at typical for the new wires
+  repair_routed_clock_slew 140
+}
 if {"inputs" in $repairs} {
   utl::info FLW 522 "macro inputs repaired [size_macro_input_drivers $input_bound]"
 }

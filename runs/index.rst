@@ -339,3 +339,13 @@ without ABC buffers, unless the row says placed.
      - 
      - 
      - Builds of the F11 fix: skew passes for the IFFT turn registers
+   * - s13
+     - 81bcc21
+     - 6_final, ECO stages again with the routed clock-slew repair
+     - +0.03 / +0.03 (flow report, first pass)
+     - 0
+     - +0.03 (flow report)
+     - 0
+     - 0
+     - 
+     - Build s13: operand selects from registers, and the routed clock-slew repair

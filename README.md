@@ -27,21 +27,22 @@ started on 22 December at 20:19 and ended about 00:55 (run record "Release
 1.0: release run of 991bbce"). signoff/pending of that commit is empty.
 
 Main has moved on from the release and is not signed off. Commit 9c90e59
-fixes review finding F11 in the RTL, and commit 30ef8a5 repeats the
-clock-skew steps of the setup ECO stages. The build of main's RTL and flow
-(f11b) misses setup at slow by 0.120 ns on six IFFT turn registers of the
-synthesis bank in func, mbist and capture (`signoff run --only slack` of
-build f11b, -0.11963 ns on 6 of 20396 endpoints); hold passes (+0.045 ns
-at fast). The first build of the fixed RTL, with the flow of release 1.0
-(f11a), had stood at -0.30 ns in its last setup stage. The miss is
-listed in signoff/pending, and its cause, the IFFT round counter's path
-of 38 cells in 7.0 ns, needs an RTL change and a new build (run record
-"Builds of the F11 fix: skew passes for the IFFT turn registers"). The
-clocks check fails on f11b as well: 173.55 ps of clock slew at typical on
-the launch register that the skew passes moved twice (limit 150 ps), and
-0.572 ns of port skew in capture and shift on eight output port registers
-(limit 0.5 ns). Electrical passes (37 of 37); no other sign-off check was
-run on f11b.
+fixes review finding F11 in the RTL. Commit 81bcc21 decodes the IFFT and
+FFT operand selects into registers a cycle early, and the setup ECO stage
+now buffers clock pins that slew too much on the extracted wires. Build
+s13 of 81bcc21 (run record "Build s13: operand selects from registers, and
+the routed clock-slew repair") reached 6_final with setup +0.03 ns at slow
+and hold +0.03 ns at fast in the flow's own reports. Sign-off was run on it
+for the clocks check only, which failed: clock slew 228.92 ps at typical
+(limit 150 ps) on one register that the tree builder hung on a long upper
+net, and port skew up to 0.6917 ns in shift (limit 0.5 ns) on registers
+below the tree stage's slew buffers. The ECO stages ran again with the
+routed clock-slew repair, after which the flow reads 138.8 ps at slow; no
+sign-off check has read that database. The three misses are listed in
+signoff/pending with their causes. The port skew needs a change in the tree
+stage and a new tree, which this session did not make. The last sign-off
+figure for setup on main's RTL family is -0.11963 ns on build f11b (run
+record "Builds of the F11 fix: skew passes for the IFFT turn registers").
 The signed-off layout is that of release 1.0, and the figures below are
 its.
 
@@ -102,17 +103,21 @@ Open:
 - Review finding F11 in release 1.0: a PROTO_COMMIT bit written on the
   axi_aclk edge that reports the previous copy reads 1 until reset. Main
   carries the fix from commit 9c90e59, with a bench sweep that shows the
-  hang on the RTL of release 1.0 and passes on the fixed RTL; the layout of
-  the fixed RTL misses setup by 0.120 ns (see State).
-- signoff/pending, all from build f11b of main, as above:
-  `sca*:slack:setup/*/slow_1p08V_125C` (-0.11963 ns),
-  `sca*:clocks:slew/*/typ_1p20V_25C` (173.55 ps) and
-  `sca*:clocks:port_skew/*/slow_1p08V_125C/core_clk` (0.57186 ns).
-- Setup margin at slow is small, and one path sets it in every build:
-  the IFFT turn registers, at -0.055 ns on flow20, +0.052 ns on release
-  1.0, -0.30 ns on f11a and -0.12 ns on f11b after the ECO stages. The
-  release figures are for FLOW_THREADS=12 on one machine, and no second
-  build of the same RTL has repeated them.
+  hang on the RTL of release 1.0 and passes on the fixed RTL; no layout of
+  the fixed RTL is signed off yet (see State).
+- signoff/pending: `sca*:slack:setup/*/slow_1p08V_125C` (-0.11963 ns on
+  f11b; +0.03 ns in s13's flow reports, not read by sign-off),
+  `sca*:clocks:slew/*/typ_1p20V_25C` (228.92 ps on s13 before its ECO
+  rerun) and `sca*:clocks:port_skew/*/slow_1p08V_125C/core_clk`
+  (0.6917 ns on s13).
+- Port skew: the tree stage's leaf balancing delays early leaves only, so
+  leaves below its slew buffers stay late. The latest register lies 0.48
+  ns after the mean on release 1.0 and 0.60 to 0.80 ns on every build
+  since (flow clock reports).
+- Setup margin at slow is small, and the IFFT turn registers set it in
+  most builds. Branch `turn-from-bank` (78f725d, not on main) takes the
+  turn of V1 from the bank words, passes the bench, and had no IFFT
+  endpoint failing after the tree; it has not been routed.
 
 Not in signoff/pending:
 - Tie cells: one per constant pin.
