@@ -84,7 +84,7 @@ Port skew
 
 ``signoff run --only clocks`` on the first 6_final (excerpt
 runs/excerpts/s13-clocks.txt) failed port skew in
-mbist (0.63937 ns), capture (0.65825 ns, 18 of 4446 port registers) and
+func and mbist (0.63937 ns, 2 of 113), capture (0.65825 ns, 18 of 4446 port registers) and
 shift (0.6917 ns, 81 of 9079), against 0.5 ns. The clock arrivals at slow
 (own session, 6_final parasitics) put all 81 late registers of shift on
 twelve leaves of the analysis tree, each below a clock_slew_* buffer that
