@@ -226,18 +226,32 @@ module sca_dft8 #(
   end
 
   // Parts of (1 + j)V come from the sum and difference of the parts of V.
-  // V1 is taken straight from the butterfly in round cycle 2, V3 from the bank
-  // in cycle 4.
+  // V3 is in the bank at minus_re[1] and minus_im[1] in round cycle 4. V1 is
+  // the butterfly's upper output of round cycle 2, (m1re - m3im) + j(m1im +
+  // m3re) from the pass-one words m1 and m3 of the minus bank, so its turn is
+  // taken from those four words in one sum rather than after the butterfly,
+  // which keeps the operand selects and the butterfly's carry off this path.
+  // Pass-one words lie within 17 bits, so no sum here wraps.
   logic                     turn_enable;
   logic                     turn_clock;
-  logic signed [WIDTH-1:0]  turn_in_re;
-  logic signed [WIDTH-1:0]  turn_in_im;
+  logic signed [TURNED-1:0] turn_sum_next;
+  logic signed [TURNED-1:0] turn_difference_next;
   logic signed [TURNED-1:0] turn_sum_q;
   logic signed [TURNED-1:0] turn_difference_q;
 
   assign turn_enable = active_q && (round_q == 3'd2 || round_q == 3'd4);
-  assign turn_in_re  = round_q[2] ? minus_re[1] : upper_re;
-  assign turn_in_im  = round_q[2] ? minus_im[1] : upper_im;
+
+  always_comb begin
+    if (round_q[2]) begin
+      turn_sum_next        = TURNED'(minus_re[1]) + TURNED'(minus_im[1]);
+      turn_difference_next = TURNED'(minus_re[1]) - TURNED'(minus_im[1]);
+    end else begin
+      turn_sum_next        = TURNED'(minus_re[1]) + TURNED'(minus_im[1])
+                           + TURNED'(minus_re[3]) - TURNED'(minus_im[3]);
+      turn_difference_next = TURNED'(minus_re[1]) - TURNED'(minus_im[1])
+                           - TURNED'(minus_re[3]) - TURNED'(minus_im[3]);
+    end
+  end
 
   sca_clock_gate u_turn_gate (
     .clk        (clk),
@@ -247,8 +261,8 @@ module sca_dft8 #(
   );
 
   always_ff @(posedge turn_clock) begin
-    turn_sum_q        <= TURNED'(turn_in_re) + TURNED'(turn_in_im);
-    turn_difference_q <= TURNED'(turn_in_re) - TURNED'(turn_in_im);
+    turn_sum_q        <= turn_sum_next;
+    turn_difference_q <= turn_difference_next;
   end
 
   // Products by 23170, the difference in round cycles 3 and 5, the sum in 4
