@@ -866,7 +866,10 @@ loads per buffer, as the fanout limit of the kit requires.
 The clock pin of each SRAM is taken off before the tree is built. Afterwards
 each SRAM gets two dedicated sg13g2_buf_8. The first stands beside the driver
 of a net of the gated clock of that SRAM, the net that gives the pin the
-target lead below over the mean clock of its read capture flops. Placed
+target lead below over the mean clock of its read capture flops. Only nets
+that a tree buffer drives qualify: on build s14 six of these buffers on the
+output of the group 1 gate, an sg13g2_slgcp_1, clocked that gate's 820
+registers 0.34 ns later, after the leaf balancing had set them. Placed
 there, it adds no long wire to the tree net. It drives the wire to the
 second, which stands beside the SRAM clock pin, because with the first buffer
 alone the pins saw up to 480 ps of slew at slow. The flow picks the four
@@ -1069,11 +1072,39 @@ count from the mean clock arrival at the registers. The tree builder
 balances the gated branches against the free ones only coarsely. After the
 tree, each leaf net whose registers run more than 0.3 ns ahead of the mean
 therefore gets sg13g2_buf_8 delay buffers in series, about 0.1 ns each at slow,
-until it is within 0.15 ns of the mean. Late nets are left as they are. The
+until it is within 0.15 ns of the mean. The
 registers that drive the enables of the root gates are clocked beside those
 gates. The exceptions are registers that an input port reaches, such as the
 shift-phase counter, which stay on the leaves where the builder balances
 them.
+
+The late side needs the same care, since in shift every register is a
+port register and the whole tree must lie within 0.5 ns of the mean. On
+build s13 it did not, and on the tree of the turn-from-bank branch the
+group 1 gate's 820 registers ran at a mean 0.41 ns after the mean of all
+registers, the latest 0.76 ns after it (placement parasitics). The slew
+repair below had put two buffers in series behind that gate, whose
+sg13g2_slgcp_1 drives a long wire, while the builder's own balancing
+buffers still stood in its path. Two steps between the slew repair and the
+leaf padding treat the late side, and the SRAM feeds keep off the gates'
+outputs (above). On build s14 the latest register came to 0.39 ns after
+the mean at 4_cts, against 0.75 ns on the branch's tree (run record "Build
+s14: the turn of V1 from the bank words, and the late side of the tree"):
+
+- The builder balances the gated trees with chains of delay buffers, by
+  its own estimate of each tree, and six of them, about 0.6 ns, still
+  stood in the path of the group 1 tree. A delay buffer of the builder comes out
+  where the registers below it run more than 0.15 ns after the mean,
+  about 0.1 ns a buffer, one buffer a path in each round, up to six
+  rounds, and not where the nets joined would pass eight loads.
+- A leaf buffer whose registers still run more than 0.3 ns after the mean
+  takes its input from another net of the same tree within 300 um that
+  has room under the fanout limit, the one whose estimate (the net
+  driver's arrival plus 0.2 ns a millimetre, plus what the leaf buffer
+  and its net add) brings its registers nearest the mean and at least
+  0.15 ns earlier. A move that leaves a clock pin of the net it joins over
+  130 ps, a buffer input there over 260 ps, or its registers no earlier,
+  is taken back. Up to three rounds.
 
 Sign-off holds the slew at every clock pin to 150 ps at the typical corner.
 The builder leaves some upper-level nets of sparse gated branches, and the

@@ -104,21 +104,30 @@ foreach gate $root_gates {
   }
 }
 
-# Tree buffers left without loads go, from the leaves up
-set block [ord::get_db_block]
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_buf_8" || [$inst getSourceType] ne "TIMING"} continue
-    set output [$inst findITerm X]
-    set net [$output getNet]
-    if {$net ne "NULL" && [net_loads $net] > 0} continue
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} { odb::dbNet_destroy $net }
-    incr removed
+# Tree buffers left without loads go, from the leaves up: the builder's
+# own and the slew repair's
+proc remove_idle_tree_buffers {} {
+  set block [ord::get_db_block]
+  set total 0
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
+      if {[$inst getSourceType] ne "TIMING" && ![string match clock_slew_* [$inst getName]]} continue
+      set output [$inst findITerm X]
+      set net [$output getNet]
+      if {$net ne "NULL" && [net_loads $net] > 0} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      incr removed
+    }
+    incr total $removed
   }
+  return $total
 }
+remove_idle_tree_buffers
+set block [ord::get_db_block]
 
 # Far clock pins on long tree wires get buffers of their own (see
 # clock_slew.tcl), ahead of the leaf balancing, which then counts their
@@ -167,15 +176,36 @@ proc rise_arrival {pin} {
   return [expr {$latest * 1e9}]
 }
 
-# Leaf nets clocked well ahead of the mean get buffers in series in front
-# of their registers, since the builder balances gated branches against
-# free ones only coarsely, and the port budgets and the reset recovery
-# count from the mean. Nets that also feed clock gates are left alone.
-# One sg13g2_buf_8 on a short wire adds about 0.1 ns at slow.
-set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_8]
-set leaf_index 0
-set root_nets [lmap gate $root_gates { [$gate findITerm CLK] getNet }]
-for {set round 1} {$round <= 3} {incr round} {
+# The tree net that a net hangs from: up through buffers to the first
+# net whose driver is a gate or a port
+proc tree_root {net} {
+  set seen [list $net]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { return $net }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return $net }
+    set above [[$inst findITerm A] getNet]
+    if {$above eq "NULL" || $above in $seen} { return $net }
+    lappend seen $above
+    set net $above
+  }
+}
+
+# Mean rising arrival over the input pins of a net, in ns
+proc net_load_arrival {net} {
+  set times {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend times [rise_arrival [inst_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / max(1, [llength $times])}]
+}
+
+# Register clock arrivals by leaf net, and their mean over the registers,
+# with placement parasitics. Registers on the root gates' nets stay out.
+proc leaf_arrivals {root_nets} {
   estimate_parasitics -placement
   set net_times {}
   set all_times {}
@@ -186,7 +216,176 @@ for {set round 1} {$round <= 3} {incr round} {
     dict lappend net_times [$iterm getNet] $time
     lappend all_times $time
   }
-  set mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+  return [list [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}] $net_times]
+}
+
+# Clock nets at and below a net: through the clock inputs of buffers and
+# gates. Registers end the walk.
+proc clock_subtree {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {A CLK}} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst findITerm GCLK] eq "NULL"} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $nets
+}
+
+# Take a buffer out: its loads go to its input net
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# The builder balances gated trees with chains of delay buffers, by its
+# own estimate of each tree. The slew repair above then lengthens some
+# trees: on build s14 two buffers in series behind the group 1 gate, whose
+# sg13g2_slgcp_1 drives a long wire, left that tree's 820 registers at a
+# mean 0.41 ns after the mean of all registers (0.76 ns at the latest),
+# while three of the builder's delay buffers still stood in its path. A
+# delay buffer comes out where the registers below it run more than
+# 0.15 ns after the mean, about 0.1 ns a buffer; in each round at most one
+# buffer on a path, since the registers' times are read again between
+# rounds. A buffer stays where its loads and its input net's others would
+# pass the fanout limit of 8.
+set root_nets [lmap gate $root_gates { [$gate findITerm CLK] getNet }]
+set trimmed 0
+for {set round 1} {$round <= 6} {incr round} {
+  lassign [leaf_arrivals $root_nets] mean net_times
+  set shifted {}
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL"} continue
+    if {[net_loads $input] - 1 + [net_loads $output] > 8} continue
+    set nets [clock_subtree $output]
+    set times {}
+    set overlap 0
+    foreach net $nets {
+      if {[dict exists $shifted $net]} { set overlap 1; break }
+      if {[dict exists $net_times $net]} { lappend times {*}[dict get $net_times $net] }
+    }
+    if {$overlap || ![llength $times]} continue
+    if {[tcl::mathop::+ {*}$times] / [llength $times] <= $mean + 0.15} continue
+    foreach net $nets { dict set shifted $net 1 }
+    dict set shifted $input 1
+    bypass_buffer $inst
+    incr removed
+  }
+  incr trimmed $removed
+  utl::info FLW 416 [format "delay trim round %d: mean %.3f ns, %d delay buffers out" $round $mean $removed]
+  if {!$removed} break
+}
+utl::info FLW 416 "delay buffers taken out $trimmed"
+
+# Leaf nets clocked well after the mean hang from long upper wires of
+# sparse branches, which the slew repair above lengthens by a buffer in
+# series: on build s13 twelve leaves of the analysis tree, below three of
+# its buffers, clocked their registers 0.53 to 0.67 ns after the mean,
+# against the 0.5 ns that the port budgets allow. Each leaf buffer more
+# than 0.3 ns late takes its input instead from a net of the same tree
+# within 300 um, with room under the fanout limit, whose estimate brings
+# its registers nearest the mean and at least 0.15 ns earlier: the net
+# driver's arrival plus 0.2 ns a millimetre, plus what the buffer and its
+# own net add now. A move that leaves a clock pin of the net it joins
+# over 130 ps, or a buffer input there over 260 ps, or its registers no
+# earlier, is taken back. Up to three
+# rounds; the leaf padding below treats any leaf that ends up early.
+set root_nets [lmap gate $root_gates { [$gate findITerm CLK] getNet }]
+set rehung 0
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [leaf_arrivals $root_nets] mean net_times
+  set moves {}
+  set taken {}
+  set late 0
+  dict for {net times} $net_times {
+    set net_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$net_mean <= $mean + 0.3 || [net_loads $net] != [llength $times]} continue
+    incr late
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+    set input [$leaf findITerm A]
+    set old [$input getNet]
+    set offset [expr {$net_mean - [rise_arrival [inst_name $leaf]/A]}]
+    set leaf_xy [iterm_xy $driver]
+    set best {}
+    foreach candidate [buffered_nets [tree_root $net]] {
+      if {$candidate eq $net || $candidate eq $old} continue
+      set added [expr {[dict exists $taken $candidate] ? [dict get $taken $candidate] : 0}]
+      if {[net_loads $candidate] + $added + 1 > 8} continue
+      set source [net_driver $candidate]
+      if {$source eq "NULL"} continue
+      set distance [xy_distance [iterm_xy $source] $leaf_xy]
+      if {$distance > 300} continue
+      set source_pin [inst_name [$source getInst]]/[[$source getMTerm] getName]
+      set estimate [expr {[rise_arrival $source_pin] + 2e-4 * $distance + $offset}]
+      if {$estimate > $net_mean - 0.15} continue
+      if {![llength $best] || abs($estimate - $mean) < abs([lindex $best 0] - $mean)} {
+        set best [list $estimate $candidate]
+      }
+    }
+    if {![llength $best]} continue
+    dict incr taken [lindex $best 1]
+    lappend moves $net $input $old [lindex $best 1] $net_mean
+  }
+  foreach {net input old candidate before} $moves {
+    $input disconnect
+    $input connect $candidate
+  }
+  estimate_parasitics -placement
+  set kept 0
+  foreach {net input old candidate before} $moves {
+    set after [net_load_arrival $net]
+    set slewed 0
+    foreach iterm [$candidate getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set limit [expr {[clock_sink $iterm] ? 130 : 260}]
+      if {[clock_load_slew $iterm] > $limit} { set slewed 1 }
+    }
+    if {$slewed || $after >= $before} {
+      $input disconnect
+      $input connect $old
+      continue
+    }
+    incr kept
+    utl::info FLW 415 [format "%s from %s to %s: %.3f to %.3f ns after the mean" \
+      [inst_name [$input getInst]] [$old getName] [$candidate getName] [expr {$before - $mean}] [expr {$after - $mean}]]
+  }
+  incr rehung $kept
+  utl::info FLW 414 [format "late leaf round %d: mean %.3f ns, %d nets more than 0.3 ns after it, %d moved, %d kept" \
+    $round $mean $late [expr {[llength $moves] / 5}] $kept]
+  if {!$kept} break
+}
+utl::info FLW 414 "late leaf buffers moved $rehung, idle tree buffers removed [remove_idle_tree_buffers]"
+estimate_parasitics -placement
+lassign [clock_slew_summary 130] worst worst_pin over
+utl::info FLW 412 [format "clock pins over 130 ps at slow after the late leaves: %d, worst %.0f ps at %s" $over $worst $worst_pin]
+
+# Leaf nets clocked well ahead of the mean get buffers in series in front
+# of their registers, since the builder balances gated branches against
+# free ones only coarsely, and the port budgets and the reset recovery
+# count from the mean. Nets that also feed clock gates are left alone.
+# One sg13g2_buf_8 on a short wire adds about 0.1 ns at slow.
+set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set leaf_index 0
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [leaf_arrivals $root_nets] mean net_times
   set early {}
   set late 0
   dict for {net times} $net_times {
@@ -300,6 +499,10 @@ dict for {inst pins} $sram_pins {
     if {[string match sram_clock_* [$net getName]] || [net_loads $net] + 1 > 8} continue
     set driver [net_driver $net]
     if {$driver eq "NULL"} continue
+    # Only nets that a tree buffer drives. On build s14 six SRAM feeds on
+    # the output of the group 1 gate, an sg13g2_slgcp_1, clocked that
+    # gate's 820 registers 0.34 ns later, after the leaf balancing.
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
     lassign [$driver getAvgXY] found dx dy
     set distance [ord::dbu_to_microns [expr {abs($dx - $px) + abs($dy - $py)}]]
     set arrival [expr {[rise_arrival [inst_name [$driver getInst]]/[[$driver getMTerm] getName]] + 0.35 + 1e-4 * $distance}]
