@@ -109,3 +109,30 @@ gate pin u_mbist/u_mask_gate/u_cell/CLK (FLW-0413). The clock report
 reads register clock pins only, so its 129.9 ps does not cover that pin.
 The routed clock-slew repair of the first sizing ECO stage treats every
 clock pin over 140 ps at slow on the extracted wires, gate pins included.
+
+Global route
+------------
+
+``make final FLOW_THREADS=12`` went on from s14c's tree at 18:38. The hold
+stages and global route took until 19:31; the repair of slew and
+capacitance on the global routes ran single-threaded for about 35 minutes
+(195 nets repaired, 161 buffers), against about 18 minutes for the whole
+stage on s13. Overflow is 0. Setup in the stage's log, on its estimate from
+the global routes, is -0.76 ns (tns -206.88 ns); s13 read -0.74 ns there.
+flow/timing.tcl on the stage's slow parasitics reads -0.48 ns in func at
+slow (tns -66.76 ns). The failing endpoints are product registers of the
+arithmetic (IFFT product_sum, phase stage product_real, filter product_q,
+FFT product_sum and product_difference); no turn register is among the
+first ten. Hold at slow reads -0.43 ns at the divider reset synchroniser,
+which the hold ECO stages after routing repair. The clock report of
+5_1_grt, on placement parasitics, keeps the latest register 0.389 ns
+after the mean. Excerpts: runs/excerpts/s14-groute.txt.
+
+What is not known yet
+---------------------
+
+Detailed routing and the ECO stages of s14 were running when the session
+ended, so the build has no routed figures and no sign-off check has read
+it. The port skew after routing, the setup after the ECO stages and the
+clock-pin slew at the gate pin above are the figures the next run must
+give.

@@ -29,22 +29,32 @@ started on 22 December at 20:19 and ended about 00:55 (run record "Release
 Main has moved on from the release and is not signed off. Commit 9c90e59
 fixes review finding F11 in the RTL. Commit 81bcc21 decodes the IFFT and
 FFT operand selects into registers a cycle early, and the setup ECO stage
-now buffers clock pins that slew too much on the extracted wires. Build
-s13 of 81bcc21 (run record "Build s13: operand selects from registers, and
-the routed clock-slew repair") reached 6_final with setup +0.03 ns at slow
-and hold +0.03 ns at fast in the flow's own reports. Sign-off was run on it
-for the clocks check only, which failed: clock slew 228.92 ps at typical
-(limit 150 ps) on one register that the tree builder hung on a long upper
-net, and port skew up to 0.6917 ns in shift (limit 0.5 ns) on registers
-below the tree stage's slew buffers. The ECO stages ran again with the
-routed clock-slew repair, after which the flow reads 138.8 ps at slow; no
-sign-off check has read that database. The three misses are listed in
-signoff/pending with their causes. The port skew needs a change in the tree
-stage and a new tree, which this session did not make. The last sign-off
-figure for setup on main's RTL family is -0.11963 ns on build f11b (run
-record "Builds of the F11 fix: skew passes for the IFFT turn registers").
-The signed-off layout is that of release 1.0, and the figures below are
-its.
+buffers clock pins that slew too much on the extracted wires. Build s13 of
+81bcc21 (run record "Build s13: operand selects from registers, and the
+routed clock-slew repair") reached 6_final with setup +0.03 ns at slow in
+the flow's own reports; sign-off read only its clocks, which failed on
+clock slew (228.92 ps before the ECO rerun) and port skew (0.6917 ns in
+shift against 0.5 ns).
+
+Commit 1efdc75 merges branch turn-from-bank: the turn of V1 comes from the
+bank words in one sum, off the butterfly's carry chain (bench 16 of 16,
+L0 = 48 cycles, coverage 100%, mutants 27 of 30 and 18 of 20). Commit
+17e95fb treats the late side of the clock tree, the cause of the port
+skew: the tree stage takes the builder's delay buffers out above registers
+that run late, re-hangs late leaf buffers on earlier nets of their tree,
+and keeps the SRAM feeds off the clock gates' outputs. On build s14 of
+that commit the latest register came to 0.393 ns after the mean at 4_cts
+(0.745 ns on the same placement with the old tree stage), all ten SRAM
+leads inside the window, and setup 0.00 ns in every mode at the tree
+stage. At global route, setup reads -0.48 ns in func at slow on
+arithmetic product registers (run record "Build s14: the turn of V1 from
+the bank words, and the late side of the tree"). Build s14 was in its
+routing and ECO stages when this session ended; no sign-off check has read
+it. The three misses of s13 stay in signoff/pending with their causes and
+s14's figures. The last sign-off figure for setup on main's RTL family is
+-0.11963 ns on build f11b (run record "Builds of the F11 fix: skew passes
+for the IFFT turn registers"). The signed-off layout is that of release
+1.0, and the figures below are its.
 
 The outline that the floorplan script holds is a core of 2632.8 x 1315.44
 um in a die of 2663.52 x 1345.68 um. That is what 53% starting utilisation
@@ -86,9 +96,11 @@ the same make, unless the row names another run.
 ## Closed and open
 
 Closed:
-- Issue 8 (closure): every sign-off class passes for sca and sca-shift on
-  one `make signoff` from a clean checkout of release 1.0, with the
-  project's checks.
+- Release 1.0 met issue 8's bar (closure): every sign-off class passes
+  for sca and sca-shift on one `make signoff` from a clean checkout of
+  release 1.0, with the project's checks. Issue 8 stays open because main
+  has since changed the RTL (F11 and the IFFT turn), and no layout of
+  main's RTL is signed off.
 - Issue 9 (hand-off and release): views written and read back, final-netlist
   simulations, specification, interface, integration notes and design
   review, and the release run with its record.
@@ -110,14 +122,16 @@ Open:
   `sca*:clocks:slew/*/typ_1p20V_25C` (228.92 ps on s13 before its ECO
   rerun) and `sca*:clocks:port_skew/*/slow_1p08V_125C/core_clk`
   (0.6917 ns on s13).
-- Port skew: the tree stage's leaf balancing delays early leaves only, so
-  leaves below its slew buffers stay late. The latest register lies 0.48
-  ns after the mean on release 1.0 and 0.60 to 0.80 ns on every build
-  since (flow clock reports).
-- Setup margin at slow is small, and the IFFT turn registers set it in
-  most builds. Branch `turn-from-bank` (78f725d, not on main) takes the
-  turn of V1 from the bank words, passes the bench, and had no IFFT
-  endpoint failing after the tree; it has not been routed.
+- Port skew: the tree stage of 17e95fb brings the latest register to
+  0.393 ns after the mean at 4_cts on build s14 (flow clock report,
+  placement parasitics); routing moved it by 0.1 to 0.2 ns on earlier
+  builds, and sign-off has not read a routed block of this tree stage.
+- Setup margin at slow is small: build s14 reads -0.48 ns at global route
+  in func (product registers of the IFFT, phase stage, filter and FFT),
+  where s13 read -0.74 ns and ended +0.03 ns after its ECO stages.
+- The tree stage's own count reads two clock pins over 150 ps at slow
+  after the SRAM feeds on build s14 (worst 161 ps at a clock gate pin);
+  the flow's clock report covers register pins only.
 
 Not in signoff/pending:
 - Tie cells: one per constant pin.
