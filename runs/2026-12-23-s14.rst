@@ -123,8 +123,9 @@ flow/timing.tcl on the stage's slow parasitics reads -0.48 ns in func at
 slow (tns -66.76 ns). The failing endpoints are product registers of the
 arithmetic (IFFT product_sum, phase stage product_real, filter product_q,
 FFT product_sum and product_difference); no turn register is among the
-first ten. Hold at slow reads -0.43 ns at the divider reset synchroniser,
-which the hold ECO stages after routing repair. The clock report of
+first ten. Hold at slow reads -0.43 ns at the divider reset
+synchroniser's first stage; whether the ECO stages after routing close it
+is not known yet. The clock report of
 5_1_grt, on placement parasitics, keeps the latest register 0.389 ns
 after the mean. Excerpts: runs/excerpts/s14-groute.txt.
 
