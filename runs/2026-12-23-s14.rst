@@ -124,8 +124,11 @@ slow (tns -66.76 ns). The failing endpoints are product registers of the
 arithmetic (IFFT product_sum, phase stage product_real, filter product_q,
 FFT product_sum and product_difference); no turn register is among the
 first ten. Hold at slow reads -0.43 ns at the divider reset
-synchroniser's first stage; whether the ECO stages after routing close it
-is not known yet. The clock report of
+synchroniser's first stage, and removal -0.30 ns at the core reset
+synchroniser. s13 read -0.55 ns and -0.43 ns at the same registers at
+global route, and its final report read hold at slow met (worst +0.14 ns)
+and that removal at +0.48 ns; whether s14's ECO stages do the same is not
+known yet. The clock report of
 5_1_grt, on placement parasitics, keeps the latest register 0.389 ns
 after the mean. Excerpts: runs/excerpts/s14-groute.txt.
 
