@@ -383,3 +383,17 @@ a clean clone of 991bbce built from an empty folder and signed off with
 * F11: fixed in the RTL after release 1.0; the layout figures of the
   builds that carry it (f11a, f11b, s13) are in their run records, and
   none of them is signed off.
+
+Builds after release 1.0 (s13 and s14)
+--------------------------------------
+
+* F6 came back on main after release 1.0: build s13 failed port skew at
+  0.6917 ns in shift, with late leaves below the tree stage's slew
+  buffers. On the next tree the group 1 gate's whole tree ran late,
+  because of slew buffers behind the gate and the SRAM feeds on its
+  output. The tree stage of 17e95fb takes the builder's delay buffers out
+  above late registers, re-hangs late leaves and keeps the SRAM feeds off
+  gate outputs. On build s14 the latest register lay 0.393 ns after the
+  mean at 4_cts, against 0.745 ns before (run record "Build s14: the turn
+  of V1 from the bank words, and the late side of the tree"). Sign-off
+  has not read a routed block of it, so F6 is open on main.
