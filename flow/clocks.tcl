@@ -25,12 +25,25 @@ foreach pin [all_registers -clock_pins] {
   $paths finish
 }
 
-# Slew at the register clock pins. Sign-off holds it to 150 ps at typical,
-# which the slow corner bounds from above.
-set slews {}
+# Slew at the clock pins: of the registers, and of every other load of a
+# clock net but the tree's own buffers (clock gates, SRAMs). Sign-off holds
+# it to 150 ps at typical, which the slow corner bounds from above. On
+# build s14 the tree stage counted a clock gate pin at 161 ps that the
+# registers alone did not show.
+source $flow_dir/clock_slew.tcl
+set slew_of {}
 foreach pin [all_registers -clock_pins] {
-  lappend slews [list [expr {[get_property $pin slew_max] * 1e3}] [get_full_name $pin]]
+  dict set slew_of [get_full_name $pin] [expr {[get_property $pin slew_max] * 1e3}]
 }
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    if {![clock_sink $iterm]} continue
+    dict set slew_of [inst_name [$iterm getInst]]/[[$iterm getMTerm] getName] [clock_load_slew $iterm]
+  }
+}
+set slews {}
+dict for {pin slew} $slew_of { lappend slews [list $slew $pin] }
 set slews [lsort -real -decreasing -index 0 $slews]
 set over [llength [lmap entry $slews { expr {[lindex $entry 0] > 150.0 ? $entry : [continue]} }]]
 

@@ -106,7 +106,10 @@ clock report are in runs/excerpts/s14-cts-clocks.txt.
 Still open in the tree stage: after the SRAM feeds the stage's own count
 reads two clock pins over 150 ps at slow, the worst 161 ps at the clock
 gate pin u_mbist/u_mask_gate/u_cell/CLK (FLW-0413). The clock report
-reads register clock pins only, so its 129.9 ps does not cover that pin.
+read register clock pins only, so its 129.9 ps did not cover that pin.
+flow/clocks.tcl now reads every load of a clock net but the tree's own
+buffers as well; on s14's 4_cts database it gives 161.0 ps at that pin
+and 2 pins over 150 ps at slow.
 The routed clock-slew repair of the first sizing ECO stage treats every
 clock pin over 140 ps at slow on the extracted wires, gate pins included.
 

@@ -130,8 +130,9 @@ Open:
   in func (product registers of the IFFT, phase stage, filter and FFT),
   where s13 read -0.74 ns and ended +0.03 ns after its ECO stages.
 - The tree stage's own count reads two clock pins over 150 ps at slow
-  after the SRAM feeds on build s14 (worst 161 ps at a clock gate pin);
-  the flow's clock report covers register pins only.
+  after the SRAM feeds on build s14 (worst 161 ps at a clock gate pin),
+  which the flow's clock report now shows too; the routed clock-slew
+  repair treats such pins after routing.
 
 Not in signoff/pending:
 - Tie cells: one per constant pin.
