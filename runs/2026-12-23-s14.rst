@@ -135,11 +135,17 @@ known yet. The clock report of
 5_1_grt, on placement parasitics, keeps the latest register 0.389 ns
 after the mean. Excerpts: runs/excerpts/s14-groute.txt.
 
+Detailed route
+--------------
+
+5_2_route ran from 19:23 to 19:58 and ended with 0 router violations. The
+antenna check after it found 70 nets (76 pins) over the ratio, which the
+first ECO stage repairs; s13 had 54 nets at the same point.
+
 What is not known yet
 ---------------------
 
-Detailed routing and the ECO stages of s14 were running when the session
-ended, so the build has no routed figures and no sign-off check has read
-it. The port skew after routing, the setup after the ECO stages and the
+The ECO stages of s14 were running when the session ended, so the build
+has no timing figures after routing and no sign-off check has read it. The port skew after routing, the setup after the ECO stages and the
 clock-pin slew at the gate pin above are the figures the next run must
 give.

@@ -351,7 +351,7 @@ without ABC buffers, unless the row says placed.
      - Build s13: operand selects from registers, and the routed clock-slew repair
    * - s14
      - 17e95fb, the branch build's stages to 3_place, FLOW_THREADS=12
-     - 4_cts judged (latest register 0.393 ns after the mean); global route; routing and ECO stages unfinished at the session's end
+     - 4_cts judged (latest register 0.393 ns after the mean); detailed route with 0 violations; ECO stages unfinished at the session's end
      - 0.00 / 0.00 (4_cts), -0.48 func (5_1_grt, flow timing on its slow parasitics)
      - -66.76 (5_1_grt)
      - 

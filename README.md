@@ -48,9 +48,9 @@ that commit the latest register came to 0.393 ns after the mean at 4_cts
 leads inside the window, and setup 0.00 ns in every mode at the tree
 stage. At global route, setup reads -0.48 ns in func at slow on
 arithmetic product registers (run record "Build s14: the turn of V1 from
-the bank words, and the late side of the tree"). Build s14 was in its
-routing and ECO stages when this session ended; no sign-off check has read
-it. The three misses of s13 stay in signoff/pending with their causes and
+the bank words, and the late side of the tree"). Build s14 routed with 0
+router violations and was in its ECO stages when this session ended; no
+sign-off check has read it. The three misses of s13 stay in signoff/pending with their causes and
 s14's figures. The last sign-off figure for setup on main's RTL family is
 -0.11963 ns on build f11b (run record "Builds of the F11 fix: skew passes
 for the IFFT turn registers"). The signed-off layout is that of release
