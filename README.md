@@ -157,9 +157,10 @@ lock,design,bench,coverage,mutants`, runs the four-state simulation on the
 RTL, builds the flow through scan stitching and detailed placement, checks
 the chain description against the stitched netlist, runs `signoff run
 --early` on the placed database in every mode, and holds the placed design
-to the floorplan targets. A clean clone of commit 2e0c978 passed all eight
-steps in 26 minutes with an empty HOME and an empty build folder, on an
-otherwise idle machine. `build/` may be a link to a folder elsewhere;
+to the floorplan targets. A clean clone of commit f375561 passed all eight
+steps in 32 minutes with an empty HOME and an empty build folder, at
+FLOW_THREADS=4 and SIGNOFF_JOBS=3 while a 12-thread flow ran beside it;
+commit 2e0c978 had passed in 26 minutes on an otherwise idle machine. `build/` may be a link to a folder elsewhere;
 every stage reruns when the content of its inputs changes.
 
 `make -k signoff` rebuilds the block from a clean checkout to GDS, runs the
