@@ -26,7 +26,8 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # Slew at the clock pins: of the registers, and of every other load of a
-# clock net but the tree's own buffers (clock gates, SRAMs). Sign-off holds
+# clock net but the tree's own buffers and the antenna diodes (clock gates,
+# SRAMs). Sign-off holds
 # it to 150 ps at typical, which the slow corner bounds from above. On
 # build s14 the tree stage counted a clock gate pin at 161 ps that the
 # registers alone did not show.
@@ -38,7 +39,7 @@ foreach pin [all_registers -clock_pins] {
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
   foreach iterm [$net getITerms] {
-    if {![clock_sink $iterm]} continue
+    if {![clock_sink $iterm] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
     dict set slew_of [inst_name [$iterm getInst]]/[[$iterm getMTerm] getName] [clock_load_slew $iterm]
   }
 }

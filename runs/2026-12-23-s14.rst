@@ -142,6 +142,34 @@ Detailed route
 antenna check after it found 70 nets (76 pins) over the ratio, which the
 first ECO stage repairs; s13 had 54 nets at the same point.
 
+After the first ECO stage
+-------------------------
+
+The first ECO stage (5_3_eco, 19:58 to 20:32) started at -1.41 ns at slow
+on the routed extraction (s13: -0.93 ns), repaired the 70 antenna nets
+(none left) and, on the extracted wires, took 52 more of the builder's
+delay buffers out and added 16 leaf delay buffers. Two of those it took
+out, delaybuf_93 and delaybuf_94, sit above the group 1 tree's 778
+registers: with the SRAM feeds off the gate, that tree ran late again
+after routing, and the routed balancing brought it to -0.018 ns from the
+mean. On its output database, with the routed extraction at slow that
+the next stage wrote before its edits, the flow's scripts read:
+
+- clock report: the latest register 0.489 ns after the mean (4.307
+  against 3.818 ns), p1-p99 0.669 ns. That is under the 0.5 ns of the
+  port-skew limit by 11 ps only, and the skew passes of the sizing stage
+  still to come delay capture leaves.
+- clock-pin slew: 3 pins over 150 ps at slow, the worst 173.0 ps at the
+  clock gate pin u_mbist/u_mask_gate/u_cell/CLK; the sizing stage's
+  routed clock-slew repair treats pins over 140 ps.
+- setup in func -0.63 ns (tns -9.22 ns), at the deskew write data of
+  store 4 and the store input registers; hold at slow +0.04 ns; shift
+  setup met (+0.05 ns).
+
+The clock report first counted an antenna diode on a clock net at
+244.1 ps; flow/clocks.tcl now leaves antenna cells out. Excerpts:
+runs/excerpts/s14-first-eco.txt.
+
 What is not known yet
 ---------------------
 
