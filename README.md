@@ -124,11 +124,13 @@ Open:
   (0.6917 ns on s13).
 - Port skew: the tree stage of 17e95fb brings the latest register to
   0.393 ns after the mean at 4_cts on build s14 (flow clock report,
-  placement parasitics); routing moved it by 0.1 to 0.2 ns on earlier
-  builds, and sign-off has not read a routed block of this tree stage.
+  placement parasitics), and 0.489 ns after it once routed, after the
+  first ECO stage: 11 ps inside the limit, and sign-off has not read a
+  routed block of this tree stage.
 - Setup margin at slow is small: build s14 reads -0.48 ns at global route
-  in func (product registers of the IFFT, phase stage, filter and FFT),
-  where s13 read -0.74 ns and ended +0.03 ns after its ECO stages.
+  in func (product registers of the IFFT, phase stage, filter and FFT) and
+  -0.63 ns after its first ECO stage on the routed extraction (deskew
+  write data of store 4); s13 ended +0.03 ns after its sizing stages.
 - The tree stage's own count reads two clock pins over 150 ps at slow
   after the SRAM feeds on build s14 (worst 161 ps at a clock gate pin),
   which the flow's clock report now shows too; the routed clock-slew
