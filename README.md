@@ -136,6 +136,13 @@ Open:
   which the flow's clock report now shows too; the routed clock-slew
   repair treats such pins after routing.
 
+- Stage checksums miss some sourced scripts: the tree stage sources
+  flow/reset_tree.tcl and flow/clock_slew.tcl, and the hold stages
+  flow/repair.tcl and flow/reset_tree.tcl, which flow/flow.mk does not
+  list among their inputs, so a change to those alone would not rerun
+  the stages. Neither changed since build s14's stages ran; listing them
+  reruns the tree stage, so it waits for the next tree-stage change.
+
 Not in signoff/pending:
 - Tie cells: one per constant pin.
 - The timing models' output hold is optimistic (write_timing_model keeps
