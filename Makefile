@@ -4,8 +4,9 @@ SHELL := /bin/bash
 CONFIG := signoff/sca.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+PYTHON_EXE ?= python3
 
-.PHONY: all vectors vectors-check model-test bench function tdr-fields early floorplan-check supply-check supply-break ci signoff signoff-run signoff-shift own-checks four-state four-state-netlist figures ir-maps clean
+.PHONY: all vectors vectors-check model-test bench function tdr-fields early floorplan-check supply-check supply-break ci signoff signoff-run signoff-shift own-checks four-state four-state-netlist figures ir-maps antenna-selftest antenna-check clean
 
 all: ci
 
@@ -48,7 +49,34 @@ figures: $(FLOW_BUILD)/2_5_pdn.odb $(FLOW_BUILD)/6_final.odb
 	python3 scripts/check_utilisation.py $(FLOW_BUILD)/2_5_pdn.odb || status=1; \
 	python3 scripts/check_hold_share.py $(FLOW_BUILD)/6_final.odb || status=1; \
 	env CLOCK_CHECK_DB=$(FLOW_BUILD)/6_final.odb openroad -no_init -threads 4 -exit scripts/check_clock_tree.tcl || status=1; \
+	env EDGE_DIODE_DB=$(FLOW_BUILD)/6_final.odb openroad -no_init -threads 4 -exit scripts/check_edge_diodes.tcl || status=1; \
 	exit $$status
+
+# Strict antenna check (scripts/antenna_check.sh). Its self-test must fail
+# a gate under a long Metal2 wire with no diode, and one whose diode only a
+# Metal3 bridge joins, for the stated reason, and pass the same gate with
+# its diode on Metal2.
+antenna-selftest:
+	@rm -rf build/antenna-selftest
+	@$(PYTHON_EXE) scripts/antenna_fixture.py build/antenna-selftest
+	@status=0; \
+	for kind in bad good high; do \
+	  bash scripts/antenna_check.sh build/antenna-selftest/$$kind.gds fixture build/antenna-selftest/$$kind \
+	    > build/antenna-selftest/$$kind.log 2>&1; rc=$$?; \
+	  if [ $$kind = good ]; then \
+	    if [ $$rc -eq 0 ] && grep -q "^antenna: PASS" build/antenna-selftest/$$kind.log; then echo "antenna-selftest: $$kind passes as it must"; \
+	    else echo "antenna-selftest: FAIL: $$kind (exit $$rc)"; tail -n 5 build/antenna-selftest/$$kind.log; status=1; fi; \
+	  else \
+	    if [ $$rc -eq 1 ] && grep -q "^antenna: FAIL: .* gates over the allowance" build/antenna-selftest/$$kind.log; then echo "antenna-selftest: $$kind fails as it must"; \
+	    else echo "antenna-selftest: FAIL: $$kind (exit $$rc)"; tail -n 5 build/antenna-selftest/$$kind.log; status=1; fi; \
+	  fi; \
+	done; \
+	exit $$status
+
+ANTENNA_THREADS ?= 4
+antenna-check: $(FLOW_BUILD)/6_final.gds
+	env ANTENNA_THREADS=$(ANTENNA_THREADS) bash scripts/antenna_check.sh $< sca build/antenna \
+	  $(FLOW_BUILD)/6_final.def $(flow_lefs)
 
 # Constraints and taps on the placed database, every mode
 early: place
@@ -96,7 +124,7 @@ ir-maps: signoff-run signoff-shift
 	    build/ir-maps/$$run.$$rail.png --die $(DIE_UM) --config signoff/sca.common.toml || exit 1; \
 	done; done
 
-own-checks: model-test floorplan-check supply-check supply-break scan-check shift-sim four-state four-state-netlist figures
+own-checks: model-test floorplan-check supply-check supply-break scan-check shift-sim four-state four-state-netlist figures antenna-selftest antenna-check
 
 clean:
 	rm -rf build/*

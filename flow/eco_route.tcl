@@ -1,5 +1,7 @@
 # Placement and routing of an ECO's edits on a routed database
 
+source $flow_dir/diodes.tcl
+
 proc cell_state {inst} {
   list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
@@ -31,13 +33,18 @@ proc eco_begin {} {
   global_route -start_incremental
 }
 
-# New and resized cells are legalised around the locked rest. The fixed
+# New and resized cells, and the diodes of SRAM pins whose nets the edits
+# split, are legalised around the locked rest. The fixed
 # read capture flops become movable once resized, since a larger flop can
 # run past its row end. Nets whose pins changed, or whose cells were added,
 # resized or moved, lose their wires and are routed again.
 proc eco_finish {stage} {
   global eco_cells eco_pins build_dir
   set block [ord::get_db_block]
+
+  # Buffers put before SRAM pins take the pins away from their diodes.
+  place_edge_diodes
+  global_connect
 
   set locked {}
   foreach inst [$block getInsts] {

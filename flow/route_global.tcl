@@ -3,7 +3,26 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/open.tcl
 source $flow_dir/tree.tcl
+source $flow_dir/diodes.tcl
 read_db $build_dir/4_hold.odb
+
+# Diodes at the SRAM edges (flow/diodes.tcl), legalised around the placed
+# cells before the router sees their nets
+proc legalise_new_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match edge_diode_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+}
+place_edge_diodes
+global_connect
+legalise_new_cells
 
 # Metal2 and Metal3 carry most pin access, so they keep the most room.
 set_global_routing_layer_adjustment Metal2 0.65
@@ -44,6 +63,9 @@ global_route -start_incremental
 # takes most of that delay.
 set_max_transition 1.0 [current_design]
 repair_design -match_cell_footprint
+# Buffers that split an SRAM pin's net leave the pin without its diode.
+place_edge_diodes
+global_connect
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/5_1_grt.congestion.rpt
