@@ -124,7 +124,7 @@ def read_components(path, sizes):
     scale = float(units.group(1))
     boxes = []
     for name, master, x, y, orient in re.findall(
-            r"^- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)",
+            r"^\s*- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)",
             section.group(1), re.M):
         if master not in sizes:
             fail("no LEF size for %s" % master)
