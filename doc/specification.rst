@@ -1172,3 +1172,40 @@ multiplexer, on a net that timing repair may buffer further. On the tree they
 would sit five levels down. One of them, the enable of the clock gate of a
 polyphase filter, also meets a gate clock about 1.3 ns ahead of the mean,
 and there it missed by 0.45 ns in capture.
+
+Antennas
+~~~~~~~~
+
+The kit limits the cumulative ratio of metal area to the gate area that
+it charges to 200 (Ant.b) where no diode protects the gate. A diode, or a
+driver's diffusion, protects a gate only from the metal level at which it
+joins the gate's net: the metal of lower levels that was etched before the
+join still counts. The kit's own antenna deck counts a diode for the whole
+net once any level joins it, and OpenROAD's check_antennas sees an SRAM
+input only through the gate area and the Metal2 area that its LEF gives,
+not through the macro's own wiring as the GDS holds it.
+
+Every SRAM input, and every cell input that an SRAM output drives,
+therefore has an sg13g2_antennanp on its net beside the pin
+(flow/diodes.tcl).
+The SRAM pins stand on Metal2 along the macro's channel edge, closer
+together than a diode is wide, so the diodes of one row's pins queue into
+the channel, up to 30 um from their pin. The global route stage places
+them before it routes, and again after its repair; each routed ECO stage
+adds one wherever a buffer it put in front of an SRAM pin took the pin off
+its diode's net. OpenROAD's antenna repair then treats the rest of the
+nets as before.
+
+Two checks hold this. check_edge_diodes.tcl (make figures) finds a diode
+within 30 um on the net of each such pin of the final database.
+make antenna-check reads the final GDS with a strict copy of the kit's
+deck, made at run time, in which a level's metal counts unless a diode or
+driver joins the gate at that level or below. It lists every gate over the
+limit with its instance. It fails any gate over 1.1 times the limit
+(a ratio of 220, which may stand under this strict reading) and any item
+of a rule without a ratio; gates between 200 and 220 are listed as open
+items. make antenna-selftest (CI) runs the same check on three small
+layouts made at run time: an inverter under a 500 um2 Metal2 wire with no
+diode, the same with a diode that only a Metal3 bridge joins (which the
+kit's deck passes), and the same with its diode on Metal2. The first two
+must fail and the last must pass.

@@ -1,12 +1,12 @@
 # Antenna diodes at the SRAM edges
 #
-# The router's antenna check reads an SRAM pin's gate area and the partial
-# metal area of its LEF, and so misses the macro's own wiring behind the
-# pin, which takes up to 41% of the kit's cumulative limit of 200. Each
-# SRAM input, and each cell input that an SRAM output drives, therefore has
-# an sg13g2_antennanp of its own on its net, set beside the pin, so that the
-# diode joins the net through the short lower-metal wire to the pin rather
-# than through whatever layer the long route takes.
+# The router's antenna check reads an SRAM pin's gate area and the Metal2
+# area that its LEF gives, not the macro's own wiring as the GDS holds it,
+# where the kit's limit is judged. Each SRAM input, and
+# each cell input that an SRAM output drives, therefore has an
+# sg13g2_antennanp of its own on its net, set beside the pin, so that the
+# diode joins the gate through the short wire to the pin on the lower
+# metals rather than through whatever layer the long route takes.
 
 set edge_diode_master sg13g2_antennanp
 # A diode farther from its pin than this is not beside it. The SRAM pins

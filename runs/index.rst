@@ -379,3 +379,13 @@ without ABC buffers, unless the row says placed.
      - 0
      - 78,659 (4_cts), 80,420 placed at 6_final
      - Build r16: port skew on main's RTL
+   * - Build r18, SRAM edge diodes, sign-off of both workloads
+     - 031ef51 (report script f5221b2)
+     - 6_final, sign-off; sca-shift fails clocks (port skew 0.50748 ns)
+     - +0.094 (sign-off, func and capture)
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 83,494 placed at 6_final
+     - Build r18: antenna diodes at the SRAM edges

@@ -18,15 +18,28 @@ facing pairs, and the data path runs west to east below them.
 
 ## State
 
-Main is signed off on build r16. A clean clone of c1b1d9d laid out
-main's RTL, keeping the stages up to 3_place of build s15, whose inputs
-had not changed (stage checksums). The flow ran `make -k -j4 signoff
-FLOW_THREADS=12 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` from 4_cts. With
-the port-skew pending rows removed (f615308), the sign-off ran again on
-that build with --record and gave SIGNOFF PASS for sca and sca-shift.
-signoff/pending is gone, and every project check in the same make
-passed, as did the views and their read-back. Run record: "Build r16:
-port skew on main's RTL". Layout picture: runs/excerpts/r16-routed.png.
+Main is not signed off on a layout of its current flow. The flow now puts
+an antenna diode beside every SRAM input and every cell input that an
+SRAM output drives (031ef51), since the GDS of build r16 broke the kit's
+antenna limit on six SRAM input nets under the strict reading that
+`make antenna-check` now runs (Kopernik-SCA specification, Antennas).
+Build r18 laid out main at 031ef51 (`make -k -j4 signoff FLOW_THREADS=10
+SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record ANTENNA_THREADS=4`, stages up to
+4_hold built at 12 threads). Its GDS passes the strict antenna check with
+no gate over 220 and no SRAM net over 200. Sign-off of sca (29 passed)
+and sca-shift (28 passed) passed every class but clocks, DRC and LVS
+among them: port skew in shift at slow is 0.50748 ns against 0.5 ns, on
+six write-data registers of store 2 (SIGNOFF FAIL for both). Setup is
++0.0943 ns at slow (func, mbist and capture) and +0.1628 ns in shift,
+hold +0.0369 ns at fast, IR drop 1.18% and 0.35%, power 133.50 and
+49.91 mW. Run record:
+"Build r18: antenna diodes at the SRAM edges". Layout picture:
+runs/excerpts/r18-routed.png.
+
+Build r16 (c1b1d9d, record run at f615308) is the last build that gave
+SIGNOFF PASS for sca and sca-shift, and runs/signoff.csv holds its
+figures; its layout has the antenna faults above. The rows below come
+from it unless they name build r18.
 
 Main's RTL differs from release 1.0 by the F11 fix (9c90e59), operand
 selects from registers (81bcc21), the turn of V1 from the bank words
@@ -50,7 +63,7 @@ twelve of the first plan, because the taps per branch came out at T = 2.
 
 Every row comes from build r16 (c1b1d9d, sign-off with --record at
 f615308) and the project's checks in the same make, unless the row names
-the release run of 991bbce.
+build r18 (031ef51, the current flow) or the release run of 991bbce.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -63,11 +76,14 @@ the release run of 991bbce.
 | Starting utilisation | 53% | 53.8% at the start of placement | scripts/check_utilisation.py and check_floorplan.py, build r16 |
 | SRAM clock leads | 1.13 to 3.44 ns at slow (specification, Clock tree) | 1.235 to 1.917 ns, all ten inside; at fast store 5's lead is 0.421 ns, under the 0.46 ns derived there (open, below) | scripts/check_clock_tree.tcl and flow clock report, build r16 |
 | Clock-pin slew, port skew | 150 ps at typical; port registers within 500 ps of the mean | slew 92.5 ps worst; port skew 0.49617 ns in shift at slow, 0.45992 in capture, 0.39072 in func and mbist (clocks 32 of 32) | sign-off clocks, build r16 |
+| Port skew, current flow | port registers within 500 ps of the mean | missed: 0.50748 ns in shift at slow, six store 2 write-data registers (clocks 31 of 32) | sign-off clocks of sca-shift, build r18 |
 | Clock tree spread | own bound: core_clk p1-p99 at most 1.0 ns at slow | 0.713 ns | scripts/check_clock_tree.tcl, build r16 |
 | Power | no target; the IR drop's load | 133.47 mW on the functional workload at typical, 49.83 mW in shift | sign-off power of sca and sca-shift, build r16 |
 | IR drop | 2% per rail at 1.25 times either workload (limit 1.6% at the workload's power) | 1.19% (14.2 mV, VDD) functional, 0.35% (4.21 mV, VDD) in shift, five TopMetal1 feed points per rail | sign-off ir of sca and sca-shift, build r16; drop maps of the release in doc/images/ir_release_*.png |
 | Grid, macros, LVS | every SRAM supply on the grid, VDD and VSS in one piece, every pin on its net | pass (grid 7 of 7, macros 11 of 11, lvs 11 of 11) | sign-off, build r16 |
-| Routing, antenna | no router violation, no antenna | pass, pass | sign-off routing and antenna, build r16 |
+| Routing, antenna | no router violation, no antenna | pass, pass (sign-off reads no wiring inside the SRAMs) | sign-off routing and antenna, build r16 |
+| Antenna, strict reading of the GDS | kit's cumulative limit of 200 (Ant.b), a diode or driver counted from the metal that joins it; up to 220 may stand | no gate over 220; one sg13g2_buf_1 (two gates) at 200.3 on Metal3, open; no SRAM net over 200. Without the diodes (build r17, 574089e's flow) the check fails: 20 gates over 200, 16 of them in SRAMs, one at 235.3 | `make antenna-check`, builds r18 and r17 |
+| SRAM edge diodes | a diode beside each SRAM input and each input an SRAM output drives | 2,808 pins, each with a diode on its net within 30 um | scripts/check_edge_diodes.tcl, build r18 |
 | DRC | kit decks clean | pass (3 of 3) with the kit's decks; the kit's extra rules were run on the release 1.0 layout only | sign-off drc, build r16; extra rules in the record run of release 1.0 |
 | Electrical | Liberty and SDC slew, capacitance, fanout | pass (37 of 37), SRAM inputs included | sign-off electrical, build r16 |
 | Bench on the final netlist | every run passes, MBIST on every macro | 24 of 24 on the synthesised and final netlists, with the macro models that plant faults | sign-off gatesim, build r16 |
@@ -81,15 +97,23 @@ the release run of 991bbce.
 ## Closed and open
 
 Closed:
-- Issue 8 (closure) on main's RTL: build r16 passes every sign-off class
-  for sca and sca-shift with an empty pending list (record run of
-  f615308 on the build of c1b1d9d).
+- Antenna faults at the SRAM edges: the flow puts an sg13g2_antennanp
+  beside each SRAM input and each cell input that an SRAM output drives
+  (031ef51), and the GDS of build r18 has no SRAM net over the limit
+  under the strict reading. `make antenna-check` reads the final GDS
+  that way, and `make antenna-selftest` (CI) shows it failing a gate
+  under a long wire with no diode, or with a diode that only a higher
+  metal joins, and passing it with its diode joined on the same metal.
+- Issue 8 (closure) on main's RTL, on build r16, before the diodes:
+  every sign-off class passed for sca and sca-shift with an empty
+  pending list (record run of f615308 on the build of c1b1d9d).
 - Port skew (review finding F6 on main): 0.49617 ns in shift at slow on
   build r16, against 1.2985 ns on build s15. The tree stage's re-hang no
   longer lands more than 0.3 ns before the mean or on a net that feeds
   registers, and it treats clock-gate branches; the first routed ECO
   stage re-hangs branches that the routed wires make late (run record
-  "Build r16: port skew on main's RTL").
+  "Build r16: port skew on main's RTL"). Build r18 of the current flow
+  misses it again by 7.5 ps (Open, below).
 - Issue 24's three repairs, now in a signed-off layout: close off-time
   starts (108b03e; the bench's cuts case fails on the RTL of e474eaf and
   passes on main), TDR fields at T = 4 (108b03e; `make tdr-fields` fails
@@ -105,12 +129,18 @@ Closed:
   review.
 
 Open:
-- Port skew in shift at slow has 4 ps of margin (0.49617 ns against
-  0.5 ns, a store 4 write-data register). 29 late branches found no
-  earlier net in the routed ECO, among them the clock-gate branches of
-  the staging registers, since the search stays inside the gate's own
-  tree; a search that climbs to the gate was written but not run, and is
-  not in the tree.
+- Main's current flow is not signed off. On build r18 port skew in
+  shift at slow is 0.50748 ns against 0.5 ns: store 2's write_data_q[13]
+  to [18] at 3.908 ns against a mean of 3.400 ns, on clkbuf_leaf_37 of
+  the analysis tree's register branch, which the first routed ECO stage
+  read 0.462 ns late and could not re-hang (no earlier net within its
+  rules). Build r16 had 4 ps of margin at the same check, on a store 4
+  register. The routed ECO left other late branches with no earlier net
+  as well; no search beyond the branch's own tree has been written
+  into the flow.
+- Under the strict antenna reading, one sg13g2_buf_1 (wire38029, a
+  repeater of the global route stage's repair) has two gates at 200.3
+  on Metal3 against 200, inside the 220 that may stand.
 - The SRAM clock lead of store 5 at fast is 0.421 ns, under the 0.46 ns
   that the specification derives from the SRAM input hold at fast (all
   ten slow leads are inside the slow window). Hold at the SRAM inputs is
@@ -155,20 +185,21 @@ databases with OpenROAD's `check_power_grid` on VDD and VSS (every supply
 pin of every cell and macro on its net, the SRAM array supply included,
 and no rail shape off the grid), and requires the same check to fail on a
 copy of the grid with the SRAM feed vias taken out (`make supply-check`,
-`make supply-break`). A clean clone of commit f615308 passed all eleven
-steps in 25 minutes of step time with an empty HOME and an empty build
-folder, at FLOW_THREADS=4 and SIGNOFF_JOBS=4 while a sign-off run with 8
-jobs ran beside it. `build/` may be a link to a folder elsewhere;
+`make supply-break`). Last, it runs the self-test of the strict antenna
+check on three small layouts that it makes from the kit's cells (`make
+antenna-selftest`). CI_SENTENCE `build/` may be a link to a folder elsewhere;
 every stage reruns when the content of its inputs changes.
 
 `make -k signoff` rebuilds the block from a clean checkout to GDS, runs the
 sign-off command for both workloads (signoff/sca.toml and
-signoff/sca-shift.toml) and the project's own checks, and writes the
+signoff/sca-shift.toml) and the project's own checks, the strict antenna
+check of the GDS among them (about 27 minutes at 4 threads), and writes the
 hand-off views; it takes hours and runs outside CI. Other targets: `make
 bench`, `make vectors`, `make place`, `make cts`, `make hold`, `make route`,
 `make final`, `make views`, `make figures`, `make tdr-fields`, `make
 supply-check`, `make supply-break`, `make shift-sim`, `make
-four-state` and `make four-state-netlist`.
+four-state`, `make four-state-netlist`, `make antenna-check` and `make
+antenna-selftest`.
 
 ## Layout of the repository
 
