@@ -1201,10 +1201,10 @@ within 30 um on the net of each such pin of the final database.
 make antenna-check reads the final GDS with a strict copy of the kit's
 deck, made at run time, in which a level's metal counts unless a diode or
 driver joins the gate at that level or below. It lists every gate over the
-limit with its instance. It fails any gate over 1.1 times the limit
-(a ratio of 220, which may stand under this strict reading) and any item
-of a rule without a ratio; gates between 200 and 220 are listed as open
-items. make antenna-selftest (CI) runs the same check on three small
+limit with its instance. It fails any gate over 1.1 times the limit, a
+ratio of 220 (a gate up to 220 may stand under this strict reading), and
+any item of a rule without a ratio; gates between 200 and 220 are listed
+as open items. make antenna-selftest (CI) runs the same check on three small
 layouts made at run time: an inverter under a 500 um2 Metal2 wire with no
 diode, the same with a diode that only a Metal3 bridge joins (which the
 kit's deck passes), and the same with its diode on Metal2. The first two

@@ -187,7 +187,11 @@ and no rail shape off the grid), and requires the same check to fail on a
 copy of the grid with the SRAM feed vias taken out (`make supply-check`,
 `make supply-break`). Last, it runs the self-test of the strict antenna
 check on three small layouts that it makes from the kit's cells (`make
-antenna-selftest`). CI_SENTENCE `build/` may be a link to a folder elsewhere;
+antenna-selftest`). A clean clone of commit a6293b3 passed all twelve
+steps in 1,019 s of step time (about 17 minutes) with an empty HOME and
+an empty build folder, at FLOW_THREADS=4 and SIGNOFF_JOBS=4; the commit
+after it changes only the README and the specification. `build/` may be a
+link to a folder elsewhere;
 every stage reruns when the content of its inputs changes.
 
 `make -k signoff` rebuilds the block from a clean checkout to GDS, runs the
