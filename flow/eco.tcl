@@ -21,11 +21,13 @@ set stage $::env(FLOW_STAGE)
 # which read short against the extraction that follows: on build flow14
 # the first stage ended at -0.05 ns and read -0.40 ns once extracted, on
 # fanout buffers it had added. The third stage therefore repairs setup
-# again on the extracted result of the first two.
+# again on the extracted result of the first two, and balances the clock
+# tree again, since the branches that the first stage moved are timed
+# there on routed wires for the first time.
 lassign [dict get {
   5_3_eco {slow flow 5_2_route {clock fanout design setup hold}}
   5_4_eco {fast func 5_3_eco {design hold}}
-  5_5_eco {slow flow 5_4_eco {design setup hold}}
+  5_5_eco {slow flow 5_4_eco {clock design setup hold}}
 } $stage] corner mode input repairs
 
 # Parasitics of the routed wires, extracted before the fill comes out, in
@@ -136,6 +138,66 @@ proc delay_buffer {inst} {
   return [expr {$loads == 1}]
 }
 
+# A late branch that no net of its tree within 300 um can bring nearer the
+# mean (earlier_tree_net), or a clock gate whose registers all come late,
+# takes its input from an earlier net of the same tree up to 600 um away, through sg13g2_buf_8 delay buffers set at that
+# net's driver, so that the driver sees one more pin and not the new wire.
+# On build r18 store 2's write registers sat on a leaf 0.46 ns after the
+# mean, fed 193 um away by an upper net that the routed wires had made
+# late; the nearest earlier nets of the tree lay 320 to 450 um off, and
+# sign-off read the registers 0.507 ns after the mean in shift at slow.
+# The estimate is that of earlier_tree_net with 0.1 ns a buffer. Of the
+# nets that bring the branch at least 0.15 ns earlier and to within
+# 0.15 ns after the mean with one to eight buffers, the nearest serves.
+# Returns {estimate net buffers}, or nothing.
+proc padded_tree_net {input output branch mean offset taken} {
+  set old [$input getNet]
+  set buffer_xy [iterm_xy $input]
+  set best {}
+  set nearest 0
+  foreach candidate [buffered_nets [tree_root $old]] {
+    if {$candidate eq $output || $candidate eq $old || [feeds_sinks $candidate]} continue
+    set added [expr {[dict exists $taken $candidate] ? [dict get $taken $candidate] : 0}]
+    if {[net_loads $candidate] + $added + 1 > 8} continue
+    set source [net_driver $candidate]
+    if {$source eq "NULL"} continue
+    set distance [xy_distance [iterm_xy $source] $buffer_xy]
+    if {$distance > 600} continue
+    set source_pin [inst_name [$source getInst]]/[[$source getMTerm] getName]
+    set direct [expr {[rise_arrival $source_pin] + 2e-4 * $distance + $offset}]
+    set pads [expr {max(1, round(($mean - $direct) / 0.1))}]
+    set estimate [expr {$direct + 0.1 * $pads}]
+    if {$pads > 8 || $estimate > $branch - 0.15 || $estimate > $mean + 0.15} continue
+    if {![llength $best] || $distance < $nearest} {
+      set best [list $estimate $candidate $pads]
+      set nearest $distance
+    }
+  }
+  return $best
+}
+
+# A chain of sg13g2_buf_8 from a tree net to an input pin, set at the
+# net's driver; the eco stage legalises them.
+set tree_pads 0
+proc hang_on_pads {iterm net count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  lassign [iterm_xy [net_driver $net]] x y
+  for {set step 0} {$step < $count} {incr step} {
+    set name eco_tree_pad_${::stage}_$::tree_pads
+    incr ::tree_pads
+    set pad [odb::dbInst_create $block $master $name]
+    set next [odb::dbNet_create $block ${name}_net]
+    $next setSigType CLOCK
+    [$pad findITerm A] connect $net
+    [$pad findITerm X] connect $next
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    set net $next
+  }
+  $iterm connect $net
+}
+
 proc rebalance_clock_chains {} {
   set block [ord::get_db_block]
   set arrivals [dict create]
@@ -212,8 +274,10 @@ proc rebalance_clock_chains {} {
   # registers below them came out 0.59 ns after the mean at sign-off. A
   # branch (clock_nets.tcl) takes its input from the net that
   # earlier_tree_net picks, as in the clock tree stage, on the extracted
-  # arrivals; its registers' times are moved by the estimate for what
-  # follows. Branches that reach an SRAM keep their place.
+  # arrivals, or where that finds none, through delay buffers from the
+  # net that padded_tree_net picks; its registers' times are moved by the
+  # estimate for what follows. Branches that reach an SRAM keep their
+  # place.
   set leaves [dict create]
   dict for {inst time} $arrivals {
     set clock [$inst findITerm CLK]
@@ -239,23 +303,78 @@ proc rebalance_clock_chains {} {
     set old [$input getNet]
     set offset [expr {$branch - [rise_arrival [inst_name $leaf]/A]}]
     set best [earlier_tree_net $leaf $branch $mean $offset $taken]
+    if {[llength $best]} {
+      lappend best 0
+    } else {
+      set best [padded_tree_net $input $net $branch $mean $offset $taken]
+    }
     if {![llength $best]} {
-      utl::info FLW 508 [format "branch of %s, %d registers %.3f ns after the mean: no earlier net"         [inst_name $leaf] [llength $times] [expr {$branch - $mean}]]
+      utl::info FLW 508 [format "branch of %s, %d registers %.3f ns after the mean: no earlier net" \
+        [inst_name $leaf] [llength $times] [expr {$branch - $mean}]]
       continue
     }
-    lassign $best estimate candidate
+    lassign $best estimate candidate pads
     dict incr taken $candidate
     $input disconnect
-    $input connect $candidate
+    if {$pads} {
+      hang_on_pads $input $candidate $pads
+    } else {
+      $input connect $candidate
+    }
     foreach below [clock_subtree $net] {
       if {![dict exists $leaves $below]} continue
       dict set leaves $below [lmap time [dict get $leaves $below] { expr {$time + $estimate - $branch} }]
     }
     incr rehung
-    utl::info FLW 508 [format "branch of %s, %d registers, from %s to %s: %.3f to about %.3f ns after the mean" \
-      [inst_name $leaf] [llength $times] [$old getName] [$candidate getName] [expr {$branch - $mean}] [expr {$estimate - $mean}]]
+    utl::info FLW 508 [format "branch of %s, %d registers, from %s to %s with %d delay buffers: %.3f to about %.3f ns after the mean" \
+      [inst_name $leaf] [llength $times] [$old getName] [$candidate getName] $pads [expr {$branch - $mean}] [expr {$estimate - $mean}]]
   }
   utl::info FLW 508 "late branches moved $rehung"
+
+  # A clock gate's own tree has no earlier net for its branches: the
+  # deskew stage gates' trees are a buffer and two leaves. Where all the
+  # registers below a gate come more than 0.3 ns late, the gate's clock
+  # input moves to an earlier net of the tree above it, through delay
+  # buffers (padded_tree_net). On build r18 the 5_3 stage left stage 27's
+  # sample registers 0.44 ns after the mean this way. Gates above an SRAM
+  # keep their place, as branches do.
+  set gates 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    set input [$inst findITerm CLK]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+    set times {}
+    set sram 0
+    foreach below [clock_subtree [$output getNet]] {
+      if {[dict exists $leaves $below]} { lappend times {*}[dict get $leaves $below] }
+      foreach iterm [$below getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set sram 1 }
+      }
+    }
+    if {$sram || ![llength $times]} continue
+    set branch [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$branch <= $mean + 0.3} continue
+    set offset [expr {$branch - [rise_arrival [inst_name $inst]/CLK]}]
+    set best [padded_tree_net $input [$output getNet] $branch $mean $offset $taken]
+    if {![llength $best]} {
+      utl::info FLW 534 [format "clock gate %s, %d registers %.3f ns after the mean: no earlier net" \
+        [inst_name $inst] [llength $times] [expr {$branch - $mean}]]
+      continue
+    }
+    lassign $best estimate candidate pads
+    set old [$input getNet]
+    dict incr taken $candidate
+    $input disconnect
+    hang_on_pads $input $candidate $pads
+    foreach below [clock_subtree [$output getNet]] {
+      if {![dict exists $leaves $below]} continue
+      dict set leaves $below [lmap time [dict get $leaves $below] { expr {$time + $estimate - $branch} }]
+    }
+    incr gates
+    utl::info FLW 534 [format "clock gate %s, %d registers, from %s to %s with %d delay buffers: %.3f to about %.3f ns after the mean" \
+      [inst_name $inst] [llength $times] [$old getName] [$candidate getName] $pads [expr {$branch - $mean}] [expr {$estimate - $mean}]]
+  }
+  utl::info FLW 534 "late clock gates moved $gates"
 
   # The other way round: registers on a leaf net that come more than
   # 0.35 ns before the mean get sg13g2_buf_8 in series in front of them,
@@ -284,8 +403,8 @@ proc rebalance_clock_chains {} {
     if {$driver eq "NULL"} continue
     lassign [$driver getAvgXY] found x y
     for {set step 0} {$step < $count} {incr step} {
-      set buffer [odb::dbInst_create $block $master eco_leaf_delay_$added]
-      set next [odb::dbNet_create $block eco_leaf_delay_net_$added]
+      set buffer [odb::dbInst_create $block $master eco_leaf_delay_${::stage}_$added]
+      set next [odb::dbNet_create $block eco_leaf_delay_net_${::stage}_$added]
       $next setSigType CLOCK
       foreach iterm $loads {
         $iterm disconnect

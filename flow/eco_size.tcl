@@ -6,6 +6,8 @@ source $flow_dir/open.tcl
 source $flow_dir/tree.tcl
 source $flow_dir/eco_route.tcl
 source $flow_dir/reset_tree.tcl
+source $flow_dir/clock_nets.tcl
+source $flow_dir/clock_window.tcl
 
 # The ECO stages before this one time the nets of the buffers they add with
 # no wire (EST-0027). On build flow16 the third of them put two
@@ -90,6 +92,12 @@ proc advance_launch_clocks {} {
       if {[$pin isOutputSignal]} { set driver [$pin getInst] } elseif {[$pin isInputSignal]} { incr loads }
     }
     if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || $loads >= 8} continue
+    set arrival [rise_arrival [inst_name $driver]/X]
+    if {$arrival < $::clock_mean - $::clock_window} {
+      utl::info FLW 531 [format "launch register %s stays: its leaf's input net is %.3f ns before the mean" \
+        [inst_name $inst] [expr {$::clock_mean - $arrival}]]
+      continue
+    }
 
     $clock disconnect
     $clock connect $parent
@@ -103,7 +111,8 @@ proc advance_launch_clocks {} {
 
 # Leaves whose registers capture failing paths, and whose own paths out
 # have 0.15 ns to give, get an sg13g2_buf_8 in front of their registers,
-# about 0.1 ns later. On build flow16 the IFFT turn registers captured 12
+# about 0.1 ns later, where that keeps them in the clock window
+# (clock_window.tcl), as a launch register's move above does. On build flow16 the IFFT turn registers captured 12
 # of the 18 failing paths 0.37 ns before the round counter that launched
 # them, with 0.6 to 1.9 ns spare on their own outputs.
 set capture_delays 0
@@ -133,6 +142,12 @@ proc delay_capture_leaves {} {
       set y [expr {$y + $load_y}]
     }
     if {$spare < 0.15 || ![llength $loads]} continue
+    set latest [tcl::mathfunc::max {*}[lmap pin $loads { rise_arrival [get_full_name $pin] }]]
+    if {$latest + 0.1 > $::clock_mean + $::clock_window} {
+      utl::info FLW 532 [format "leaf %s stays: its registers are %.3f ns after the mean" \
+        [$net getName] [expr {$latest - $::clock_mean}]]
+      continue
+    }
     set location [lmap value [list $x $y] { ord::dbu_to_microns [expr {$value / [llength $loads]}] }]
     set name [format "%s_%d" $::stage [incr ::capture_delays]]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location $location \
@@ -393,6 +408,8 @@ if {"inputs" in $repairs} {
   utl::info FLW 522 "macro inputs repaired [size_macro_input_drivers $input_bound]"
 }
 if {"setup" in $repairs} {
+  set clock_mean [register_mean]
+  utl::info FLW 533 [format "core clock registers' mean arrival %.3f ns" $clock_mean]
   # Resized cells move a little and their nets are routed again, which on
   # build flow17 cost the scan_en tree 0.09 ns against the estimate, so
   # sizing aims 0.15 ns above zero.

@@ -104,7 +104,7 @@ Closed:
   that way, and `make antenna-selftest` (CI) shows it failing a gate
   under a long wire with no diode, or with a diode that only a higher
   metal joins, and passing it with its diode joined on the same metal.
-- Issue 8 (closure) on main's RTL, on build r16, before the diodes:
+- Closure on main's RTL, on build r16, before the diodes:
   every sign-off class passed for sca and sca-shift with an empty
   pending list (record run of f615308 on the build of c1b1d9d).
 - Port skew (review finding F6 on main): 0.49617 ns in shift at slow on
@@ -114,7 +114,8 @@ Closed:
   stage re-hangs branches that the routed wires make late (run record
   "Build r16: port skew on main's RTL"). Build r18 of the current flow
   misses it again by 7.5 ps (Open, below).
-- Issue 24's three repairs, now in a signed-off layout: close off-time
+- The repairs of off-time starts, TDR fields and CI supply checks, now
+  in a signed-off layout: close off-time
   starts (108b03e; the bench's cuts case fails on the RTL of e474eaf and
   passes on main), TDR fields at T = 4 (108b03e; `make tdr-fields` fails
   at T = 4 on the old RTL with 30 misses and passes at T = 2, 3 and 4),
@@ -123,7 +124,7 @@ Closed:
   SRAM feed vias taken out).
 - Review finding F11: the fix (9c90e59) is in the signed-off layout of
   build r16.
-- Issue 9 (hand-off and release): release 1.0 with its views, final-netlist
+- Hand-off and release: release 1.0 with its views, final-netlist
   simulations, documents and release record.
 - Review findings F1 to F10, each with its covering run in the design
   review.
@@ -153,7 +154,8 @@ Open:
   input that tells the two apart was found.
 - The kit's extra DRC rules were run on the release 1.0 layout only, not
   on build r16.
-- Release 1.0 does not carry the F11 fix or issue 24's repairs; no release
+- Release 1.0 does not carry the F11 fix or the repairs of 108b03e and
+  598ba60; no release
   tag has been made of main.
 
 Not in signoff/pending:
