@@ -1115,12 +1115,31 @@ Placement parasitics do not show where the global router takes a clock
 net around the SRAM channels. On build s15 two upper nets of the
 analysis tree were routed over 1.3 and 1.2 mm for spans of 0.3 to 0.4 mm,
 and the deskew staging registers below them ran 0.59 ns after the mean at
-sign-off, against 0.12 ns at the tree stage. The first ECO stage on the
-routed block therefore applies the same branch rule on the extracted
-wires, before its leaf padding, and the padding there also reaches the
-registers of a leaf net that feeds tree buffers as well. On build r16
-port skew in shift came to 0.496 ns at slow (run record "Build r16: port
-skew on main's RTL").
+sign-off, against 0.12 ns at the tree stage. The routed ECO therefore
+balances the tree again on the extracted wires, in its first stage and
+again in its third, where the first stage's moves are timed on routed
+wires:
+
+- The branch rule above, before the leaf padding.
+- A late branch for which no net of its tree within 300 um qualifies
+  takes its input from an earlier net of its tree up to 600 um away,
+  through one to eight sg13g2_buf_8 delay buffers set at that net's
+  driver, so that the net sees one more pin and not the new wire. Of the
+  nets whose estimate, with 0.1 ns a buffer, brings the branch at least
+  0.15 ns earlier and to within 0.15 ns after the mean, the nearest is
+  taken. The SRAM edge diodes (section Antennas) crowd the SRAM channels, and on
+  the first layout with them a leaf 193 um up a store channel ran
+  0.46 ns late with no earlier net of its tree within 300 um.
+- A clock gate whose registers all run more than 0.3 ns late moves its
+  clock input the same way, since a gate's own tree (a buffer and two
+  leaves at the deskew stage gates) has no earlier net.
+- The leaf padding, 0.35 ns ahead of the mean here, also reaches the
+  registers of a leaf net that feeds tree buffers as well.
+
+The sizing stages after them move clocks for setup: a launch register
+goes from its leaf to the net above, and a capture leaf gets a buffer in
+front of its registers. Each such move is made only where it keeps the
+registers within 0.35 ns of the mean of the core clock's registers.
 
 Sign-off holds the slew at every clock pin to 150 ps at the typical corner.
 The builder leaves some upper-level nets of sparse gated branches, and the
