@@ -140,16 +140,20 @@ proc delay_buffer {inst} {
 
 # A late branch that no net of its tree within 300 um can bring nearer the
 # mean (earlier_tree_net), or a clock gate whose registers all come late,
-# takes its input from an earlier net of the same tree up to 600 um away, through sg13g2_buf_8 delay buffers set at that
-# net's driver, so that the driver sees one more pin and not the new wire.
-# On build r18 store 2's write registers sat on a leaf 0.46 ns after the
-# mean, fed 193 um away by an upper net that the routed wires had made
-# late; the nearest earlier nets of the tree lay 320 to 450 um off, and
-# sign-off read the registers 0.507 ns after the mean in shift at slow.
+# takes its input from an earlier net of the same tree up to 1.5 mm away,
+# through sg13g2_buf_8 delay buffers spread from that net's driver towards
+# the input, so that the driver sees one more pin and no wire gets longer
+# than 500 um. On build r18 store 2's write registers sat on a leaf
+# 0.46 ns after the mean, fed 193 um away by an upper net that the routed
+# wires had made late; the nearest earlier nets of the tree lay 320 to
+# 450 um off, and sign-off read the registers 0.507 ns after the mean in
+# shift at slow. On build r19 the deskew stage gates in the west stood
+# 0.4 to 0.8 ns late, with the nets of their tree that are early enough
+# 1 to 1.3 mm away.
 # The estimate is that of earlier_tree_net with 0.1 ns a buffer. Of the
-# nets that bring the branch at least 0.15 ns earlier and to within
-# 0.15 ns after the mean with one to eight buffers, the nearest serves.
-# Returns {estimate net buffers}, or nothing.
+# nets that a tree buffer drives and that bring the branch at least
+# 0.15 ns earlier and to within 0.2 ns after the mean with one to eight
+# buffers, the nearest serves. Returns {estimate net buffers}, or nothing.
 proc padded_tree_net {input output branch mean offset taken} {
   set old [$input getNet]
   set buffer_xy [iterm_xy $input]
@@ -160,14 +164,14 @@ proc padded_tree_net {input output branch mean offset taken} {
     set added [expr {[dict exists $taken $candidate] ? [dict get $taken $candidate] : 0}]
     if {[net_loads $candidate] + $added + 1 > 8} continue
     set source [net_driver $candidate]
-    if {$source eq "NULL"} continue
+    if {$source eq "NULL" || ![tree_buffer [$source getInst]]} continue
     set distance [xy_distance [iterm_xy $source] $buffer_xy]
-    if {$distance > 600} continue
+    if {$distance > 1500} continue
     set source_pin [inst_name [$source getInst]]/[[$source getMTerm] getName]
     set direct [expr {[rise_arrival $source_pin] + 2e-4 * $distance + $offset}]
-    set pads [expr {max(1, round(($mean - $direct) / 0.1))}]
+    set pads [expr {max(1, int(ceil($distance / 500.0)), round(($mean - $direct) / 0.1))}]
     set estimate [expr {$direct + 0.1 * $pads}]
-    if {$pads > 8 || $estimate > $branch - 0.15 || $estimate > $mean + 0.15} continue
+    if {$pads > 8 || $estimate > $branch - 0.15 || $estimate > $mean + 0.2} continue
     if {![llength $best] || $distance < $nearest} {
       set best [list $estimate $candidate $pads]
       set nearest $distance
@@ -176,13 +180,15 @@ proc padded_tree_net {input output branch mean offset taken} {
   return $best
 }
 
-# A chain of sg13g2_buf_8 from a tree net to an input pin, set at the
-# net's driver; the eco stage legalises them.
+# A chain of sg13g2_buf_8 from a tree net to an input pin, the first at
+# the net's driver and the others at even steps towards the pin; the eco
+# stage legalises them.
 set tree_pads 0
 proc hang_on_pads {iterm net count} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_8]
-  lassign [iterm_xy [net_driver $net]] x y
+  lassign [iterm_xy [net_driver $net]] x0 y0
+  lassign [iterm_xy $iterm] x1 y1
   for {set step 0} {$step < $count} {incr step} {
     set name eco_tree_pad_${::stage}_$::tree_pads
     incr ::tree_pads
@@ -191,7 +197,7 @@ proc hang_on_pads {iterm net count} {
     $next setSigType CLOCK
     [$pad findITerm A] connect $net
     [$pad findITerm X] connect $next
-    $pad setLocation $x $y
+    $pad setLocation [expr {$x0 + ($x1 - $x0) * $step / $count}] [expr {$y0 + ($y1 - $y0) * $step / $count}]
     $pad setPlacementStatus PLACED
     set net $next
   }
@@ -284,7 +290,63 @@ proc rebalance_clock_chains {} {
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
     dict lappend leaves [$clock getNet] $time
   }
-  set taken {}
+  # Loads given to a net in this round, by net. A net that a clock gate
+  # drives counts as full: on build r19 the first ECO stage hung four
+  # capture leaves of store 5 on the output of its capture gate, an
+  # sg13g2_slgcp_1, which then clocked the store's read capture registers
+  # 1.2 ns after the mean.
+  set taken [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && ![tree_buffer [$driver getInst]]} { dict set taken $net 8 }
+  }
+
+  # A clock gate's own tree has no earlier net for its branches: the
+  # deskew stage gates' trees are a buffer and two leaves. Where all the
+  # registers below a gate come more than 0.3 ns late, the gate's clock
+  # input moves to an earlier net of the tree above it, through delay
+  # buffers (padded_tree_net). On build r18 the 5_3 stage left stage 27's
+  # sample registers 0.44 ns after the mean this way. Gates above an SRAM
+  # keep their place, as branches do.
+  set gates 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    set input [$inst findITerm CLK]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+    set times {}
+    set sram 0
+    foreach below [clock_subtree [$output getNet]] {
+      if {[dict exists $leaves $below]} { lappend times {*}[dict get $leaves $below] }
+      foreach iterm [$below getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set sram 1 }
+      }
+    }
+    if {$sram || ![llength $times]} continue
+    set branch [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$branch <= $mean + 0.3} continue
+    set offset [expr {$branch - [rise_arrival [inst_name $inst]/CLK]}]
+    set best [padded_tree_net $input [$output getNet] $branch $mean $offset $taken]
+    if {![llength $best]} {
+      utl::info FLW 534 [format "clock gate %s, %d registers %.3f ns after the mean: no earlier net" \
+        [inst_name $inst] [llength $times] [expr {$branch - $mean}]]
+      continue
+    }
+    lassign $best estimate candidate pads
+    set old [$input getNet]
+    dict incr taken $candidate
+    $input disconnect
+    hang_on_pads $input $candidate $pads
+    foreach below [clock_subtree [$output getNet]] {
+      if {![dict exists $leaves $below]} continue
+      dict set leaves $below [lmap time [dict get $leaves $below] { expr {$time + $estimate - $branch} }]
+    }
+    incr gates
+    utl::info FLW 534 [format "clock gate %s, %d registers, from %s to %s with %d delay buffers: %.3f to about %.3f ns after the mean" \
+      [inst_name $inst] [llength $times] [$old getName] [$candidate getName] $pads [expr {$branch - $mean}] [expr {$estimate - $mean}]]
+  }
+  utl::info FLW 534 "late clock gates moved $gates"
+
   set rehung 0
   foreach net [branch_nets] {
     set times {}
@@ -331,50 +393,6 @@ proc rebalance_clock_chains {} {
   }
   utl::info FLW 508 "late branches moved $rehung"
 
-  # A clock gate's own tree has no earlier net for its branches: the
-  # deskew stage gates' trees are a buffer and two leaves. Where all the
-  # registers below a gate come more than 0.3 ns late, the gate's clock
-  # input moves to an earlier net of the tree above it, through delay
-  # buffers (padded_tree_net). On build r18 the 5_3 stage left stage 27's
-  # sample registers 0.44 ns after the mean this way. Gates above an SRAM
-  # keep their place, as branches do.
-  set gates 0
-  foreach inst [$block getInsts] {
-    set output [$inst findITerm GCLK]
-    set input [$inst findITerm CLK]
-    if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
-    set times {}
-    set sram 0
-    foreach below [clock_subtree [$output getNet]] {
-      if {[dict exists $leaves $below]} { lappend times {*}[dict get $leaves $below] }
-      foreach iterm [$below getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set sram 1 }
-      }
-    }
-    if {$sram || ![llength $times]} continue
-    set branch [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    if {$branch <= $mean + 0.3} continue
-    set offset [expr {$branch - [rise_arrival [inst_name $inst]/CLK]}]
-    set best [padded_tree_net $input [$output getNet] $branch $mean $offset $taken]
-    if {![llength $best]} {
-      utl::info FLW 534 [format "clock gate %s, %d registers %.3f ns after the mean: no earlier net" \
-        [inst_name $inst] [llength $times] [expr {$branch - $mean}]]
-      continue
-    }
-    lassign $best estimate candidate pads
-    set old [$input getNet]
-    dict incr taken $candidate
-    $input disconnect
-    hang_on_pads $input $candidate $pads
-    foreach below [clock_subtree [$output getNet]] {
-      if {![dict exists $leaves $below]} continue
-      dict set leaves $below [lmap time [dict get $leaves $below] { expr {$time + $estimate - $branch} }]
-    }
-    incr gates
-    utl::info FLW 534 [format "clock gate %s, %d registers, from %s to %s with %d delay buffers: %.3f to about %.3f ns after the mean" \
-      [inst_name $inst] [llength $times] [$old getName] [$candidate getName] $pads [expr {$branch - $mean}] [expr {$estimate - $mean}]]
-  }
-  utl::info FLW 534 "late clock gates moved $gates"
 
   # The other way round: registers on a leaf net that come more than
   # 0.35 ns before the mean get sg13g2_buf_8 in series in front of them,
