@@ -1120,19 +1120,28 @@ balances the tree again on the extracted wires, in its first stage and
 again in its third, where the first stage's moves are timed on routed
 wires:
 
-- The branch rule above, before the leaf padding.
-- A late branch for which no net of its tree within 300 um qualifies
-  takes its input from an earlier net of its tree up to 600 um away,
-  through one to eight sg13g2_buf_8 delay buffers set at that net's
-  driver, so that the net sees one more pin and not the new wire. Of the
-  nets whose estimate, with 0.1 ns a buffer, brings the branch at least
-  0.15 ns earlier and to within 0.15 ns after the mean, the nearest is
-  taken. The SRAM edge diodes (section Antennas) crowd the SRAM channels, and on
-  the first layout with them a leaf 193 um up a store channel ran
-  0.46 ns late with no earlier net of its tree within 300 um.
 - A clock gate whose registers all run more than 0.3 ns late moves its
-  clock input the same way, since a gate's own tree (a buffer and two
-  leaves at the deskew stage gates) has no earlier net.
+  clock input to an earlier net of the tree above it, through delay
+  buffers as below, since a gate's own tree (a buffer and two leaves at
+  the deskew stage gates) has no earlier net. Gates move before
+  branches, so that a gate's tree moves once and its leaves are judged
+  after.
+- The branch rule above. No net that a clock gate drives takes a load:
+  an sg13g2_slgcp_1 output with four more leaves on it clocked a store's
+  read capture registers 1.2 ns after the mean.
+- A late branch for which no net of its tree within 300 um qualifies
+  takes its input from an earlier net of its tree up to 1.5 mm away,
+  which a tree buffer drives, through one to eight sg13g2_buf_8 delay
+  buffers: the first at that net's driver, so that the net sees one more
+  pin and not the new wire, the others spread towards the branch, at
+  least one for each 500 um. Of the nets whose estimate, with 0.1 ns a
+  buffer, brings the branch at least 0.15 ns earlier and to within
+  0.2 ns after the mean, the nearest is taken. The SRAM edge diodes
+  (section Antennas) crowd the SRAM channels; on the first layout with
+  them a leaf 193 um up a store channel ran 0.46 ns late with no earlier
+  net of its tree within 300 um, and on the next the deskew stage gates
+  in the west ran up to 0.8 ns late with the early enough nets of their
+  tree 1 to 1.3 mm away.
 - The leaf padding, 0.35 ns ahead of the mean here, also reaches the
   registers of a leaf net that feeds tree buffers as well.
 

@@ -150,10 +150,16 @@ proc delay_buffer {inst} {
 # shift at slow. On build r19 the deskew stage gates in the west stood
 # 0.4 to 0.8 ns late, with the nets of their tree that are early enough
 # 1 to 1.3 mm away.
-# The estimate is that of earlier_tree_net with 0.1 ns a buffer. Of the
-# nets that a tree buffer drives and that bring the branch at least
-# 0.15 ns earlier and to within 0.2 ns after the mean with one to eight
-# buffers, the nearest serves. Returns {estimate net buffers}, or nothing.
+# The estimate is that of earlier_tree_net with 0.15 ns a buffer: on
+# build r19 such chains took 0.17 to 0.22 ns a buffer on routed wires,
+# with 0.2 ns a millimetre of wire counted apart. A net that a chain of
+# this session drives has no extracted wire yet, so its arrival is taken
+# from the chain's own estimate (pad_arrival): the timer read such nets up
+# to 0.45 ns early on build r19, and gates hung on them came out late by
+# as much. Of the nets that a tree buffer drives and that bring the
+# branch at least 0.15 ns earlier and to within 0.2 ns after the mean with
+# one to eight buffers, the nearest serves. Returns {estimate net buffers
+# arrival distance}, or nothing.
 proc padded_tree_net {input output branch mean offset taken} {
   set old [$input getNet]
   set buffer_xy [iterm_xy $input]
@@ -167,13 +173,17 @@ proc padded_tree_net {input output branch mean offset taken} {
     if {$source eq "NULL" || ![tree_buffer [$source getInst]]} continue
     set distance [xy_distance [iterm_xy $source] $buffer_xy]
     if {$distance > 1500} continue
-    set source_pin [inst_name [$source getInst]]/[[$source getMTerm] getName]
-    set direct [expr {[rise_arrival $source_pin] + 2e-4 * $distance + $offset}]
-    set pads [expr {max(1, int(ceil($distance / 500.0)), round(($mean - $direct) / 0.1))}]
-    set estimate [expr {$direct + 0.1 * $pads}]
+    if {[dict exists $::pad_arrival $candidate]} {
+      set arrival [dict get $::pad_arrival $candidate]
+    } else {
+      set arrival [rise_arrival [inst_name [$source getInst]]/[[$source getMTerm] getName]]
+    }
+    set direct [expr {$arrival + 2e-4 * $distance + $offset}]
+    set pads [expr {max(1, int(ceil($distance / 500.0)), round(($mean - $direct) / 0.15))}]
+    set estimate [expr {$direct + 0.15 * $pads}]
     if {$pads > 8 || $estimate > $branch - 0.15 || $estimate > $mean + 0.2} continue
     if {![llength $best] || $distance < $nearest} {
-      set best [list $estimate $candidate $pads]
+      set best [list $estimate $candidate $pads $arrival $distance]
       set nearest $distance
     }
   }
@@ -182,9 +192,11 @@ proc padded_tree_net {input output branch mean offset taken} {
 
 # A chain of sg13g2_buf_8 from a tree net to an input pin, the first at
 # the net's driver and the others at even steps towards the pin; the eco
-# stage legalises them.
+# stage legalises them. Each net of the chain keeps its estimated arrival
+# (ns): the net's own, plus 0.15 ns and the wire's share a buffer.
 set tree_pads 0
-proc hang_on_pads {iterm net count} {
+set pad_arrival [dict create]
+proc hang_on_pads {iterm net count arrival distance} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_8]
   lassign [iterm_xy [net_driver $net]] x0 y0
@@ -200,6 +212,8 @@ proc hang_on_pads {iterm net count} {
     $pad setLocation [expr {$x0 + ($x1 - $x0) * $step / $count}] [expr {$y0 + ($y1 - $y0) * $step / $count}]
     $pad setPlacementStatus PLACED
     set net $next
+    set arrival [expr {$arrival + 0.15 + 2e-4 * $distance / $count}]
+    dict set ::pad_arrival $net $arrival
   }
   $iterm connect $net
 }
@@ -332,11 +346,11 @@ proc rebalance_clock_chains {} {
         [inst_name $inst] [llength $times] [expr {$branch - $mean}]]
       continue
     }
-    lassign $best estimate candidate pads
+    lassign $best estimate candidate pads arrival distance
     set old [$input getNet]
     dict incr taken $candidate
     $input disconnect
-    hang_on_pads $input $candidate $pads
+    hang_on_pads $input $candidate $pads $arrival $distance
     foreach below [clock_subtree [$output getNet]] {
       if {![dict exists $leaves $below]} continue
       dict set leaves $below [lmap time [dict get $leaves $below] { expr {$time + $estimate - $branch} }]
@@ -364,7 +378,11 @@ proc rebalance_clock_chains {} {
     set input [$leaf findITerm A]
     set old [$input getNet]
     set offset [expr {$branch - [rise_arrival [inst_name $leaf]/A]}]
-    set best [earlier_tree_net $leaf $branch $mean $offset $taken]
+    # The chains of this session are no candidates here, since the timer
+    # reads them with no wire.
+    set blocked $taken
+    foreach pad_net [dict keys $::pad_arrival] { dict set blocked $pad_net 8 }
+    set best [earlier_tree_net $leaf $branch $mean $offset $blocked]
     if {[llength $best]} {
       lappend best 0
     } else {
@@ -375,11 +393,11 @@ proc rebalance_clock_chains {} {
         [inst_name $leaf] [llength $times] [expr {$branch - $mean}]]
       continue
     }
-    lassign $best estimate candidate pads
+    lassign $best estimate candidate pads arrival distance
     dict incr taken $candidate
     $input disconnect
     if {$pads} {
-      hang_on_pads $input $candidate $pads
+      hang_on_pads $input $candidate $pads $arrival $distance
     } else {
       $input connect $candidate
     }
