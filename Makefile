@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 PYTHON_EXE ?= python3
 
-.PHONY: all vectors vectors-check model-test bench function tdr-fields early floorplan-check supply-check supply-break ci signoff signoff-run signoff-shift own-checks four-state four-state-netlist figures ir-maps antenna-selftest antenna-check clean
+.PHONY: all vectors vectors-check model-test bench function tdr-fields early floorplan-check supply-check supply-break ci signoff signoff-run signoff-shift own-checks four-state four-state-netlist figures ir-maps antenna-selftest antenna-check clock-window clean
 
 all: ci
 
@@ -41,6 +41,15 @@ four-state:
 
 four-state-netlist: $(FLOW_BUILD)/6_final.odb
 	bash scripts/four_state.sh netlist $(FLOW_BUILD)/6_final.v build/fourstate
+
+# Spread of the core clock's register arrivals on the final layout, in
+# shift at slow and fast (a report; sign-off's port skew is the check)
+clock-window: $(FLOW_BUILD)/6_final.odb
+	@for corner in slow fast; do \
+	  env WINDOW_DB=$(FLOW_BUILD)/6_final.odb WINDOW_SPEF=$(FLOW_BUILD)/6_final WINDOW_CORNER=$$corner \
+	    FLOW_BUILD=$(abspath $(FLOW_BUILD)) FLOW_THREADS=1 openroad -no_init -threads 1 -exit scripts/clock_window.tcl \
+	    || exit 1; \
+	done
 
 # Figures that the sign-off command does not measure: utilisation where
 # placement starts, hold-buffer share and the clock tree
