@@ -1148,7 +1148,9 @@ wires:
 The sizing stages after them move clocks for setup: a launch register
 goes from its leaf to the net above, and a capture leaf gets a buffer in
 front of its registers. Each such move is made only where it keeps the
-registers within 0.35 ns of the mean of the core clock's registers.
+registers within 0.35 ns of the mean of the core clock's registers. On
+build r19 port skew in shift came to 0.455 ns at slow (run record
+"Build r19: port skew with the SRAM edge diodes").
 
 Sign-off holds the slew at every clock pin to 150 ps at the typical corner.
 The builder leaves some upper-level nets of sparse gated branches, and the
@@ -1222,7 +1224,10 @@ the channel, up to 30 um from their pin. The global route stage places
 them before it routes, and again after its repair; each routed ECO stage
 adds one wherever a buffer it put in front of an SRAM pin took the pin off
 its diode's net. OpenROAD's antenna repair then treats the rest of the
-nets as before.
+nets as before. A diode beside the pin does not by itself bound the
+ratio: where the router joins the diode to the pin's wire only through a
+higher level, the lower metal still counts. On build r19 one input of
+store 6's SRAM read 235.8 on Metal4 this way (open).
 
 Two checks hold this. check_edge_diodes.tcl (make figures) finds a diode
 within 30 um on the net of each such pin of the final database.

@@ -389,3 +389,13 @@ without ABC buffers, unless the row says placed.
      - 0
      - 83,494 placed at 6_final
      - Build r18: antenna diodes at the SRAM edges
+   * - Build r19, routed ECO clock balancing with the edge diodes, sign-off of both workloads
+     - 1210fec (sign-off at 9227c31)
+     - 6_final, sign-off PASS for sca and sca-shift; strict antenna check fails (store 6, 235.8)
+     - +0.102 (sign-off, func and capture)
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 83,826 placed at 6_final
+     - Build r19: port skew with the SRAM edge diodes
