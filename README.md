@@ -120,14 +120,14 @@ Closed:
   r19 (record run at 9227c31), with them; build r19 fails the project's
   strict antenna check (Open).
 - The repairs of off-time starts, TDR fields and CI supply checks, in
-  signed-off layouts: close off-time starts (108b03e; the bench's cuts
+  layouts with SIGNOFF PASS: close off-time starts (108b03e; the bench's cuts
   case fails on the RTL of e474eaf and passes on main), TDR fields at
   T = 4 (108b03e; `make tdr-fields` fails at T = 4 on the old RTL with
   30 misses and passes at T = 2, 3 and 4), and supply connectivity in CI
   (598ba60; the check passes on the grid and placed databases and fails,
   as CI requires, on the grid with the SRAM feed vias taken out).
-- Review finding F11: the fix (9c90e59) is in the signed-off layouts of
-  builds r16 and r19.
+- Review finding F11: the fix (9c90e59) is in the layouts of builds r16
+  and r19, both with SIGNOFF PASS.
 - Hand-off and release: release 1.0 with its views, final-netlist
   simulations, documents and release record.
 - Review findings F1 to F10, each with its covering run in the design
